@@ -41,12 +41,13 @@ fi
 echo "power activity: $test_name window $from_ns to $to_ns ns, bench says: $(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -n 1)"
 
 # windowed run
-# the run is cut at the window's end, so it stops on the time limit and never reaches the bench's verdict
+# the run is cut one nanosecond before the window's end, which the bench prints rounded to the nanosecond, so
+# it stops on the time limit and never reaches the bench's verdict
 saif=$out_dir/$test_name.saif
 rm -f "$saif"
 set +e
 simulate --activity "$saif" --activity-scope som_tb.dut --activity-from $((from_ns * 1000)) \
-  -timeout $((to_ns * 1000)) --status "$out_dir/$test_name.window.status" --status-ended \
+  -timeout $((to_ns * 1000 - 1000)) --status "$out_dir/$test_name.window.status" --status-ended \
   > "$out_dir/$test_name.window.log" 2>&1
 set -e
 if ! grep -q '^timeout' "$out_dir/$test_name.window.status" || [ ! -s "$saif" ]; then
