@@ -82,6 +82,9 @@ clock-insertion: layout-gds
 	$(check_layout) $(OPENROAD) -threads 4 -exit -no_init scripts/clock_insertion.tcl 2>&1 \
 	  | tee $(check_dir)/clock_insertion.log
 
+# the activity files feed both the power and the IR scripts, so make keeps them
+.SECONDARY: $(foreach workload,$(workloads),$(check_dir)/activity/$(workload).saif)
+
 $(check_dir)/activity/%.saif: $(CHECK_NETLIST) $(wildcard tb/*.sv)
 	tools/checks/power_activity.sh $(CHECK_NETLIST) $* $(check_dir)/activity
 
