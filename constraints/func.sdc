@@ -1,5 +1,3 @@
-source /opt/signoff/sdc.tcl
-
 # core clock
 create_clock -name clk_core -period 8.695 [get_ports clk_core]
 
@@ -33,18 +31,18 @@ set_load 10.0 [get_ports {out_data* out_valid out_frame out_clk out_irq}]
 set_load 8.0 [get_ports spi_io*]
 
 # adc bus, sampled on both edges of adc_clk
-set adc_arrival [at_mean_arrival clk_adc]
-set_input_delay {*}$adc_arrival -max 4.5 [get_ports adc_data*]
-set_input_delay {*}$adc_arrival -min 0.0 [get_ports adc_data*]
-set_input_delay {*}$adc_arrival -clock_fall -max 4.5 -add_delay [get_ports adc_data*]
-set_input_delay {*}$adc_arrival -clock_fall -min 0.0 -add_delay [get_ports adc_data*]
+# Every port budget counts from the clock's edge at its pad pin, as the board sees it, so the input and output
+# delays name the clock alone and the tree's latency is timed inside the chip.
+set_input_delay -clock clk_adc -max 4.5 [get_ports adc_data*]
+set_input_delay -clock clk_adc -min 0.0 [get_ports adc_data*]
+set_input_delay -clock clk_adc -clock_fall -max 4.5 -add_delay [get_ports adc_data*]
+set_input_delay -clock clk_adc -clock_fall -min 0.0 -add_delay [get_ports adc_data*]
 
 # quad spi, launched and sampled on rising edges of spi_sclk
-set spi_arrival [at_mean_arrival clk_spi]
-set_input_delay {*}$spi_arrival -max 16.0 [get_ports {spi_io* spi_cs_n}]
-set_input_delay {*}$spi_arrival -min 0.0 [get_ports {spi_io* spi_cs_n}]
-set_output_delay {*}$spi_arrival -max 16.0 [get_ports spi_io*]
-set_output_delay {*}$spi_arrival -min 0.0 [get_ports spi_io*]
+set_input_delay -clock clk_spi -max 16.0 [get_ports {spi_io* spi_cs_n}]
+set_input_delay -clock clk_spi -min 0.0 [get_ports {spi_io* spi_cs_n}]
+set_output_delay -clock clk_spi -max 16.0 [get_ports spi_io*]
+set_output_delay -clock clk_spi -min 0.0 [get_ports spi_io*]
 
 # output port, captured by the host on the next rising edge of out_clk
 set_output_delay -clock clk_out -max 8.0 [get_ports {out_data* out_valid out_frame}]

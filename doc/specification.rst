@@ -17,9 +17,12 @@ single-port SRAM macros. It is implemented flat as one level, ``som_chip``, whic
 logic (module ``som_core``, instance ``u_core``) and the macros in one database. A hardened partition of this
 size would add abstract views, boundary antenna work and a second sign-off without shortening any run.
 
-The labeler is sized by the parameter ``OPEN_LABELS`` of ``som_core``. It is 128 as planned, and values from 64
-to 192 are accepted after trial synthesis. Ports, the SPI protocol, the register map and the output formats are
-specified in the Interface document, and board-level use in the Integration notes.
+The labeler is sized by the parameter ``OPEN_LABELS`` of ``som_core``. The plan took 128, and values from 64 to
+192 are accepted after trial synthesis. The first synthesis at 128 gave 78,019 standard cells against the
+planned 33,000, so ``OPEN_LABELS`` is 64, the accepted value nearest that size (63,644 cells).
+
+Ports, the SPI protocol, the register map and the output formats are specified in the Interface document, and
+board-level use in the Integration notes.
 
 Pipeline
 ========
@@ -500,6 +503,10 @@ own, so the estimate is low. Each further 0.1 mm2 of cells widens the core by ab
 columns and the pad sides below fit any outline from 2.03 mm upwards, so only the outline follows the
 synthesized area.
 
+The outline is taken from the synthesized netlist at ``OPEN_LABELS`` 64. After the scan flip-flop swap and the
+tie cells, the standard cells take 1.35 mm2 and, with the macros, fill a core of 2,053 by 2,053 um to 53.0%.
+The die is 2.764 mm square, with the core 355 um inside its edge.
+
 Pads
 ----
 
@@ -611,7 +618,13 @@ Budgets
 =======
 
 The port budgets of the Interface document leave the chip the margins below. Figures come from the kit's
-Liberty at the slow corner with a 5% derate and 260 ps of setup uncertainty.
+Liberty at the slow corner with a 5% derate and 260 ps of setup uncertainty. Every budget counts from the clock's
+edge at its own pad, as the board sees it, so the clock tree's latency is spent inside the chip.
+
+The registers that take Q on the falling edge of ``adc_clk`` are clocked about 1.2 ns later than those that take
+I on the rising edge at the slow corner, because the input pad passes a falling edge that much more slowly.
+Both halves of the bus are timed from the pin, so the offset costs only margin, and the sign-off configuration
+lists these registers as clocked apart.
 
 .. list-table::
    :header-rows: 1

@@ -128,6 +128,10 @@ reason = "lock-up latches where a scan chain passes from one clock domain or edg
 name = ["u_pad_out_*/pad", "u_pad_spi_io_*/pad"]
 reason = "the board loads of 10 pF, and 8 pF on spi_io, lie above the pads' Liberty limits but within their delay tables"
 
+[[timing.offset]]
+name = ["u_core.u_capture.fall_data*"]
+reason = "Q is captured on the falling edge of adc_clk, and the input pad passes a falling edge about 1.2 ns later than a rising one at the slow corner, so these registers are clocked that much after the rising-edge capture registers; both halves of the bus are timed from the adc_clk pin by the port budget"
+
 # power
 
 [power]
