@@ -72,6 +72,9 @@ export POST_CTS_TCL = $(flow_dir)/clock_repair.tcl
 export CLOCK_REPAIR_SDC = $(SDC_FILE)
 export SHIFT_REPAIR_SDC = $(project_dir)/constraints/shift.sdc
 export HOLD_SLACK_MARGIN = 0.1
+
+# hold round on the routed database, against extracted parasitics
+export ECO_HOLD_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.05
 
 # routing

@@ -1,0 +1,72 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+
+set block [ord::get_db_block]
+set margin $::env(ECO_HOLD_MARGIN)
+
+# cells and places before the round
+set places [dict create]
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [$inst getLocation]
+}
+
+# functional hold against the routed parasitics of each corner
+set ::clock_tree_built 1
+read_sdc $::env(CLOCK_REPAIR_SDC)
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_route_$corner.spef
+}
+report_worst_slack -min -digits 3
+
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin $margin -match_cell_footprint -verbose
+report_worst_slack -min -digits 3
+
+# shift hold, for this session only
+set_mode shift
+read_sdc $::env(SHIFT_REPAIR_SDC)
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_route_$corner.spef
+}
+report_worst_slack -min -digits 3
+repair_timing -hold -hold_margin $margin -match_cell_footprint -verbose
+report_worst_slack -min -digits 3
+
+detailed_placement
+check_placement -verbose
+
+# The router keeps the wires of a net whose pins did not change, so the wires of every net on a new or moved
+# cell are taken away and routed again.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $touched $net] < 0} {
+      lappend touched $net
+    }
+  }
+}
+utl::info FLW 970 "[llength $touched] nets on new or moved cells are routed again"
+foreach net $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
