@@ -45,7 +45,7 @@ $(STAMPS)/place: $(STAMPS)/floorplan flow/scan_stitch.tcl FORCE
 	$(input_stamp)
 $(STAMPS)/cts: $(STAMPS)/place flow/clock_tree.tcl flow/clock_repair.tcl flow/shift_hold.tcl FORCE
 	$(input_stamp)
-$(STAMPS)/route: $(STAMPS)/cts flow/route_layers.tcl flow/route_repair.tcl FORCE
+$(STAMPS)/route: $(STAMPS)/cts flow/route_layers.tcl flow/route_repair.tcl flow/final_parasitics.tcl flow/eco_hold.tcl FORCE
 	$(input_stamp)
 $(STAMPS)/final: $(STAMPS)/route flow/final_parasitics.tcl FORCE
 	$(input_stamp)
@@ -85,9 +85,20 @@ $(FLOW_RESULTS)/4_cts.odb: $(STAMPS)/cts $(FLOW_RESULTS)/3_place.odb
 	cp $(FLOW_RESULTS)/4_2_shift_hold.odb $@
 	ODB_IN=$@ DEF_OUT=$(FLOW_WORK)/cts.def $(LAYPNR) -exit -no_init flow/write_def.tcl
 
-# routing
+# routing, then a hold round on the routed database
+# laypnr cannot extract this chip (RCX-0577, below), so OpenROAD extracts each corner from the routed DEF and
+# the hold round in laypnr reads those parasitics. The round replaces 5_route.odb, which the final stage reads.
 $(FLOW_RESULTS)/5_route.odb: $(STAMPS)/route $(FLOW_RESULTS)/4_cts.odb
 	$(orfs) do-route
+	ODB_IN=$@ DEF_OUT=$(FLOW_RESULTS)/5_route.def $(LAYPNR) -exit -no_init flow/write_def.tcl
+	for corner in slow fast; do \
+	  $(orfs) OPENROAD_EXE=$(shell command -v $(OPENROAD)) CORNERS=$$corner TIMING_MODE=func TIMING_STEM=5_route \
+	    RUN_SCRIPT=$(abspath flow/final_parasitics.tcl) RUN_LOG_NAME_STEM=5_3_parasitics_$$corner run || exit 1; \
+	done
+	rm -f $(FLOW_RESULTS)/5_4_eco.odb
+	$(orfs) RUN_SCRIPT=$(abspath flow/eco_hold.tcl) RUN_LOG_NAME_STEM=5_4_eco run
+	test -s $(FLOW_RESULTS)/5_4_eco.odb
+	cp $(FLOW_RESULTS)/5_4_eco.odb $@
 
 # fill, final DEF, netlist and parasitics of each corner
 # laypnr refuses to extract a chip whose ports meet their pads by abutment (RCX-0577), so the stock report times by
@@ -98,7 +109,7 @@ $(FLOW_RESULTS)/6_final.def: $(STAMPS)/final $(FLOW_RESULTS)/5_route.odb
 $(FLOW_REPORTS)/6_timing.log: $(FLOW_RESULTS)/6_final.def
 	rm -f $(FLOW_RESULTS)/6_final_*.spef
 	for corner in slow fast; do for mode in func shift; do \
-	  $(orfs) OPENROAD_EXE=$(shell command -v $(OPENROAD)) CORNERS=$$corner TIMING_MODE=$$mode \
+	  $(orfs) OPENROAD_EXE=$(shell command -v $(OPENROAD)) CORNERS=$$corner TIMING_MODE=$$mode TIMING_STEM=6_final \
 	    RUN_SCRIPT=$(abspath flow/final_parasitics.tcl) RUN_LOG_NAME_STEM=6_2_timing_$${mode}_$$corner run || exit 1; \
 	done; done > $@.tmp
 	test -s $(FLOW_RESULTS)/6_final_slow.spef -a -s $(FLOW_RESULTS)/6_final_fast.spef
