@@ -156,7 +156,10 @@ delay of the port table. The sample enters an 8-entry FIFO into ``clk_core``. Th
 sample in each slot of two core cycles, 57.5 MS/s, so the FIFO does not overflow at 50 MS/s. With a faster
 ``adc_clk`` the samples that meet a full FIFO are dropped. Samples are
 discarded while the ADC reset or the core reset is asserted. ``adc_clk`` may stop at any time. After 512 empty
-slots (8.9 us) the datapath restarts, and the first sample after the clock resumes is sample 0 of a new stream.
+slots (8.9 us) the datapath restarts and the capture registers are reset. When the clock resumes, the words of
+its first two rising edges are discarded, and the sample taken at the third rising edge is sample 0 of a new
+stream. After a shorter stop the sample held across it is written at the first rising edge, and the stream
+goes on without a restart.
 
 Output port
 ===========
@@ -414,8 +417,9 @@ in the memory table of the specification. A ``STATUS`` bit is set by its event a
 and an event in the same cycle as the clear leaves the bit set. ``event_pending`` is high while the event queue
 holds a record. ``out_irq`` is the registered OR of the ``STATUS`` bits enabled in ``IRQ_MASK``.
 
-A coefficient branch is written as a pair. The write of the low word is staged, and the write of the high word
-commits both halves of the branch at once. While the core reset is asserted, a coefficient access is refused.
+A coefficient branch is written as a pair. The write of the low word is staged in one register shared by all
+branches, and the write of the high word commits that register and the high word to its branch at once. A
+high-word write therefore commits the low word last staged for any branch. While the core reset is asserted, a coefficient access is refused.
 A refused write is dropped, a refused read returns 0, and ``STATUS.access_refused`` is set. The other registers
 are accessible in a core reset. While ``CTRL.coef_loaded`` is 0, no spectrum is valid.
 

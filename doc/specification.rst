@@ -297,7 +297,8 @@ Each domain can be reset alone. No port accepts a transfer while the logic behin
        SPI accesses to the coefficients are refused, ``out_valid`` stays low and popped samples are discarded.
        A restart follows the release.
    * - ADC
-     - ``CTRL.adc_reset``, synchronized into ``clk_adc``
+     - ``CTRL.adc_reset``, or a one-cycle idle pulse after 512 consecutive empty FIFO slots, asserted
+       asynchronously and released through ``reset_sync`` in ``clk_adc``
      - The capture registers are reset and the FIFO write enable is held low, so samples are discarded.
        The FIFO pointers do not move. A restart follows the end of the request.
    * - SPI
@@ -328,6 +329,14 @@ cases:
 * once when ``CTRL.coef_loaded`` changes from 0 to 1,
 * once at the end of an ADC reset request,
 * once after 512 consecutive empty slots (the ADC clock has stopped), and not again until a sample arrives.
+
+While ``adc_clk`` is stopped, the capture registers still hold the last pair, and the first rising edge after
+the clock resumes would write it into the FIFO as the first new sample. The control unit therefore also pulses
+the ADC reset when the FIFO has been empty for 512 consecutive slots (8.9 us at 115 MHz). The reset is asserted
+at once, the capture registers are cleared while the clock is stopped, and the first two rising edges of
+``adc_clk`` after it resumes are spent in the reset synchronizer. The first pair written after a stop is
+therefore taken at the third rising edge. A stop shorter than 512 empty slots causes neither the pulse nor a
+restart, and the pair held across it is written as the next sample.
 
 After a restart the spectra are invalid until the filter history and the FFT delay lines hold only samples taken
 after it. The first valid spectrum writes the Welch, max-hold and floor memories instead of updating them, no

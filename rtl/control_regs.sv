@@ -133,6 +133,8 @@ module control_regs (
   logic        pixel_drops_clk;
 
   logic        hold;
+  logic        adc_idle;
+  logic        adc_reset_request;
   logic        datapath_active;
   logic        detect_window;
   logic        memory_test;
@@ -302,7 +304,16 @@ module control_regs (
   end
 
   assign core_hold = ctrl_core_reset || bist_busy;
-  assign adc_hold = ctrl_adc_reset;
+  // adc reset request, one register ahead of the asynchronous reset of the adc domain
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      adc_reset_request <= 1'b0;
+    end else begin
+      adc_reset_request <= ctrl_adc_reset || adc_idle;
+    end
+  end
+
+  assign adc_hold = adc_reset_request;
   assign detect_en = ctrl_detect_en;
 
   // configuration registers
@@ -477,7 +488,8 @@ module control_regs (
     .smp_i           (smp_i),
     .smp_q           (smp_q),
     .dp_restart      (dp_restart),
-    .datapath_active (datapath_active)
+    .datapath_active (datapath_active),
+    .adc_idle        (adc_idle)
   );
 
   // unit clock enables

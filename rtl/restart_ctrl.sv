@@ -11,7 +11,8 @@ module restart_ctrl (
   output logic [11:0] smp_i,
   output logic [11:0] smp_q,
   output logic        dp_restart,
-  output logic        datapath_active
+  output logic        datapath_active,
+  output logic        adc_idle
 );
 
   // a restart completes a cut spectrum with up to 512 empty items, so the datapath stays active for 544 slots
@@ -24,6 +25,7 @@ module restart_ctrl (
   logic        deliver;
   logic        issue;
   logic [10:0] quiet_slots;
+  logic [9:0]  empty_slots;
 
   // slot decisions in the phase 1 cycle, so that the registered outputs fall on phase 0
   assign restart_ready = restart_pending && !hold;
@@ -75,6 +77,24 @@ module restart_ctrl (
       end
     end
   end
+
+  // slots in a row with the fifo empty, counted apart from quiet_slots because a held datapath discards what it
+  // pops while the adc clock runs
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      empty_slots <= '0;
+    end else if (phase) begin
+      if (!fifo_empty) begin
+        empty_slots <= '0;
+      end else if (empty_slots != RESTART_SLOTS[9:0]) begin
+        empty_slots <= empty_slots + 10'd1;
+      end
+    end
+  end
+
+  // The capture registers keep the last pair while adc_clk is stopped, and the first rising edge after it
+  // resumes would write that pair. A one-cycle pulse resets them once the fifo has been empty for 512 slots.
+  assign adc_idle = phase && fifo_empty && empty_slots == RESTART_SLOTS[9:0] - 10'd1;
 
   assign datapath_active = (quiet_slots < ACTIVE_SLOTS) || restart_ready || dp_restart;
 

@@ -69,9 +69,9 @@ reason = "the pad reset is asserted at once and released through reset_sync in c
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core.u_regs.ctrl_adc_reset"]
+from = ["u_core.u_regs.adc_reset_request"]
 modes = ["func", "mbist"]
-reason = "the ADC reset request of the register file, asserted at once and released through reset_sync in clk_adc"
+reason = "the ADC reset request of the register file and the idle pulse, asserted at once and released through reset_sync in clk_adc"
 
 [[crossing]]
 scheme = "other"

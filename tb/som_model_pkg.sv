@@ -91,6 +91,7 @@ package som_model_pkg;
     int floor_down = 'h10;
     bit detect_en = 1'b1;
     int detect_change_frame[$];
+    int detect_change_item[$];
     bit detect_change_value[$];
     logic [63:0] coef[BINS];
     int coef_change_sample[$];
@@ -146,6 +147,7 @@ package som_model_pkg;
     int merges;
     int pixel_merges;
     int centre_events;
+    int centre_channel_events;
 
     function new();
       for (int k = 0; k < 256; k++) begin
@@ -178,6 +180,7 @@ package som_model_pkg;
       merges = 0;
       pixel_merges = 0;
       centre_events = 0;
+      centre_channel_events = 0;
       parent.push_back(0);
       comp_start.push_back(0);
       comp_last.push_back(0);
@@ -205,10 +208,21 @@ package som_model_pkg;
       touched_before.delete();
     endfunction
 
-    // detection changes take effect from a given frame since the restart
-    function void schedule_detect(int frame_index, bit value);
+    // detection changes take effect from a given frame since the restart, and from a given item of its
+    // spectrum in FFT output order
+    function void schedule_detect(int frame_index, bit value, int item = 0);
       detect_change_frame.push_back(frame_index);
+      detect_change_item.push_back(item);
       detect_change_value.push_back(value);
+    endfunction
+
+    function void apply_detect_changes(int frame_index, int item);
+      while (detect_change_frame.size() > 0 && (detect_change_frame[0] < frame_index
+             || (detect_change_frame[0] == frame_index && detect_change_item[0] <= item))) begin
+        void'(detect_change_frame.pop_front());
+        void'(detect_change_item.pop_front());
+        detect_en = detect_change_value.pop_front();
+      end
     endfunction
 
     function void schedule_coef(int sample, int branch, logic [63:0] word);
@@ -331,10 +345,6 @@ package som_model_pkg;
       som_frame spectrum_frame;
       som_frame hold_frame;
 
-      while (detect_change_frame.size() > 0 && detect_change_frame[0] <= frame_index) begin
-        void'(detect_change_frame.pop_front());
-        detect_en = detect_change_value.pop_front();
-      end
       re = pending_i;
       im = pending_q;
       fft(re, im);
@@ -358,6 +368,7 @@ package som_model_pkg;
         int c;
         c = bitrev9(m);
         detect[c] = 1'b0;
+        apply_detect_changes(frame_index, m);
         if (m >= live_items) begin
           if (spectrum_frame != null)
             spectrum_frame.data[m] = 8'h00;
@@ -457,6 +468,8 @@ package som_model_pkg;
       records.push_back(record);
       if (record.low_channel < 256 && record.high_channel >= 256)
         centre_events++;
+      if (record.low_channel == 256 && record.high_channel == 256)
+        centre_channel_events++;
       comp_open[label] = 1'b0;
     endfunction
 

@@ -65,6 +65,7 @@ module som_tb;
   longint     spectrum_headers[$];
   byte unsigned first_kind = 8'h00;
   int         first_row = -1;
+  longint     first_from = 0;
   longint     window_from_ns = 0;
 
   wire        adc_clk;
@@ -106,6 +107,7 @@ module som_tb;
   );
 
   som_adc_driver u_adc (
+    .rst_n    (rst_n),
     .adc_clk  (adc_clk),
     .adc_data (adc_data)
   );
@@ -123,6 +125,7 @@ module som_tb;
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("test=%s", test));
+    u_adc.core_period_ns = period_ns;
     forever begin
       #(period_ns / 2.0);
       clk_core = ~clk_core;
@@ -158,7 +161,7 @@ module som_tb;
           scoreboard.record_in(item);
       end else begin
         frames_seen++;
-        if (first_row < 0) begin
+        if (first_row < 0 && item.cycle >= first_from) begin
           first_kind = item.bytes[0];
           first_row = int'(item.bytes[1]) | (int'(item.bytes[2]) << 8);
         end
@@ -250,6 +253,13 @@ module som_tb;
     u_spi.write_words(REG_COEF, words);
   endtask
 
+  // one branch while the adc clock is stopped, so that the next sample uses it
+  task automatic write_coefficient(int branch, logic [63:0] word);
+    model.coef[branch] = word;
+    write_reg(REG_COEF + 2 * branch, word[31:0]);
+    write_reg(REG_COEF + 2 * branch + 1, word[63:32]);
+  endtask
+
   // a chip reset, configuration and coefficients, ending with coef_loaded set
   // while the adc clock is stopped, so the next sample is n = 0
   task automatic bring_up(int welch, int scale, int thresh, int up, int down, bit detect, bit load);
@@ -285,6 +295,7 @@ module som_tb;
     port_quiet(1500);
     model.restart();
     scoreboard.end_segment();
+    checking = 1'b0;
   endtask
 
   // the largest LABELS_USED seen while the adc runs
@@ -316,6 +327,23 @@ module som_tb;
     model.frames.delete();
     scoreboard.received.delete();
     scoreboard.row_known = 1'b0;
+  endtask
+
+  // frames whose header leaves from now on count for the first frame
+  function automatic void watch_first_frame();
+    first_row = -1;
+    first_from = cycle;
+  endfunction
+
+  // the first frame after a start must be the spectrum frame of the given row
+  task automatic first_frame_then_segment(string after, int row, som_stimulus stimulus);
+    wait (first_row >= 0);
+    if (first_kind != KIND_SPECTRUM || first_row != row)
+      fail($sformatf("first frame after the %s: kind %0d row %0d, expected a spectrum frame of row %0d",
+                     after, first_kind, first_row, row));
+    realign();
+    if (stimulus != null)
+      run_segment(stimulus, 12);
   endtask
 
   task automatic expect_counters(int frame_drops, int record_drops, int pixel_drops);
@@ -382,8 +410,10 @@ module som_tb;
   endtask
 
   task automatic test_idle();
-    logic [31:0] value;
+    som_stimulus stimulus;
     longint bytes_before;
+    int resets_before;
+    int stops_before;
     bring_up(3, 'h1FF, DETECT_OFFSET, 'h100, 'h80, 1'b1, 1'b0);
 
     // samples flow while coef_loaded is clear, and no spectrum may leave
@@ -391,7 +421,20 @@ module som_tb;
     u_adc.run(6 * BINS);
     cycles(RESTART_CYCLES);
     expect_reg(REG_ROW, 32'h0000_FFFF, 0, "ROW after samples without coefficients");
+    if (u_port.bytes != 0)
+      fail($sformatf("%0d bytes on the port without coefficients", u_port.bytes));
 
+    // traffic that ends on a full-scale pair, which the capture registers hold when the clock stops
+    load_coefficients(COEF_SCALE);
+    set_ctrl(CTRL_COEF_LOADED, 1'b1);
+    cycles(RESTART_CYCLES);
+    stimulus = busy_stimulus(32'h5EED_0014);
+    stimulus.dc_value = 2047;
+    stimulus.dc_first = 13;
+    stimulus.dc_last = 13;
+    run_segment(stimulus, 13);
+
+    // the adc clock stays stopped and the port silent
     window_from_ns = longint'($realtime);
     bytes_before = u_port.bytes;
     for (int i = 0; i < 10; i++) begin
@@ -402,8 +445,22 @@ module som_tb;
     end
     $display("FIGURE window_from_ns %0d", window_from_ns);
     $display("FIGURE window_to_ns %0d", longint'($realtime));
-    if (u_port.bytes != 0)
-      fail($sformatf("%0d bytes on the port without coefficients or samples", u_port.bytes));
+    if (u_port.bytes != bytes_before)
+      fail($sformatf("%0d bytes on the port while the adc clock was stopped", u_port.bytes - bytes_before));
+
+    // after the idle restart the first pair is taken at the third edge, so the model never sees the held
+    // full-scale pair; a short pause later writes its held pair as the next sample
+    resets_before = u_adc.idle_resets;
+    stops_before = u_adc.short_stops;
+    begin_segment(busy_stimulus(32'h5EED_0015));
+    u_adc.run(5 * BINS + 100);
+    cycles(200);
+    u_adc.run(stop_point(13));
+    end_segment();
+    if (u_adc.idle_resets != resets_before + 1 || u_adc.short_stops != stops_before + 1)
+      fail($sformatf("the resumed traffic saw %0d idle resets and %0d short stops, expected one each",
+                     u_adc.idle_resets - resets_before, u_adc.short_stops - stops_before));
+    expect_counters(0, 0, 0);
   endtask
 
   task automatic test_throughput();
@@ -442,16 +499,16 @@ module som_tb;
     // held before the spectrum frame of row 7 and released inside the max-hold
     // frame of row 8: both are dropped whole
     u_adc.start(stop_point(46));
-    wait (u_adc.count >= 5400);
+    wait (u_adc.taken >= 5400);
     out_hold = 1'b1;
-    wait (u_adc.count >= 6400);
+    wait (u_adc.taken >= 6400);
     out_hold = 1'b0;
 
     // held inside the spectrum frame of row 15, which completes, and kept past
     // the event queue's depth
-    wait (u_adc.count >= 9950);
+    wait (u_adc.taken >= 9950);
     out_hold = 1'b1;
-    wait (u_adc.count >= 21000);
+    wait (u_adc.taken >= 21000);
     if (out_irq !== 1'b1)
       fail("out_irq low with frame and record drops unmasked");
     out_hold = 1'b0;
@@ -480,6 +537,7 @@ module som_tb;
     int branch;
     int sample;
     int write_frame;
+    logic [63:0] staged;
 
     // reset values
     reset_chip();
@@ -533,6 +591,17 @@ module som_tb;
     expect_reg(REG_THRESH, 32'hFFFF_FFFF, 32'h40, "THRESH by burst");
     expect_reg(REG_FLOOR_STEP, 32'hFFFF_FFFF, 32'h1234_5678, "FLOOR_STEP after a partial word");
 
+    // an unknown command is ignored up to the end of its transfer
+    begin
+      logic [3:0] nibbles[$];
+      logic [3:0] unused[$];
+      u_spi.header(nibbles, 8'h5A, REG_THRESH);
+      for (int i = 0; i < 8; i++)
+        nibbles.push_back(4'hC);
+      u_spi.transfer(nibbles, nibbles.size(), nibbles.size(), unused);
+    end
+    expect_reg(REG_THRESH, 32'hFFFF_FFFF, 32'h40, "THRESH after an unknown command");
+
     // coefficient access refused during core reset, with status and irq
     set_ctrl(CTRL_CORE_RESET, 1'b1);
     write_reg(REG_COEF + 2, 32'h1111_1111);
@@ -578,12 +647,16 @@ module som_tb;
     write_frame = 8;
     stimulus.quiet_first = (write_frame - 3) * BINS;
     stimulus.quiet_last = write_frame * BINS + BINS - 1;
+
+    // one staging register serves every branch, and the writes come too close
+    // together for a low half each, so one low half is staged ahead for all eight
+    staged = coefficient_word(60, REPLACED_SCALE);
     for (int j = 0; j < 8; j++)
       stimulus.quiet_branch.push_back(60 + 48 * j);
     for (int j = 0; j < 8; j++) begin
       branch = 60 + 48 * j;
       word = coefficient_word(branch, REPLACED_SCALE);
-      model.schedule_coef(write_frame * BINS + branch + 1, branch, word);
+      model.schedule_coef(write_frame * BINS + branch + 1, branch, {word[63:32], staged[31:0]});
     end
     begin_segment(stimulus);
     u_adc.start(stop_point(16));
@@ -592,15 +665,11 @@ module som_tb;
       word = coefficient_word(branch, REPLACED_SCALE);
       sample = write_frame * BINS + branch;
       if (j == 0) begin
-        wait (u_adc.count >= sample - 700);
-        for (int k = 0; k < 8; k++) begin
-          logic [63:0] staged;
-          staged = coefficient_word(60 + 48 * k, REPLACED_SCALE);
-          write_reg(REG_COEF + 2 * (60 + 48 * k), staged[31:0]);
-        end
+        wait (u_adc.taken >= sample - 200);
+        write_reg(REG_COEF + 2 * branch, staged[31:0]);
       end
-      wait (u_adc.count >= sample - 30);
-      if (u_adc.count > sample - 30)
+      wait (u_adc.taken >= sample - 30);
+      if (u_adc.taken > sample - 30)
         fail($sformatf("coefficient write for branch %0d started late", branch));
       #(10.0 + 10.0 * j);
       write_reg(REG_COEF + 2 * branch + 1, word[63:32]);
@@ -610,6 +679,7 @@ module som_tb;
     for (int j = 0; j < 8; j++) begin
       branch = 60 + 48 * j;
       word = coefficient_word(branch, REPLACED_SCALE);
+      expect_reg(REG_COEF + 2 * branch, 32'hFFFF_FFFF, staged[31:0], "COEF low half with its high half");
       expect_reg(REG_COEF + 2 * branch + 1, 32'hFFFF_FFFF, word[63:32], "COEF after a write met its read");
     end
     expect_reg(REG_ROW, 32'h0000_FFFF, model.row - 1, "ROW, the row of the latest spectrum");
@@ -618,6 +688,7 @@ module som_tb;
 
   task automatic test_resets();
     logic [31:0] value;
+    logic [31:0] row_in_reset;
     longint bytes_before;
     bring_up(3, 'h1FF, DETECT_OFFSET, 'h100, 'h80, 1'b1, 1'b1);
 
@@ -657,13 +728,9 @@ module som_tb;
 
     // the coefficients survive, so coef_loaded alone starts the datapath
     configure(3, 'h1FF, DETECT_OFFSET, 'h100, 'h80, 1'b1);
-    first_row = -1;
+    watch_first_frame();
     set_ctrl(CTRL_COEF_LOADED, 1'b1);
-    wait (first_row >= 0);
-    if (first_kind != KIND_SPECTRUM || first_row != 7)
-      fail($sformatf("first frame after the chip reset: kind %0d row %0d", first_kind, first_row));
-    realign();
-    run_segment(busy_stimulus(32'h5EED_0008), 12);
+    first_frame_then_segment("chip reset", 7, busy_stimulus(32'h5EED_0008));
 
     // core reset in traffic
     u_adc.segment(busy_stimulus(32'h5EED_0009), model, 1'b0);
@@ -678,32 +745,28 @@ module som_tb;
     cycles(2000);
     if (u_port.bytes != bytes_before)
       fail("port active during core reset");
-    first_row = -1;
+    watch_first_frame();
     set_ctrl(CTRL_CORE_RESET, 1'b0);
     read_reg(REG_ID, value);
     if (value !== CHIP_ID)
       fail($sformatf("first command after the core reset read ID %08h", value));
-    wait (first_row >= 0);
-    if (first_kind != KIND_SPECTRUM || first_row != 7)
-      fail($sformatf("first frame after the core reset: kind %0d row %0d", first_kind, first_row));
-    realign();
-    run_segment(busy_stimulus(32'h5EED_000A), 12);
+    first_frame_then_segment("core reset", 7, busy_stimulus(32'h5EED_000A));
 
-    // adc reset in traffic: the spectra around it are not live
+    // adc reset in traffic: the spectra around it are not live, and rows go on from the one that the
+    // restart cuts, which ROW gives while the datapath is held
     u_adc.segment(busy_stimulus(32'h5EED_000B), model, 1'b0);
     u_adc.start(1 << 30);
     cycles(9000);
     set_ctrl(CTRL_ADC_RESET, 1'b1);
     cycles(100);
-    first_row = -1;
-    frames_seen = 0;
+    read_reg(REG_ROW, row_in_reset);
+    watch_first_frame();
     set_ctrl(CTRL_ADC_RESET, 1'b0);
     read_reg(REG_ID, value);
     if (value !== CHIP_ID)
       fail($sformatf("first command after the adc reset read ID %08h", value));
-    wait (first_row >= 0 && first_kind == KIND_SPECTRUM && frames_seen >= 1);
-    realign();
-    run_segment(busy_stimulus(32'h5EED_000C), 12);
+    first_frame_then_segment("adc reset", row_in_reset[15:0] + (1 << welch_log2),
+                             busy_stimulus(32'h5EED_000C));
     expect_counters(0, 0, 0);
   endtask
 
@@ -718,9 +781,9 @@ module som_tb;
     scoreboard.allow_record_drops = 1'b1;
     begin_segment(busy_stimulus(32'h5EED_000D));
     u_adc.start(1 << 30);
-    wait (u_adc.count >= 14 * BINS);
+    wait (u_adc.taken >= 14 * BINS);
     out_hold = 1'b1;
-    wait (u_adc.count >= 16 * BINS);
+    wait (u_adc.taken >= 16 * BINS);
     set_ctrl(CTRL_BIST_START, 1'b1);
     ctrl[CTRL_BIST_START] = 1'b0;
     ctrl[CTRL_CORE_RESET] = 1'b1;
@@ -742,11 +805,11 @@ module som_tb;
     if (value[4])
       fail("memory test reports a failure");
     for (int m = 0; m < 12; m++)
-      expect_reg(REG_BIST_RESULT + m, 32'hC000_0000, 32'hC000_0000, $sformatf("BIST_RESULT %0d", m));
+      expect_reg(REG_BIST_RESULT + m, 32'hC000_01FF, 32'hC000_0000, $sformatf("BIST_RESULT %0d", m));
     expect_reg(REG_CTRL, 32'h0000_001B, 32'h5, "CTRL after the memory test");
     cycles(3000);
     for (int m = 0; m < 12; m++)
-      expect_reg(REG_BIST_RESULT + m, 32'hC000_0000, 32'hC000_0000, $sformatf("BIST_RESULT %0d held", m));
+      expect_reg(REG_BIST_RESULT + m, 32'hC000_01FF, 32'hC000_0000, $sformatf("BIST_RESULT %0d held", m));
     if (u_port.bytes > bytes_at_start + 515)
       fail($sformatf("%0d bytes left the port after the memory test started", u_port.bytes - bytes_at_start));
     u_adc.halt();
@@ -770,6 +833,7 @@ module som_tb;
     som_stimulus stimulus;
     logic [31:0] value;
     int peak;
+    int events_before;
     bring_up(3, 'h1FF, DETECT_OFFSET, 'h100, 'h80, 1'b1, 1'b1);
     stimulus = quiet_stimulus(32'h5EED_000F);
     stimulus.noise_amplitude = 40;
@@ -804,6 +868,33 @@ module som_tb;
       fail($sformatf("%0d labels in use, bound %0d", peak, model.label_bound));
     if (model.centre_events == 0)
       fail("stimulus gave no event across the band centre");
+    expect_counters(0, 0, 0);
+
+    // pulses in the centre channel alone, so that rows of both parities hold bin 0 and nothing else.
+    // Detection goes off during a pause late in the first row of the third pulse, while the table is
+    // empty, and the pixel received before must still give its event. It comes on again between pulses.
+    // The adc clock stops just after the first item of the second row of the last pulse, and the restart
+    // must drop that row. Only noise is in the bins near the changes, so their exact items do not matter.
+    stimulus = quiet_stimulus(32'h5EED_0016);
+    stimulus.noise_amplitude = 40;
+    stimulus.add_tone(0, 32, 6, 36, 9, 4);
+    events_before = model.centre_channel_events;
+    begin_segment(stimulus);
+    u_adc.run(27 * BINS + 470);
+    set_ctrl(CTRL_DETECT_EN, 1'b0);
+    model.schedule_detect(26, 1'b0, 470);
+    cycles(300);
+    u_adc.run(31 * BINS + 100);
+    set_ctrl(CTRL_DETECT_EN, 1'b1);
+    model.schedule_detect(30, 1'b1, 100);
+    u_adc.run(u_adc.edges_for(37 * BINS));
+    end_segment();
+
+    // events of one channel make no children, so the restart leaves the table empty
+    expect_reg(REG_LABELS_USED, 32'h0000_00FF, 0, "LABELS_USED after the restart");
+    if (model.centre_channel_events - events_before != 4)
+      fail($sformatf("%0d events in the centre channel alone, expected one for each of four pulses",
+                     model.centre_channel_events - events_before));
     expect_counters(0, 0, 0);
   endtask
 
@@ -840,6 +931,7 @@ module som_tb;
 
   task automatic test_cases();
     som_stimulus stimulus;
+    int first_live_row;
 
     // coefficients loaded while samples already flow: no frame before coef_loaded
     bring_up(3, 'h1FF, DETECT_OFFSET, 'h100, 'h80, 1'b1, 1'b0);
@@ -848,16 +940,16 @@ module som_tb;
     load_coefficients(COEF_SCALE);
     if (u_port.bytes != 0)
       fail("port active before coef_loaded");
-    first_row = -1;
+    watch_first_frame();
     set_ctrl(CTRL_COEF_LOADED, 1'b1);
-    wait (first_row >= 0);
-    if (first_kind != KIND_SPECTRUM || first_row != 7)
-      fail($sformatf("first frame after coef_loaded: kind %0d row %0d", first_kind, first_row));
-    realign();
+    first_frame_then_segment("coefficient load", 7, null);
 
-    // full-scale input without fft scaling: bin 0 is I = Q = -32768
+    // full-scale input without fft scaling: bin 0 is I = Q = -32768, and two
+    // branches with full-scale taps saturate the filter output both ways
     write_reg(REG_FFT_SCALE, 0);
     model.fft_scale = 0;
+    write_coefficient(100, {4{16'h7FFF}});
+    write_coefficient(300, {4{16'h8000}});
     stimulus = new(32'h5EED_0012);
     stimulus.dc_value = -2048;
     stimulus.dc_first = 0;
@@ -865,6 +957,8 @@ module som_tb;
     run_segment(stimulus, 14);
     write_reg(REG_FFT_SCALE, 'h1FF);
     model.fft_scale = 'h1FF;
+    write_coefficient(100, coefficient_word(100, COEF_SCALE));
+    write_coefficient(300, coefficient_word(300, COEF_SCALE));
 
     // detection off and on again under a continuous signal, changed during
     // short pauses of the adc clock that do not restart the datapath
@@ -872,6 +966,7 @@ module som_tb;
     stimulus.add_tone(64, 400, 4, 1 << 20);
     stimulus.add_tone(300, 400, 4, 1 << 20, 6, 3);
     begin_segment(stimulus);
+    first_live_row = model.row;
     u_adc.run(12 * BINS + 767);
     set_ctrl(CTRL_DETECT_EN, 1'b0);
     model.schedule_detect(12, 1'b0);
@@ -880,8 +975,10 @@ module som_tb;
     model.schedule_detect(18, 1'b1);
     u_adc.run(stop_point(28));
     scoreboard.loose_count = 1'b1;
-    scoreboard.ignore_first_row = 12 - 4;
-    scoreboard.ignore_last_row = 18 - 3;
+    // spectrum f gives row first_live_row + f - 3; the rows of spectra 12 and 18 mix both settings, and an
+    // event that the mixed row 18 misses in part starts one row later
+    scoreboard.ignore_first_row = first_live_row + 12 - 4;
+    scoreboard.ignore_last_row = first_live_row + 18 - 2;
     end_segment();
     scoreboard.loose_count = 1'b0;
     expect_counters(0, 0, 0);
@@ -923,7 +1020,7 @@ module som_tb;
       default: fail($sformatf("unknown test %s", test));
     endcase
 
-    failures += u_port.errors + scoreboard.mismatches;
+    failures += u_port.errors + u_adc.errors + scoreboard.mismatches;
     $display("FIGURE cycles %0d", cycle);
     $display("summary %s: %0d frames and %0d records seen, %0d frames and %0d records checked, %0d mismatches, %0d failures, %0d cycles",
              test, frames_seen, records_seen, scoreboard.frames_checked, scoreboard.records_checked,

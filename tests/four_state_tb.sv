@@ -1,11 +1,12 @@
 `timescale 1ns/1ps
 
+// the check script compiles the design and this file alone, so the bench's SPI host comes in by include
+`include "tb/som_spi_host.sv"
+
 module four_state_tb;
 
   localparam real CORE_PERIOD_NS = 8.695;
   localparam real ADC_PERIOD_NS = 20.0;
-  localparam real SPI_HALF_NS = 20.0;
-  localparam real SPI_LAUNCH_NS = 4.0;
   localparam int RESET_CYCLES = 16;
   localparam int SPI_AFTER_RESET = 16;
   localparam int COEF_WORDS = 1024;
@@ -25,10 +26,8 @@ module four_state_tb;
   logic        rst_n;
   logic        adc_clk = 1'b0;
   logic [11:0] adc_data = 12'h000;
-  logic        spi_sclk = 1'b0;
-  logic        spi_cs_n = 1'b1;
-  logic [3:0]  spi_drive = 4'h0;
-  logic        spi_drive_en = 1'b0;
+  wire         spi_sclk;
+  wire         spi_cs_n;
   wire  [3:0]  spi_io;
   wire  [7:0]  out_data;
   wire         out_valid;
@@ -43,8 +42,6 @@ module four_state_tb;
   int          failures = 0;
   int          frames = 0;
   int          valid_bytes = 0;
-
-  assign spi_io = spi_drive_en ? spi_drive : 4'bz;
 
   som_chip dut (
     .adc_data  (adc_data),
@@ -62,6 +59,12 @@ module four_state_tb;
     .out_frame (out_frame),
     .out_clk   (out_clk),
     .out_irq   (out_irq)
+  );
+
+  som_spi_host u_spi (
+    .sclk (spi_sclk),
+    .cs_n (spi_cs_n),
+    .io   (spi_io)
   );
 
   // clocks
@@ -125,72 +128,9 @@ module four_state_tb;
     end
   endfunction
 
-  // spi host
-  // the host launches each nibble just after a rising edge and takes read data just before the next one
-  task automatic spi_transfer(input logic [3:0] send[$], input int edges, input int receive_from,
-                              output logic [3:0] received[$]);
-    received.delete();
-    spi_cs_n = 1'b0;
-    spi_launch(send, 0);
-    #(2 * SPI_HALF_NS);
-    for (int i = 0; i < edges; i++) begin
-      if (i >= receive_from)
-        received.push_back(spi_io);
-      spi_sclk = 1'b1;
-      #(SPI_LAUNCH_NS);
-      spi_launch(send, i + 1);
-      #(SPI_HALF_NS - SPI_LAUNCH_NS);
-      spi_sclk = 1'b0;
-      #(SPI_HALF_NS);
-    end
-    spi_drive_en = 1'b0;
-    spi_cs_n = 1'b1;
-    #(4 * SPI_HALF_NS);
-  endtask
-
-  function automatic void spi_launch(ref logic [3:0] send[$], input int index);
-    spi_drive_en = index < send.size();
-    if (spi_drive_en)
-      spi_drive = send[index];
-  endfunction
-
-  function automatic void spi_header(ref logic [3:0] nibbles[$], input logic [7:0] command,
-                                     input logic [15:0] address);
-    nibbles.push_back(command[7:4]);
-    nibbles.push_back(command[3:0]);
-    for (int i = 3; i >= 0; i--)
-      nibbles.push_back(address[4*i +: 4]);
-  endfunction
-
-  task automatic spi_write_words(input logic [15:0] address, input logic [31:0] words[$]);
-    logic [3:0] nibbles[$];
-    logic [3:0] unused[$];
-    spi_header(nibbles, 8'h02, address);
-    foreach (words[w])
-      for (int i = 7; i >= 0; i--)
-        nibbles.push_back(words[w][4*i +: 4]);
-    spi_transfer(nibbles, nibbles.size(), nibbles.size(), unused);
-  endtask
-
-  task automatic spi_write(input logic [15:0] address, input logic [31:0] value);
-    logic [31:0] words[$];
-    words.push_back(value);
-    spi_write_words(address, words);
-  endtask
-
-  // a read has 6 header nibbles and 8 dummy nibble times before the data
-  task automatic spi_read(input logic [15:0] address, output logic [31:0] value);
-    logic [3:0] nibbles[$];
-    logic [3:0] received[$];
-    spi_header(nibbles, 8'h0B, address);
-    spi_transfer(nibbles, 22, 14, received);
-    for (int i = 0; i < 8; i++)
-      value[4*(7 - i) +: 4] = received[i];
-  endtask
-
   task automatic expect_register(input string name, input logic [15:0] address, input logic [31:0] expected);
     logic [31:0] value;
-    spi_read(address, value);
+    u_spi.read(address, value);
     if (value !== expected) begin
       failures++;
       $display("four-state: %s reads %h, expected %h", name, value, expected);
@@ -215,11 +155,11 @@ module four_state_tb;
     repeat (SPI_AFTER_RESET) @(posedge clk_core);
 
     expect_register("ID", REG_ID, CHIP_ID);
-    spi_write(REG_THRESH, 32'h0000_0025);
+    u_spi.write(REG_THRESH, 32'h0000_0025);
     expect_register("THRESH", REG_THRESH, 32'h0000_0025);
-    spi_write(REG_IRQ_MASK, 32'h0000_007F);
+    u_spi.write(REG_IRQ_MASK, 32'h0000_007F);
     expect_register("IRQ_MASK", REG_IRQ_MASK, 32'h0000_007F);
-    spi_read(REG_STATUS, status);
+    u_spi.read(REG_STATUS, status);
     if ($isunknown(status)) begin
       failures++;
       $display("four-state: STATUS reads %h", status);
@@ -230,8 +170,8 @@ module four_state_tb;
     // every memory but the coefficients still starts unknown
     for (int word = 0; word < COEF_WORDS; word++)
       coefficients.push_back($urandom);
-    spi_write_words(REG_COEF, coefficients);
-    spi_write(REG_CTRL, CTRL_RUN);
+    u_spi.write_words(REG_COEF, coefficients);
+    u_spi.write(REG_CTRL, CTRL_RUN);
     start_cycle = cycle;
 
     wait (cycle >= start_cycle + run_cycles);

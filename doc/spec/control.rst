@@ -199,7 +199,9 @@ Resets
      - none
      - SPI stage, nibble count, address, shift and output registers, output enable
 
-The core reset request is ``CTRL.core_reset`` or a BIST run, and the ADC reset request is ``CTRL.adc_reset``.
+The core reset request is ``CTRL.core_reset`` or a BIST run. The ADC reset request is the register
+``adc_reset_request``, set from ``CTRL.adc_reset`` or from the one-cycle idle pulse that follows 512 consecutive
+empty FIFO slots.
 Each request is combined with ``rst_n`` in front of its synchronizer, which asserts the reset at once and
 releases it after two edges of the domain clock. The ADC reset therefore also asserts while ``adc_clk`` is
 stopped and is released by the first two edges when it runs again.
@@ -244,7 +246,7 @@ Crossings
    * - ``spi_cs_n``
      - ``u_cs_sync``
      - releases the SPI reset once after the chip reset
-   * - ``CTRL.adc_reset``
+   * - ``adc_reset_request``
      - ``u_adc_reset_sync``
      - reset assertion only, release synchronized
    * - ``out_hold``
