@@ -44,7 +44,7 @@ early:
 	signoff run $(config) --early $(FLOW_WORK)/placed.def
 
 ci:
-	signoff run $(config) --only lock,design,bench
+	signoff run $(config) --only lock,design,bench,coverage,mutants
 	$(MAKE) place layout-check
 	$(MAKE) early equiv
 
