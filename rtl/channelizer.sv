@@ -2,6 +2,7 @@ module channelizer (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        phase,
+  input  logic        arith_phase,
   input  logic        restart,
   input  logic        smp_valid,
   input  logic [11:0] smp_i,
@@ -260,11 +261,11 @@ module channelizer (
 
   // I products in phase 0, Q products in phase 1
   // an SPI read in the phase 1 after a sample read replaces coef_word, so the Q products take coef_hold
-  assign coefficients = phase ? coef_hold : coef_word;
-  assign operand[0] = phase ? sample2[23:12] : sample2[11:0];
-  assign operand[1] = phase ? tap1[23:12] : tap1[11:0];
-  assign operand[2] = phase ? tap2[23:12] : tap2[11:0];
-  assign operand[3] = phase ? tap3[23:12] : tap3[11:0];
+  assign coefficients = arith_phase ? coef_hold : coef_word;
+  assign operand[0] = arith_phase ? sample2[23:12] : sample2[11:0];
+  assign operand[1] = arith_phase ? tap1[23:12] : tap1[11:0];
+  assign operand[2] = arith_phase ? tap2[23:12] : tap2[11:0];
+  assign operand[3] = arith_phase ? tap3[23:12] : tap3[11:0];
 
   for (genvar t = 0; t < 4; t++) begin : g_tap
     assign weight[t] = coefficients[16*t +: 16];

@@ -25,6 +25,7 @@ module som_core #(
   logic        clk_spi;
   logic        clk_half;
   logic        phase;
+  logic        arith_phase;
 
   logic        chip_rst_n;
   logic        core_rst_n;
@@ -245,6 +246,17 @@ module som_core #(
     end
   end
 
+  // The multiplier operands are selected by their own copy of the phase, which stays low while the datapath
+  // clocks are stopped, so that stale operands do not switch the multipliers every cycle. It equals the phase
+  // from the second cycle of datapath activity, before any sample reaches a multiplier.
+  always_ff @(posedge clk_core or negedge chip_rst_n) begin
+    if (!chip_rst_n) begin
+      arith_phase <= 1'b0;
+    end else begin
+      arith_phase <= !phase && enable_datapath;
+    end
+  end
+
   sync_2ff u_hold_sync (
     .clk   (clk_core),
     .rst_n (chip_rst_n),
@@ -447,9 +459,10 @@ module som_core #(
 
   // datapath
   channelizer u_channelizer (
-    .clk        (clk_channelizer),
-    .rst_n      (core_rst_n),
-    .phase      (phase),
+    .clk         (clk_channelizer),
+    .rst_n       (core_rst_n),
+    .phase       (phase),
+    .arith_phase (arith_phase),
     .restart    (dp_restart),
     .smp_valid  (smp_valid),
     .smp_i      (smp_i),
@@ -481,7 +494,7 @@ module som_core #(
     .clk        (clk_fft),
     .rst_n      (core_rst_n),
     .scan_en    (scan_en),
-    .phase      (phase),
+    .phase      (arith_phase),
     .restart    (dp_restart),
     .scale      (fft_scale),
     .ch_valid   (ch_valid),

@@ -434,7 +434,9 @@ module som_tb;
     stimulus.dc_last = 13;
     run_segment(stimulus, 13);
 
-    // the adc clock stays stopped and the port silent
+    // The idle restart follows 512 empty slots and keeps the datapath running for 544 more, about 2,100 cycles
+    // in all, so the power window opens once the chip has settled with the adc clock stopped.
+    cycles(4000);
     window_from_ns = longint'($realtime);
     bytes_before = u_port.bytes;
     for (int i = 0; i < 10; i++) begin
