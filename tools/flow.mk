@@ -49,7 +49,7 @@ $(STAMPS)/route: $(STAMPS)/cts flow/route_layers.tcl flow/route_repair.tcl flow/
 	$(input_stamp)
 $(STAMPS)/final: $(STAMPS)/route flow/final_parasitics.tcl FORCE
 	$(input_stamp)
-$(STAMPS)/gds: $(STAMPS)/final flow/seal_ring.py FORCE
+$(STAMPS)/gds: $(STAMPS)/final flow/seal_ring.py flow/metal_fill.py FORCE
 	$(input_stamp)
 
 # netlist
@@ -123,6 +123,13 @@ $(FLOW_RESULTS)/6_final.gds: $(STAMPS)/gds $(FLOW_REPORTS)/6_timing.log
 	  $(KLAYOUT) -n sg13g2 -zz -r flow/seal_ring.py -rd die="$$die" -rd output=$(SEAL_RING_FILE)
 	$(orfs) do-gds
 
+# tiled fill of active, poly and Metal1 to Metal5 to the kit's density rules, on the merged GDS
+$(FLOW_RESULTS)/6_filled.gds: $(FLOW_RESULTS)/6_final.gds
+	rm -f $@
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
+	  $(KLAYOUT) -n sg13g2 -zz -r flow/metal_fill.py -rd input=$< -rd output=$@
+	test -s $@
+
 # targets
 .PHONY: layout-floorplan layout-place layout-cts layout-route layout-final layout-gds layout-views
 .PHONY: layout-check layout-image
@@ -132,13 +139,13 @@ layout-place: $(FLOW_RESULTS)/3_place.odb
 layout-cts: $(FLOW_RESULTS)/4_cts.odb
 layout-route: $(FLOW_RESULTS)/5_route.odb
 layout-final: $(FLOW_REPORTS)/6_timing.log
-layout-gds: $(FLOW_RESULTS)/6_final.gds
+layout-gds: $(FLOW_RESULTS)/6_filled.gds
 
 # hand-off views
 # each corner's Liberty is written in a session of its own, because one with several gives every view the slow
 # corner's clock-to-output.
 VIEWS = $(abspath build/views)
-$(VIEWS)/som_chip.gds: $(FLOW_RESULTS)/6_final.gds
+$(VIEWS)/som_chip.gds: $(FLOW_RESULTS)/6_filled.gds
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
 	for corner in slow fast; do \
@@ -150,7 +157,7 @@ $(VIEWS)/som_chip.gds: $(FLOW_RESULTS)/6_final.gds
 	cp $(FLOW_RESULTS)/6_final.sdc $(VIEWS)/som_chip.sdc
 	cp $(FLOW_RESULTS)/6_final.def $(VIEWS)/som_chip.def
 	for corner in slow fast; do cp $(FLOW_RESULTS)/6_final_$$corner.spef $(VIEWS)/som_chip_$$corner.spef; done
-	cp $(FLOW_RESULTS)/6_final.gds $@
+	cp $(FLOW_RESULTS)/6_filled.gds $@
 
 layout-views: $(VIEWS)/som_chip.gds
 
