@@ -5,7 +5,8 @@ Design review
 The plan was reviewed against the requirements before design work, for faults in normal operation, at limits
 and mode changes, and against its budgets. Findings 1 to 12 were fixed in the plan. A second review of the
 revised plan raised cases 13 to 18, each of which was worked through the plan and holds. Their fixes are part of
-the specification.
+the specification. Cases 19 and 20 were found later, by working the restart rules through the capture
+registers and by the power runs on the routed chip.
 
 .. list-table::
    :header-rows: 1
@@ -150,3 +151,21 @@ the specification.
      - low
      - The power is clamped to 2^31 - 1.
      - ``+test=cases``: full-scale input without FFT scaling, bin 0 at I = Q = -32768 gives the highest code
+   * - 19
+     - While ``adc_clk`` is stopped the capture registers keep the last pair, and the first rising edge after the
+       clock resumes writes it into the FIFO. A sample taken before the idle restart then reaches the first
+       valid spectrum through the third history tap.
+     - medium
+     - After 512 consecutive empty FIFO slots the control unit pulses the ADC reset, which clears the capture
+       registers at once, and the first two edges after the clock resumes are spent in the synchronizer.
+     - ``+test=idle``: a segment ending on a full-scale held pair, a stop past the threshold, and the next
+       spectra checked against a model that never saw the pair
+   * - 20
+     - The spectrum-only budget of 70% of full-load standard-cell power needs detection, labeling and the event
+       queue to take at least 30% of it. On the routed chip they take about 4 mW of 53.5 mW. The channelizer,
+       the FFT, the power and spectral units and their clock trees, which spectra need, take the rest, so closing
+       every gate of the detection path leaves at least 90%.
+     - medium
+     - None within the plan. The gates close as planned, and the limit stays open until the requirement or the
+       workloads are reconsidered.
+     - the project's power script on every routed layout (``spectrum_only_power`` among the open items)

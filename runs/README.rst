@@ -63,6 +63,33 @@ each run that decided something follows the table.
      - 1 edge
      - 0 (router)
      - 1.438 mm2
+   * - 6
+     - commit 8cb5f4b rebuilt from a clean folder
+     - filled GDS, sign-off without bench and DRC
+     - +0.616
+     - 0
+     - +0.006
+     - n/a
+     - 0 (router)
+     - n/a
+   * - 7
+     - ADC idle reset, pad ports timed from their pins
+     - filled GDS
+     - +0.331
+     - 0
+     - -0.037
+     - n/a
+     - 0 (router)
+     - n/a
+   * - 8
+     - run 7 with the routed hold round
+     - filled GDS
+     - +0.118
+     - 0
+     - +0.084
+     - 2 edges
+     - 0 (router)
+     - 1.452 mm2
 
 Records
 -------
@@ -70,3 +97,4 @@ Records
 - ``01_open_labels.rst``: the label table size against the planned cell count
 - ``02_placement.rst``: timing-driven placement
 - ``03_first_route.rst``: the first route to a filled GDS
+- ``04_pin_timing_and_hold_round.rst``: runs 6 to 8, port budgets from the pins and the routed hold round

@@ -4,7 +4,7 @@ design = "design.json"
 [files]
 synth = "build/synth/som_chip.v"
 def = "build/flow/results/ihp-sg13g2/som_chip/base/6_final.def"
-gds = "build/flow/results/ihp-sg13g2/som_chip/base/6_final.gds"
+gds = "build/flow/results/ihp-sg13g2/som_chip/base/6_filled.gds"
 
 # The full run reads the layout's DEF with the platform's LEF alone, so the pad and bond pad views are added to
 # the kit's list here.
