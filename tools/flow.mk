@@ -173,3 +173,5 @@ layout-image: $(FLOW_RESULTS)/6_final.def
 	  $(OPENROAD) -threads 2 -exit -no_init flow/placed_image.tcl
 	DEF_IN=$(FLOW_RESULTS)/6_final.def IMAGE_OUT=$(FLOW_WORK)/routed.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -threads 2 -exit -no_init flow/placed_image.tcl
+	DEF_IN=$(FLOW_RESULTS)/6_final.def IMAGE_OUT=$(abspath doc/layout.png) IMAGE_PIXELS=400 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -threads 2 -exit -no_init flow/placed_image.tcl
