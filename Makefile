@@ -48,9 +48,12 @@ ci:
 	$(MAKE) place layout-check
 	$(MAKE) early equiv
 
+# every own check runs even when an earlier one or the command fails, and any failure fails the target
 signoff: gds
 	$(MAKE) layout-check
-	signoff run $(config)
+	status=0; signoff run $(config) || status=1; \
+	$(MAKE) -k layout-own-checks check-scan check-gating check-four-state check-four-state-netlist || status=1; \
+	exit $$status
 
 # hand-off views
 views: layout-views
