@@ -90,6 +90,15 @@ each run that decided something follows the table.
      - 2 edges
      - 0 (router)
      - 1.452 mm2
+   * - 9
+     - multiplier phase held while idle, tiled fill
+     - filled GDS, whole sign-off
+     - +0.319
+     - 0
+     - +0.092
+     - 5 edges
+     - 0
+     - 1.455 mm2
 
 Records
 -------
@@ -98,3 +107,4 @@ Records
 - ``02_placement.rst``: timing-driven placement
 - ``03_first_route.rst``: the first route to a filled GDS
 - ``04_pin_timing_and_hold_round.rst``: runs 6 to 8, port budgets from the pins and the routed hold round
+- ``05_idle_power_and_fill.rst``: run 9, idle power after traffic, the tiled fill and the whole sign-off
