@@ -407,6 +407,12 @@ Full load is the busy-band workload, with every channel live and pulsed interfer
 Standard-cell power is the total power less the macro and pad power, and the project's power script runs the
 three workloads.
 
+The slot phase toggles every cycle, also while the datapath clocks are stopped. The operand and add or subtract
+selections of the channelizer and twiddle multipliers therefore take ``arith_phase``, which follows the phase
+while the datapath clock runs and stays low otherwise, so that stale operands do not switch the multipliers in
+idle. The spectrum-only limit is not met by this design, because the detector, labeler and event queue take
+less than a tenth of full-load power. The design review gives the figures (case 20).
+
 Floorplan
 =========
 
