@@ -59,3 +59,41 @@ miss. With that item removed, the run was repeated (run 10 in the table). Setup 
 slack +0.092 ns over func, shift and mbist at the three corners, and the project's scripts measured 3.038 ns
 of clock insertion, 0.392 ns of skew and 0.56% of static drop on VDD at 1.25 times full load. The
 spectrum-only power, 93.3% against 70%, stays open (design review case 20).
+
+Run 10 repeated the whole sign-off on the same layout with that item removed (``signoff run
+signoff/som_chip.toml -j 10 --record``, about 45 minutes on 10 cores):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 11 s
+   PASS  structure    7 of 7 items passed, 36 s
+   PASS  bench        16 of 16 items passed, 68 s
+   PASS  antenna      1 of 1 items passed, 92 s
+   PASS  placement    3 of 3 items passed, 95 s
+   PASS  crossings    15 of 15 items passed, 124 s
+   PASS  equiv        6 of 6 items passed, 134 s
+   PASS  coverage     3 of 3 items passed, 138 s
+   PASS  grid         11 of 11 items passed, 163 s
+   PASS  parasitics   3 of 3 items passed, 188 s
+   PASS  electrical   28 of 28 items passed, 192 s
+   PASS  slack        63 of 63 items passed, 201 s
+   PASS  corners      15 of 15 items passed, 210 s
+   PASS  exceptions   3 of 3 items passed, 373 s
+   PASS  clocks       27 of 27 items passed, 373 s
+   PASS  constrained  26 of 26 items passed, 373 s
+   PASS  sdc          31 of 31 items passed, 374 s
+   PASS  gatesim      22 of 22 items passed, 518 s
+   PASS  power        5 of 5 items passed, 961 s
+   PASS  mutants      2 of 2 items passed, 1084 s
+   PASS  macros       27 of 27 items passed, 1135 s
+   PASS  routing      5 of 5 items passed, 1150 s
+   PASS  ir           2 of 2 items passed, 1184 s
+   PASS  rtl          7 of 7 items passed, 1277 s
+   PASS  drc          3 of 3 items passed, 2414 s
+   PASS  lvs          30 of 30 items passed, 2688 s
+   PASS  goals        1 of 1 items passed, 0 s
+   SIGNOFF PASS som_chip: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures are in ``runs/signoff.csv``, which the command writes with ``--record``.

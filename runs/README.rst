@@ -99,6 +99,17 @@ each run that decided something follows the table.
      - 5 edges
      - 0
      - 1.455 mm2
+   * - 10
+     - run 9, whole sign-off again
+     - SIGNOFF PASS
+     - +0.319
+     - 0
+     - +0.092
+     - 5 edges
+     - 0
+     - 1.455 mm2
+
+``signoff.csv`` holds the figures of the last whole sign-off run, written by ``signoff run --record``.
 
 Records
 -------
@@ -107,4 +118,4 @@ Records
 - ``02_placement.rst``: timing-driven placement
 - ``03_first_route.rst``: the first route to a filled GDS
 - ``04_pin_timing_and_hold_round.rst``: runs 6 to 8, port budgets from the pins and the routed hold round
-- ``05_idle_power_and_fill.rst``: run 9, idle power after traffic, the tiled fill and the whole sign-off
+- ``05_idle_power_and_fill.rst``: runs 9 and 10, idle power after traffic, the tiled fill and the whole sign-off
