@@ -3,10 +3,16 @@ foreach lef $::env(LAYOUT_LEFS) {
 }
 read_def $::env(DEF_IN)
 
-# picture of about 800 pixels a side unless IMAGE_PIXELS says otherwise, without the grid over the cells
-set pixels [expr {[info exists ::env(IMAGE_PIXELS)] ? $::env(IMAGE_PIXELS) : 800}]
+# a picture of about 800 pixels a side, and one of 400 where SMALL_IMAGE_OUT names it, without the grid over
+# the cells
 set block [ord::get_db_block]
 set width [expr {double([[$block getDieArea] dx]) / [$block getDbUnitsPerMicron]}]
-save_image -resolution [expr {$width / double($pixels)}] \
-  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  $::env(IMAGE_OUT)
+set pictures [list $::env(IMAGE_OUT) 800]
+if {[info exists ::env(SMALL_IMAGE_OUT)]} {
+  lappend pictures $::env(SMALL_IMAGE_OUT) 400
+}
+foreach {path pixels} $pictures {
+  save_image -resolution [expr {$width / double($pixels)}] \
+    -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    $path
+}
