@@ -171,7 +171,5 @@ layout-check:
 layout-image: $(FLOW_RESULTS)/6_final.def
 	DEF_IN=$(FLOW_WORK)/placed.def IMAGE_OUT=$(FLOW_WORK)/placed.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -threads 2 -exit -no_init flow/placed_image.tcl
-	DEF_IN=$(FLOW_RESULTS)/6_final.def IMAGE_OUT=$(FLOW_WORK)/routed.png QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -threads 2 -exit -no_init flow/placed_image.tcl
-	DEF_IN=$(FLOW_RESULTS)/6_final.def IMAGE_OUT=$(abspath doc/layout.png) IMAGE_PIXELS=400 QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -threads 2 -exit -no_init flow/placed_image.tcl
+	DEF_IN=$(FLOW_RESULTS)/6_final.def IMAGE_OUT=$(FLOW_WORK)/routed.png SMALL_IMAGE_OUT=$(abspath doc/layout.png) \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads 2 -exit -no_init flow/placed_image.tcl
