@@ -110,3 +110,9 @@ load_ff = 10000.0
 [[goal]]
 figure = "bench_max_spectrum_cycles"
 max = 1024
+
+# outline at RTL freeze: the near-square core that 53% starting utilization gives, inside the pad ring
+# (core 2,053 x 2,053 um, die 2,764 x 2,764 um)
+[[goal]]
+figure = "die_area_um2"
+max = 7640000
