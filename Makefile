@@ -9,7 +9,7 @@ synth_dir = build/synth
 netlist = $(abspath $(synth_dir)/som_chip.v)
 config = signoff/som_chip.toml
 
-.PHONY: synth floorplan place cts route gds equiv early early-synth ci signoff views clean check-four-state check-four-state-netlist check-scan check-gating clock-insertion power-workloads ir-map layout-own-checks
+.PHONY: synth floorplan place cts route gds equiv early early-synth ci signoff views clean check-four-state check-four-state-netlist check-scan check-gating clock-insertion power-workloads power-report ir-map layout-own-checks
 
 # synthesis
 synth: $(netlist)
@@ -98,11 +98,21 @@ $(check_dir)/power_%.txt: $(check_dir)/activity/%.saif $(CHECK_DEF)
 power-workloads: $(foreach workload,$(workloads),$(check_dir)/power_$(workload).txt)
 	python3 scripts/power_workloads.py $(check_dir) | tee $(check_dir)/power_workloads.log
 
+# power by unit, FFT stage and clock network for each workload, written to runs/power
+power_dump = build/power_report
+
+$(power_dump)/%.facts.tsv: $(check_dir)/activity/%.saif $(CHECK_DEF)
+	$(check_layout) POWER_WORKLOAD=$* POWER_ACTIVITY=$< POWER_DUMP_DIR=$(power_dump) \
+	  $(OPENROAD) -threads 1 -exit -no_init scripts/power_report.tcl
+
+power-report: $(foreach workload,$(workloads),$(power_dump)/$(workload).facts.tsv)
+	python3 scripts/power_report.py --dump $(power_dump) --out runs/power $(workloads)
+
 ir-map: $(check_dir)/activity/busy_band.saif
 	$(check_layout) POWER_ACTIVITY=$< POWER_RESULT=$(check_dir)/ir_power.txt QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -threads 4 -exit -no_init scripts/ir_map.tcl 2>&1 | tee $(check_dir)/ir_map.log
 
-layout-own-checks: clock-insertion power-workloads ir-map
+layout-own-checks: clock-insertion power-workloads power-report ir-map
 
 clean:
 	rm -rf build/synth build/flow $(EQUIV_DIR) build/views
