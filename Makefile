@@ -108,9 +108,10 @@ $(power_dump)/%.facts.tsv: $(check_dir)/activity/%.saif $(CHECK_DEF)
 power-report: $(foreach workload,$(workloads),$(power_dump)/$(workload).facts.tsv)
 	python3 scripts/power_report.py --dump $(power_dump) --out runs/power $(workloads)
 
+# the maps are captioned only in a session with the GUI, which the script ends itself
 ir-map: $(check_dir)/activity/busy_band.saif
 	$(check_layout) POWER_ACTIVITY=$< POWER_RESULT=$(check_dir)/ir_power.txt QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -threads 4 -exit -no_init scripts/ir_map.tcl 2>&1 | tee $(check_dir)/ir_map.log
+	  $(OPENROAD) -gui -threads 4 -no_init scripts/ir_map.tcl 2>&1 | tee $(check_dir)/ir_map.log
 
 layout-own-checks: clock-insertion power-workloads power-report ir-map
 

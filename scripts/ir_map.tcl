@@ -53,6 +53,12 @@ set dbu [$block getDbUnitsPerMicron]
 set supply 1.2
 set out_dir [file dirname $::env(POWER_RESULT)]
 set worst {}
+
+# A static solve is linear in the load current, so the drop at 1.25 times full-load power is the full-load
+# drop scaled by 1.25.
+set load_factor 1.25
+set limit_pct 2.0
+set die [$block getDieArea]
 foreach {net pin master volts} [list VSS vss sg13g2_IOPadVss 0.0 VDD vdd sg13g2_IOPadVdd $supply] {
   set top_level 0
   set top_wires {}
@@ -130,40 +136,66 @@ foreach {net pin master volts} [list VSS vss sg13g2_IOPadVss 0.0 VDD vdd sg13g2_
   set stream [open $voltage_file]
   gets $stream
   set drop 0.0
+  set worst_node {}
   while {[gets $stream line] >= 0} {
-    set voltage [lindex [split $line ,] end]
-    set drop [expr {max($drop, abs($volts - $voltage))}]
+    set fields [split $line ,]
+    set node_drop [expr {abs($volts - [lindex $fields end])}]
+    if {$node_drop > $drop} {
+      set drop $node_drop
+      set worst_node $fields
+    }
   }
   close $stream
-  lappend worst $net $drop
+  lassign $worst_node instance terminal layer x y
+  lappend worst $net $drop $x $y $instance
+
+  # map of this rail
+  # The map holds the last solution only, so each rail is drawn right after its own solve, on Metal1 where the
+  # cells draw current. The scale gives the full-load drop, and the caption the drop at 1.25 times. Labels can
+  # be drawn only when the tool runs with its GUI (openroad -gui), so without it the map has no caption.
+  set scaled [expr {$drop * $load_factor}]
+  gui::set_heatmap IRDrop Net $net
+  gui::set_heatmap IRDrop Layer Metal1
+  gui::set_heatmap IRDrop ShowLegend 1
+  gui::set_heatmap IRDrop rebuild
+  set die_x0 [expr {[$die xMin] / double($dbu)}]
+  set die_y0 [expr {[$die yMin] / double($dbu)}]
+  if {[gui::enabled]} {
+    set title [format "%s static IR drop at full load (busy_band), scale in mV" $net]
+    set figures [format "worst %.2f mV at + (%.1f, %.1f) um, %.2f mV = %.2f%% of %.2f V at %.2f times, limit %.1f%%" \
+      [expr {$drop * 1e3}] $x $y [expr {$scaled * 1e3}] [expr {100.0 * $scaled / $supply}] $supply $load_factor \
+      $limit_pct]
+    gui::add_label $x $y "+" center white 36
+    gui::add_label [expr {$die_x0 + 20}] [expr {$die_y0 - 65}] $title "bottom left" white 16
+    gui::add_label [expr {$die_x0 + 20}] [expr {$die_y0 - 120}] $figures "bottom left" white 16
+  }
+
+  # a strip below the die holds the caption
+  save_image -area [list $die_x0 [expr {$die_y0 - 140}] [expr {[$die xMax] / double($dbu)}] \
+      [expr {[$die yMax] / double($dbu)}]] -width 1200 \
+    -display_option {{Heat Maps/IR Drop} true} \
+    -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
+    -display_option {Nets/Power false} -display_option {Nets/Ground false} $out_dir/ir_$net.png
+  if {[gui::enabled]} {
+    gui::clear_labels
+  }
 }
 
-# voltage map
-# VDD is solved last because the map shows the last solution, drawn on Metal1 where the cells draw current
-gui::set_heatmap IRDrop Net VDD
-gui::set_heatmap IRDrop Layer Metal1
-gui::set_heatmap IRDrop ShowLegend 1
-save_image -resolution 4.0 -display_option {{Heat Maps/IR Drop} true} \
-  -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
-  -display_option {Nets/Power false} -display_option {Nets/Ground false} $out_dir/ir_map.png
-
-# A static solve is linear in the load current, so the drop at 1.25 times full-load power is the full-load
-# drop scaled by 1.25.
-set load_factor 1.25
-set limit_pct 2.0
 set failed 0
-foreach {net drop} $worst {
+foreach {net drop x y instance} $worst {
   set scaled [expr {$drop * $load_factor}]
   set scaled_pct [expr {100.0 * $scaled / $supply}]
-  puts [format "ir map: %s worst drop %.2f mV at full load, %.2f mV (%.2f%%) at %.2f times, limit %.1f%%" \
-    $net [expr {$drop * 1e3}] [expr {$scaled * 1e3}] $scaled_pct $load_factor $limit_pct]
+  puts [format "ir map: %s worst drop %.2f mV at full load at (%.1f, %.1f) um (%s), %.2f mV (%.2f%%) at %.2f times,\
+    limit %.1f%%" $net [expr {$drop * 1e3}] $x $y $instance [expr {$scaled * 1e3}] $scaled_pct $load_factor \
+    $limit_pct]
   if {$scaled_pct > $limit_pct} {
     puts "ir map: FAIL $net drop over the limit"
     set failed 1
   }
 }
-puts "ir map: voltage map in $out_dir/ir_map.png"
+puts "ir map: voltage maps in $out_dir/ir_VDD.png and $out_dir/ir_VSS.png"
 if {$failed} {
   exit 1
 }
 puts "ir map: PASS"
+exit 0
