@@ -26,6 +26,8 @@ module twiddle_fixed (
   logic signed [17:0] total;
   logic signed [17:0] difference;
   logic signed [17:0] operand;
+  logic signed [17:0] axis_operand;
+  logic signed [17:0] diagonal_operand;
   logic signed [34:0] product;
   logic signed [34:0] rounded_sum;
   logic signed [19:0] rounded;
@@ -56,13 +58,17 @@ module twiddle_fixed (
     endcase
   end
 
+  // each constant product sees the operand only in its own quadrants, so the unused one does not switch
+  assign axis_operand = quadrant == 2'd2 ? operand : 18'sd0;
+  assign diagonal_operand = quadrant[0] ? operand : 18'sd0;
+
   always_ff @(posedge clk) begin
     if (quadrant == 2'd0)
       product <= 35'(operand) <<< 15;
     else if (quadrant == 2'd2)
-      product <= operand * AXIS;
+      product <= axis_operand * AXIS;
     else
-      product <= operand * DIAGONAL;
+      product <= diagonal_operand * DIAGONAL;
   end
 
   // round and saturate

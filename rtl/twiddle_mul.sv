@@ -24,6 +24,8 @@ module twiddle_mul (
   logic               identity;
   logic signed [15:0] operand_a;
   logic signed [15:0] operand_b;
+  logic signed [15:0] multiplicand_a;
+  logic signed [15:0] multiplicand_b;
   logic signed [31:0] product_a;
   logic signed [31:0] product_b;
   logic signed [32:0] combined;
@@ -40,10 +42,11 @@ module twiddle_mul (
     .w_im  (rom_im)
   );
 
+  // an identity sample loads zero factors, so that neither product switches
   always_ff @(posedge clk) begin
     if (index_load) begin
-      factor_re <= rom_re;
-      factor_im <= rom_im;
+      factor_re <= twiddle_index == 8'd0 ? 16'sd0 : rom_re;
+      factor_im <= twiddle_index == 8'd0 ? 16'sd0 : rom_im;
       identity <= twiddle_index == 8'd0;
     end
   end
@@ -52,10 +55,14 @@ module twiddle_mul (
   assign operand_a = phase ? in_im : in_re;
   assign operand_b = phase ? in_re : in_im;
 
+  // identity samples also hold the multiplier inputs at zero
+  assign multiplicand_a = identity ? 16'sd0 : operand_a;
+  assign multiplicand_b = identity ? 16'sd0 : operand_b;
+
   // index 0 passes the sample unchanged, which the rounded 32767 factor would not
   always_ff @(posedge clk) begin
-    product_a <= identity ? 32'(operand_a) <<< 15 : operand_a * factor_re;
-    product_b <= identity ? 32'sd0 : operand_b * factor_im;
+    product_a <= identity ? 32'(operand_a) <<< 15 : multiplicand_a * factor_re;
+    product_b <= identity ? 32'sd0 : multiplicand_b * factor_im;
   end
 
   // round and saturate

@@ -67,7 +67,9 @@ Twiddle factor    32     ``[15:0]`` wr, ``[31:16]`` wi
 
 The factors come from ``rtl/twiddle_rom.sv``, which ``python3 scripts/gen_twiddle.py`` writes and
 ``python3 scripts/gen_twiddle.py --check`` compares. The script fails when a value lies within 1e-6 of a
-rounding tie. Index 0 bypasses the multiplier, since the factor 32767 would not return the sample itself.
+rounding tie. Index 0 bypasses the multiplier, since the factor 32767 would not return the sample itself. For
+index 0 the multiplier inputs are held at zero, and in stages 7 and 8 each constant product takes its operand
+only in its own quadrants, so that products whose result is not used do not switch.
 
 Stage schedule
 --------------
