@@ -29,8 +29,8 @@ module fft_stage_flops #(
   logic                     token_q;
   logic                     tag_q;
   logic                     second_half;
-  logic                     line_clk;
   logic [31:0]              line [LENGTH];
+  logic [31:0]              delayed;
   logic signed [15:0]       result_re;
   logic signed [15:0]       result_im;
   logic signed [15:0]       feedback_re;
@@ -73,24 +73,57 @@ module fft_stage_flops #(
   end
 
   // delay line
-  clock_gate u_line_gate (
-    .clk         (clk),
-    .enable      (advance),
-    .test_enable (scan_en),
-    .gclk        (line_clk)
-  );
+  // Long lines are addressed: each butterfly cycle reads the oldest word and writes the new one in its place,
+  // so only that word is clocked, where a shift register clocks every word in every slot.
+  if (LENGTH >= 4) begin : g_addressed
+    logic [$clog2(LENGTH)-1:0] pointer;
+    logic [LENGTH-1:0]         word_clk;
 
-  always_ff @(posedge line_clk) begin
-    line[0] <= {feedback_im, feedback_re};
-    for (int i = 1; i < LENGTH; i++)
-      line[i] <= line[i-1];
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n)
+        pointer <= '0;
+      else if (advance)
+        pointer <= pointer + 1'b1;
+    end
+
+    for (genvar w = 0; w < LENGTH; w++) begin : g_word
+      clock_gate u_word_gate (
+        .clk         (clk),
+        .enable      (advance && pointer == w),
+        .test_enable (scan_en),
+        .gclk        (word_clk[w])
+      );
+
+      always_ff @(posedge word_clk[w]) begin
+        line[w] <= {feedback_im, feedback_re};
+      end
+    end
+
+    assign delayed = line[pointer];
+  end else begin : g_shifted
+    logic line_clk;
+
+    clock_gate u_line_gate (
+      .clk         (clk),
+      .enable      (advance),
+      .test_enable (scan_en),
+      .gclk        (line_clk)
+    );
+
+    always_ff @(posedge line_clk) begin
+      line[0] <= {feedback_im, feedback_re};
+      for (int i = 1; i < LENGTH; i++)
+        line[i] <= line[i-1];
+    end
+
+    assign delayed = line[LENGTH-1];
   end
 
   fft_butterfly u_butterfly (
     .second_half (second_half),
     .scale       (scale),
-    .delayed_re  (line[LENGTH-1][15:0]),
-    .delayed_im  (line[LENGTH-1][31:16]),
+    .delayed_re  (delayed[15:0]),
+    .delayed_im  (delayed[31:16]),
     .input_re    (in_re),
     .input_im    (in_im),
     .out_re      (result_re),

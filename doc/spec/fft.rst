@@ -107,7 +107,11 @@ an address is read again only ``L`` samples later, so no read can meet a pending
 is needed. ``u_delay2`` is read after every odd sample (the word of the next pair) and written after every
 odd sample with the staged even value.
 
-Stages 4 to 9 shift their delay lines on a clock gated by the butterfly cycle.
+Stages 4 to 7 keep their delay lines in addressed words of flip-flops. A pointer counts butterfly cycles
+modulo ``L``, and in each butterfly cycle the word at the pointer is read and the feedback value is written
+into the same word, behind that word's own clock gate. The word read was written ``L`` butterfly cycles
+earlier, as in a shift register, but only one word is clocked per sample. Stages 8 and 9 (``L`` of 2 and 1)
+shift their delay lines on a clock gated by the butterfly cycle.
 
 Frame alignment, restart and live
 ---------------------------------
