@@ -142,24 +142,63 @@ layout-final: $(FLOW_REPORTS)/6_timing.log
 layout-gds: $(FLOW_RESULTS)/6_filled.gds
 
 # hand-off views
-# each corner's Liberty is written in a session of its own, because one with several gives every view the slow
-# corner's clock-to-output.
+# every view is taken from the final layout, which the filled GDS stands for
 VIEWS = $(abspath build/views)
-$(VIEWS)/som_chip.gds: $(FLOW_RESULTS)/6_filled.gds
-	rm -rf $(VIEWS)
-	mkdir -p $(VIEWS)
-	for corner in slow fast; do \
-	  $(orfs) CORNERS=$$corner do-generate_abstract && \
-	  cp $(FLOW_RESULTS)/som_chip_$$corner.lib $(VIEWS)/ || exit 1; \
-	done
-	cp $(FLOW_RESULTS)/som_chip.lef $(VIEWS)/
-	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/som_chip.v
-	cp $(FLOW_RESULTS)/6_final.sdc $(VIEWS)/som_chip.sdc
-	cp $(FLOW_RESULTS)/6_final.def $(VIEWS)/som_chip.def
-	for corner in slow fast; do cp $(FLOW_RESULTS)/6_final_$$corner.spef $(VIEWS)/som_chip_$$corner.spef; done
-	cp $(FLOW_RESULTS)/6_filled.gds $@
+view_corners = slow fast
+view_modes = func shift mbist
+view_files = som_chip.gds som_chip.lef som_chip.v som_chip.def som_chip.scan_chains \
+  $(foreach corner,$(view_corners),som_chip_$(corner).lib som_chip_$(corner).spef) \
+  $(foreach mode,$(view_modes),sdc/$(mode).sdc)
 
-layout-views: $(VIEWS)/som_chip.gds
+# Liberty of each corner
+# Each corner is written in a session of its own, because one with several gives every view the slow corner's
+# clock-to-output. The abstract step reads its parasitics from 6_final.spef, a name that the flow does not write,
+# so each session runs in a work folder of its own where that name links to the corner's extraction, and the
+# flow's results are only read.
+view_results = $(VIEWS)/work/$*/results/ihp-sg13g2/som_chip/base
+
+$(VIEWS)/som_chip_%.lib: $(FLOW_RESULTS)/6_filled.gds
+	rm -rf $(VIEWS)/work/$*
+	mkdir -p $(view_results)
+	ln -s $(FLOW_RESULTS)/6_final.odb $(view_results)/6_final.odb
+	ln -s $(FLOW_RESULTS)/6_final_$*.spef $(view_results)/6_final.spef
+	cp $(FLOW_RESULTS)/6_final.sdc $(FLOW_RESULTS)/clock_period.txt $(view_results)/
+	$(orfs) WORK_HOME=$(VIEWS)/work/$* CORNERS=$* do-generate_abstract
+	grep -q '^read_spef' $(VIEWS)/work/$*/logs/ihp-sg13g2/som_chip/base/generate_abstract.log \
+	  || { echo "views: the $* Liberty was written without the extracted parasitics"; exit 1; }
+	cp $(view_results)/som_chip_$*.lib $@
+
+# the abstract LEF does not depend on the corner
+$(VIEWS)/som_chip.lef: $(VIEWS)/som_chip_slow.lib
+	cp $(VIEWS)/work/slow/results/ihp-sg13g2/som_chip/base/som_chip.lef $@
+
+# copies of the final layout
+$(VIEWS)/som_chip.gds: $(FLOW_RESULTS)/6_filled.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/som_chip.v: $(FLOW_RESULTS)/6_filled.gds
+	mkdir -p $(@D)
+	cp $(FLOW_RESULTS)/6_final.v $@
+
+$(VIEWS)/som_chip.def: $(FLOW_RESULTS)/6_filled.gds
+	mkdir -p $(@D)
+	cp $(FLOW_RESULTS)/6_final.def $@
+
+$(VIEWS)/som_chip_%.spef: $(FLOW_RESULTS)/6_filled.gds
+	mkdir -p $(@D)
+	cp $(FLOW_RESULTS)/6_final_$*.spef $@
+
+# constraints of each mode, under their own names, because mbist.sdc reads func.sdc from its own folder
+$(VIEWS)/sdc/%.sdc: constraints/%.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+# scan chain order of the hand-off netlist
+$(VIEWS)/som_chip.scan_chains: $(VIEWS)/som_chip.v scripts/scan_chains.py scripts/netlist_reader.py
+	python3 scripts/scan_chains.py $< --order $@
+
+layout-views: $(addprefix $(VIEWS)/,$(view_files))
 
 # checks and pictures in the open tools, from DEF
 layout-check:
