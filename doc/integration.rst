@@ -7,18 +7,430 @@ reads spectra and event records from the east pads and controls the chip over qu
 115 MHz oscillator drives ``clk_core`` at the west end of the south side. Port timing, the SPI protocol and the
 register map are given in the Interface document.
 
-Supplies and pad ring
+Pad ring and bond-out
 =====================
 
 The core runs from 1.2 V and the I/O ring from 3.3 V, and timing is closed at the slow corner of both
-(1.08 V and 3.0 V at 125 C). Six core VDD and VSS pairs feed a core ring on TopMetal1 and TopMetal2, two pairs
-each on the north and east sides and one pair each on the west and south sides, as on the board of the previous
-part. Each side also has one I/O supply pair for its pad drivers. All
-supply pads of one kind must be tied together on the board, because the core ring joins them on the chip and
-the grid is designed for current from all six pairs.
+(1.08 V and 3.0 V at 125 C). The die is 2,764 um square. The pad ring is 355 um deep on each side, with the pad
+cells 180 um deep, their bond pads of 70 um outside them, and the seal ring 70 um beyond. The pads of a side are
+spread evenly between the corner cells, each centred in an equal slot, so that an I/O filler separates any two
+neighbours. The slot pitch is 125 um on the west side, 142 um on the north side, 112 um on the east side and
+425 um on the south side.
 
-The pad ring is 355 um deep on each side, with the pad cells 180 um deep, their bond pads of 70 um outside
-them, and the seal ring 70 um beyond. Unused pad slots hold I/O fillers and corner cells close the ring.
+The table lists the 56 pads as placed in the routed layout. The order counts from the south end on the west and
+east sides and from the west end on the north and south sides. Bond pad centres are in um from the south-west
+corner of the die. Each signal port has a single pin on its bond pad.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 7 22 15 8 24 16
+
+   * - Side
+     - Order
+     - Pad
+     - Signal
+     - Dir
+     - Pad cell
+     - Bond pad x, y
+   * - west
+     - 1
+     - ``u_pad_adc_data_0``
+     - ``adc_data[0]``
+     - in
+     - ``sg13g2_IOPadIn``
+     - 105, 382
+   * - west
+     - 2
+     - ``u_pad_adc_data_1``
+     - ``adc_data[1]``
+     - in
+     - ``sg13g2_IOPadIn``
+     - 105, 507
+   * - west
+     - 3
+     - ``u_pad_adc_data_2``
+     - ``adc_data[2]``
+     - in
+     - ``sg13g2_IOPadIn``
+     - 105, 632
+   * - west
+     - 4
+     - ``u_pad_adc_data_3``
+     - ``adc_data[3]``
+     - in
+     - ``sg13g2_IOPadIn``
+     - 105, 757
+   * - west
+     - 5
+     - ``u_pad_adc_data_4``
+     - ``adc_data[4]``
+     - in
+     - ``sg13g2_IOPadIn``
+     - 105, 882
+   * - west
+     - 6
+     - ``u_pad_adc_data_5``
+     - ``adc_data[5]``
+     - in
+     - ``sg13g2_IOPadIn``
+     - 105, 1007
+   * - west
+     - 7
+     - ``u_pad_iovss_w``
+     - IOVSS
+     - supply
+     - ``sg13g2_IOPadIOVss``
+     - 105, 1132
+   * - west
+     - 8
+     - ``u_pad_vdd_w0``
+     - VDD
+     - supply
+     - ``sg13g2_IOPadVdd``
+     - 105, 1257
+   * - west
+     - 9
+     - ``u_pad_adc_clk``
+     - ``adc_clk``
+     - in
+     - ``sg13g2_IOPadIn``
+     - 105, 1382
+   * - west
+     - 10
+     - ``u_pad_vss_w0``
+     - VSS
+     - supply
+     - ``sg13g2_IOPadVss``
+     - 105, 1507
+   * - west
+     - 11
+     - ``u_pad_iovdd_w``
+     - IOVDD
+     - supply
+     - ``sg13g2_IOPadIOVdd``
+     - 105, 1632
+   * - west
+     - 12
+     - ``u_pad_adc_data_6``
+     - ``adc_data[6]``
+     - in
+     - ``sg13g2_IOPadIn``
+     - 105, 1757
+   * - west
+     - 13
+     - ``u_pad_adc_data_7``
+     - ``adc_data[7]``
+     - in
+     - ``sg13g2_IOPadIn``
+     - 105, 1882
+   * - west
+     - 14
+     - ``u_pad_adc_data_8``
+     - ``adc_data[8]``
+     - in
+     - ``sg13g2_IOPadIn``
+     - 105, 2007
+   * - west
+     - 15
+     - ``u_pad_adc_data_9``
+     - ``adc_data[9]``
+     - in
+     - ``sg13g2_IOPadIn``
+     - 105, 2132
+   * - west
+     - 16
+     - ``u_pad_adc_data_10``
+     - ``adc_data[10]``
+     - in
+     - ``sg13g2_IOPadIn``
+     - 105, 2257
+   * - west
+     - 17
+     - ``u_pad_adc_data_11``
+     - ``adc_data[11]``
+     - in
+     - ``sg13g2_IOPadIn``
+     - 105, 2382
+   * - north
+     - 1
+     - ``u_pad_vdd_n0``
+     - VDD
+     - supply
+     - ``sg13g2_IOPadVdd``
+     - 391, 2659
+   * - north
+     - 2
+     - ``u_pad_vss_n0``
+     - VSS
+     - supply
+     - ``sg13g2_IOPadVss``
+     - 532, 2659
+   * - north
+     - 3
+     - ``u_pad_rst_n``
+     - ``rst_n``
+     - in
+     - ``sg13g2_IOPadIn``
+     - 674, 2659
+   * - north
+     - 4
+     - ``u_pad_test_mode``
+     - ``test_mode``
+     - in
+     - ``sg13g2_IOPadIn``
+     - 816, 2659
+   * - north
+     - 5
+     - ``u_pad_scan_en``
+     - ``scan_en``
+     - in
+     - ``sg13g2_IOPadIn``
+     - 957, 2659
+   * - north
+     - 6
+     - ``u_pad_iovdd_n``
+     - IOVDD
+     - supply
+     - ``sg13g2_IOPadIOVdd``
+     - 1099, 2659
+   * - north
+     - 7
+     - ``u_pad_spi_sclk``
+     - ``spi_sclk``
+     - in
+     - ``sg13g2_IOPadIn``
+     - 1240, 2659
+   * - north
+     - 8
+     - ``u_pad_spi_cs_n``
+     - ``spi_cs_n``
+     - in
+     - ``sg13g2_IOPadIn``
+     - 1382, 2659
+   * - north
+     - 9
+     - ``u_pad_iovss_n``
+     - IOVSS
+     - supply
+     - ``sg13g2_IOPadIOVss``
+     - 1524, 2659
+   * - north
+     - 10
+     - ``u_pad_spi_io_0``
+     - ``spi_io[0]``
+     - inout
+     - ``sg13g2_IOPadInOut16mA``
+     - 1665, 2659
+   * - north
+     - 11
+     - ``u_pad_spi_io_1``
+     - ``spi_io[1]``
+     - inout
+     - ``sg13g2_IOPadInOut16mA``
+     - 1807, 2659
+   * - north
+     - 12
+     - ``u_pad_spi_io_2``
+     - ``spi_io[2]``
+     - inout
+     - ``sg13g2_IOPadInOut16mA``
+     - 1948, 2659
+   * - north
+     - 13
+     - ``u_pad_spi_io_3``
+     - ``spi_io[3]``
+     - inout
+     - ``sg13g2_IOPadInOut16mA``
+     - 2090, 2659
+   * - north
+     - 14
+     - ``u_pad_vdd_n1``
+     - VDD
+     - supply
+     - ``sg13g2_IOPadVdd``
+     - 2232, 2659
+   * - north
+     - 15
+     - ``u_pad_vss_n1``
+     - VSS
+     - supply
+     - ``sg13g2_IOPadVss``
+     - 2373, 2659
+   * - east
+     - 1
+     - ``u_pad_vdd_e0``
+     - VDD
+     - supply
+     - ``sg13g2_IOPadVdd``
+     - 2659, 376
+   * - east
+     - 2
+     - ``u_pad_vss_e0``
+     - VSS
+     - supply
+     - ``sg13g2_IOPadVss``
+     - 2659, 488
+   * - east
+     - 3
+     - ``u_pad_out_irq``
+     - ``out_irq``
+     - out
+     - ``sg13g2_IOPadOut16mA``
+     - 2659, 599
+   * - east
+     - 4
+     - ``u_pad_out_hold``
+     - ``out_hold``
+     - in
+     - ``sg13g2_IOPadIn``
+     - 2659, 711
+   * - east
+     - 5
+     - ``u_pad_out_data_0``
+     - ``out_data[0]``
+     - out
+     - ``sg13g2_IOPadOut16mA``
+     - 2659, 823
+   * - east
+     - 6
+     - ``u_pad_out_data_1``
+     - ``out_data[1]``
+     - out
+     - ``sg13g2_IOPadOut16mA``
+     - 2659, 935
+   * - east
+     - 7
+     - ``u_pad_out_data_2``
+     - ``out_data[2]``
+     - out
+     - ``sg13g2_IOPadOut16mA``
+     - 2659, 1047
+   * - east
+     - 8
+     - ``u_pad_out_data_3``
+     - ``out_data[3]``
+     - out
+     - ``sg13g2_IOPadOut16mA``
+     - 2659, 1158
+   * - east
+     - 9
+     - ``u_pad_iovdd_e``
+     - IOVDD
+     - supply
+     - ``sg13g2_IOPadIOVdd``
+     - 2659, 1270
+   * - east
+     - 10
+     - ``u_pad_out_clk``
+     - ``out_clk``
+     - out
+     - ``sg13g2_IOPadOut16mA``
+     - 2659, 1382
+   * - east
+     - 11
+     - ``u_pad_iovss_e``
+     - IOVSS
+     - supply
+     - ``sg13g2_IOPadIOVss``
+     - 2659, 1494
+   * - east
+     - 12
+     - ``u_pad_out_data_4``
+     - ``out_data[4]``
+     - out
+     - ``sg13g2_IOPadOut16mA``
+     - 2659, 1606
+   * - east
+     - 13
+     - ``u_pad_out_data_5``
+     - ``out_data[5]``
+     - out
+     - ``sg13g2_IOPadOut16mA``
+     - 2659, 1717
+   * - east
+     - 14
+     - ``u_pad_out_data_6``
+     - ``out_data[6]``
+     - out
+     - ``sg13g2_IOPadOut16mA``
+     - 2659, 1829
+   * - east
+     - 15
+     - ``u_pad_out_data_7``
+     - ``out_data[7]``
+     - out
+     - ``sg13g2_IOPadOut16mA``
+     - 2659, 1941
+   * - east
+     - 16
+     - ``u_pad_out_valid``
+     - ``out_valid``
+     - out
+     - ``sg13g2_IOPadOut16mA``
+     - 2659, 2053
+   * - east
+     - 17
+     - ``u_pad_out_frame``
+     - ``out_frame``
+     - out
+     - ``sg13g2_IOPadOut16mA``
+     - 2659, 2165
+   * - east
+     - 18
+     - ``u_pad_vdd_e1``
+     - VDD
+     - supply
+     - ``sg13g2_IOPadVdd``
+     - 2659, 2276
+   * - east
+     - 19
+     - ``u_pad_vss_e1``
+     - VSS
+     - supply
+     - ``sg13g2_IOPadVss``
+     - 2659, 2388
+   * - south
+     - 1
+     - ``u_pad_clk_core``
+     - ``clk_core``
+     - in
+     - ``sg13g2_IOPadIn``
+     - 532, 105
+   * - south
+     - 2
+     - ``u_pad_vdd_s0``
+     - VDD
+     - supply
+     - ``sg13g2_IOPadVdd``
+     - 957, 105
+   * - south
+     - 3
+     - ``u_pad_vss_s0``
+     - VSS
+     - supply
+     - ``sg13g2_IOPadVss``
+     - 1382, 105
+   * - south
+     - 4
+     - ``u_pad_iovdd_s``
+     - IOVDD
+     - supply
+     - ``sg13g2_IOPadIOVdd``
+     - 1807, 105
+   * - south
+     - 5
+     - ``u_pad_iovss_s``
+     - IOVSS
+     - supply
+     - ``sg13g2_IOPadIOVss``
+     - 2232, 105
+
+Six core VDD and VSS pairs feed a core ring on TopMetal1 and TopMetal2, and each side has one I/O supply pair
+for its pad drivers. The two pads of a core pair are neighbours, except on the west side, where ``adc_clk``
+stands between them. The I/O pair stands on either side of ``adc_clk`` and the core pair on the west side, of
+``spi_sclk`` and ``spi_cs_n`` on the north side and of ``out_clk`` on the east side. The south side holds its
+core pair and its I/O pair east of ``clk_core``. All supply pads of one kind must be tied together on the board,
+because the core ring joins them on the chip and the grid is designed for current from all six pairs.
 
 Board loads
 ===========
@@ -46,20 +458,62 @@ Clocks and their sources
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 16 16 68
 
    * - Pad
+     - Frequency
      - Source and use
    * - ``clk_core``
+     - 115 MHz
      - Board oscillator. It must run whenever the chip is reset or used, including for SPI register accesses,
-       because resets are released and SPI words are handled in this domain.
+       because resets are released and SPI words are handled in this domain. The tester drives it at 25 MHz
+       in scan.
    * - ``adc_clk``
+     - 50 MHz
      - Forwarded by the ADC with its data, asynchronous to ``clk_core``. It may stop at any time, and the chip
        then restarts its datapath after 512 empty slots.
    * - ``spi_sclk``
+     - 25 MHz at most
      - From the host, low while ``spi_cs_n`` is high.
    * - ``out_clk``
+     - 57.5 MHz
      - Output, ``clk_core`` divided by two, for the host to capture the output port.
+
+Board timing
+============
+
+Every budget counts from the edge of the port's clock at its own pad, so the chip's clock trees are paid for
+inside it and the board sees the figures below at the pads. The limits are those of the Ports section of the
+Interface document, and the margins that they leave inside the chip are derived in the Budgets section of the
+specification. Inputs are timed with transitions of 1 ns at the pads, and outputs with the board loads above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Ports
+     - Requirement at the pads
+   * - ``adc_data[11:0]``
+     - Each word is valid at most 4.5 ns after the edge of ``adc_clk`` that launches it and does not change
+       before the following edge, which samples it. The sampling edge is the rising edge for I and the falling
+       edge for Q, 10 ns after the launching edge at 50 MHz.
+   * - ``spi_io[3:0]``, ``spi_cs_n`` into the chip
+     - Valid at most 16 ns after the rising edge of ``spi_sclk`` that launches them, and unchanged until the
+       next rising edge, which samples them.
+   * - ``spi_io[3:0]`` from the chip
+     - Each nibble is valid at the pads 16 ns before the rising edge that samples it and holds until that edge.
+       The board delay and the host setup time must fit in those 16 ns.
+   * - ``out_data[7:0]``, ``out_valid``, ``out_frame``
+     - The chip changes them between 0 and 9.39 ns after the rising edge of ``out_clk`` that launches them.
+       The host captures them at the next rising edge, 17.39 ns later, so the trace skew and the host setup
+       time must fit in the remaining 8 ns. The chip gives no hold time beyond the launching edge, so the host
+       hold time must be covered by the traces.
+   * - ``out_irq``
+     - A registered level, sampled by the host at will.
+   * - ``rst_n``, ``out_hold``
+     - Asynchronous. Both pass a synchronizer, and ``rst_n`` is asserted at once.
+   * - ``test_mode``
+     - Static, low in operation.
 
 Reset and bring-up
 ==================
@@ -99,29 +553,146 @@ refused access sets ``STATUS.access_refused``, which the host should check after
 Memory BIST
 ===========
 
-The memory BIST tests all twelve macros at speed in about 45 us. It runs in operation and needs no tester.
+The memory BIST tests all twelve macros at speed in 5,125 core cycles (44.6 us). It is started over SPI in
+operation and needs neither a tester nor ``test_mode``.
 
-#. Write ``CTRL`` with ``bist_start`` set. The core reset is asserted at once and ``coef_loaded`` is cleared, so
-   a frame or record in progress on the output port is cut short and the queued records are lost.
-#. Wait for ``STATUS.bist_done``, polled or through ``out_irq``.
-#. Read ``STATUS.bist_fail`` and, where it is set, ``BIST_RESULT`` 0x0010 to 0x001B for the pass flag and first
-   failing address of each macro. The results are held until the next start.
-#. Clear ``CTRL.core_reset``, reload the coefficients, set ``CTRL.coef_loaded`` and clear the ``STATUS`` bits
-   by writing 1 to them.
+#. Write ``CTRL`` with ``bist_start`` set (0x00000014 keeps detection on). The core reset is asserted at once
+   and ``coef_loaded`` is cleared, so a frame or record in progress on the output port is cut short and the
+   queued records are lost.
+#. Wait for ``STATUS.bist_done``, polled or through ``out_irq`` with bit 3 of ``IRQ_MASK`` set.
+#. Read ``STATUS.bist_fail``. Where it is set, read ``BIST_RESULT`` m at 0x0010 + m, which holds the pass flag
+   of macro m in bit 31 and its first failing address in bits 8 to 0. The macro index m is given in the memory
+   table of the specification.
+#. Clear the ``STATUS`` bits by writing 1 to them, clear ``CTRL.core_reset``, reload the coefficients and set
+   ``CTRL.coef_loaded``.
+
+While a run is in progress the functional inputs reach neither the macros nor the datapath. The BIST enable of
+each macro selects its BIST port, so the functional address, data and strobes are ignored, and the core reset
+holds the datapath units, so ADC samples are popped and discarded, ``out_valid`` stays low and coefficient
+accesses are refused. ``adc_clk``, ``out_hold`` and SPI register accesses may go on during the run. The results
+are held until the next start, and a start during a run begins the run again.
 
 The host should discard a frame shorter than 515 bytes, which only a core reset or a BIST start can leave.
 
 Scan
 ====
 
-Scan uses eight chains balanced to within one flip-flop. The chains are loaded through ``adc_data[7:0]`` and
-unloaded through ``out_data[7:0]``, and ``clk_core`` is the scan clock at 25 MHz.
+Full scan uses eight chains of 1,461 flip-flops each, 11,688 in all. Chain n is loaded through ``adc_data[n]``
+and unloaded through ``out_data[n]``, so scan adds no pads, and ``clk_core`` is the scan clock at 25 MHz. The
+order below is that of the pad map.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 24 24 14 14 14
+
+   * - Chain
+     - Scan input (west order)
+     - Scan output (east order)
+     - Flip-flops
+     - Lock-up latches
+     - Shift cycles
+   * - 0
+     - ``adc_data[0]`` (1)
+     - ``out_data[0]`` (5)
+     - 1,461
+     - 1
+     - 1,460
+   * - 1
+     - ``adc_data[1]`` (2)
+     - ``out_data[1]`` (6)
+     - 1,461
+     - 1
+     - 1,460
+   * - 2
+     - ``adc_data[2]`` (3)
+     - ``out_data[2]`` (7)
+     - 1,461
+     - 1
+     - 1,460
+   * - 3
+     - ``adc_data[3]`` (4)
+     - ``out_data[3]`` (8)
+     - 1,461
+     - 1
+     - 1,460
+   * - 4
+     - ``adc_data[4]`` (5)
+     - ``out_data[4]`` (12)
+     - 1,461
+     - 1
+     - 1,460
+   * - 5
+     - ``adc_data[5]`` (6)
+     - ``out_data[5]`` (13)
+     - 1,461
+     - 1
+     - 1,460
+   * - 6
+     - ``adc_data[6]`` (12)
+     - ``out_data[6]`` (14)
+     - 1,461
+     - 1
+     - 1,460
+   * - 7
+     - ``adc_data[7]`` (13)
+     - ``out_data[7]`` (15)
+     - 1,461
+     - 4
+     - 1,460
+
+Each chain starts with flip-flops that capture on the falling edge of ``adc_clk`` and shift on the falling edge
+of ``clk_core`` in test mode. A lock-up latch, open while ``clk_core`` is low, stands wherever a chain passes
+from the flip-flops of one functional clock to those of another. The head of each chain takes the first bit at
+the falling edge of the cycle in which it is applied, so a chain shifts through in one cycle fewer than it has
+flip-flops. No chain inverts. The figures are those of the routed layout, and the scan chain file gives them
+for the netlist that is handed over.
 
 #. Set ``test_mode`` high and keep it high for the whole test. All clock roots are then ``clk_core``, and
    ``rst_n`` drives the resets directly, so ``adc_clk`` and ``spi_sclk`` are not needed.
 #. Hold ``rst_n`` high, except in patterns that test the reset paths.
-#. Shift with ``scan_en`` high for as many cycles as the longest chain has flip-flops, one eighth of the scan
-   flip-flops rounded up, and capture with ``scan_en`` low.
+#. Shift with ``scan_en`` high for the shift cycles of the table, and capture with ``scan_en`` low. ``scan_en``
+   opens every clock gate while it is high.
 
-The tester timing is the shift-mode budget of the Interface document. The ``spi_io`` pads do not drive in test
-mode. The SRAMs are not in the chains and are tested by the memory BIST with ``test_mode`` low.
+In test mode every input other than ``clk_core`` and ``test_mode``, ``scan_en`` included, must settle within
+10 ns after the rising edge of ``clk_core`` at its pad and must not change before that edge. Every output
+settles within 30 ns after the edge and holds until the next one. Capture runs at the same 25 MHz. The
+``spi_io`` pads do not drive in test mode. The SRAMs are not in the chains and are tested by the memory BIST
+with ``test_mode`` low.
+
+The chain order is handed over with the layout views as ``som_chip.scan_chains``. It holds one header line for
+each chain, with its scan input and output ports and pads, its flip-flops, lock-up latches and shift cycles, and
+whether it inverts. One line follows for each element, from the scan input to the scan output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Field
+     - Content
+   * - chain
+     - chain number, 0 to 7
+   * - position
+     - position of a flip-flop, counted from 0 at the scan input, or ``-`` for a lock-up latch
+   * - edge
+     - ``rise`` or ``fall``, the ``clk_core`` edge on which a flip-flop shifts, or ``low`` or ``high``, the
+       ``clk_core`` level at which a lock-up latch is open
+   * - instance
+     - the instance name in the hand-off netlist
+   * - cell
+     - the kit cell
+
+Open items
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 18 30
+
+   * - Item
+     - Measured
+     - Limit
+     - Note
+   * - spectrum-only standard-cell power
+     - 93.3% of full load
+     - 70% of full load
+     - design review, case 20

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import sys
 
 from netlist_reader import (Graph, NetlistError, find_instance, is_buffer, is_clock_gate, is_flop, is_inverter,
@@ -13,6 +14,24 @@ class ScanError(Exception):
 def pad_output(graph, pad):
     instance = find_instance(graph.netlist, pad)
     return graph.pin_net(instance, "p2c")
+
+
+def pad_port(graph, instance):
+    return graph.netlist.connections(instance).get("pad")
+
+
+# output pad that a scan multiplexer drives, through buffers and delay cells only
+def driven_pad(graph, instance):
+    net = graph.pin_net(instance, "X")
+    for _ in range(100):
+        loads = graph.loads.get(net, [])
+        pads = [load for load, _ in loads if graph.netlist.cell(load).startswith("sg13g2_IOPad")]
+        if len(pads) == 1 and len(loads) == 1:
+            return pads[0]
+        if len(loads) != 1 or not is_buffer(graph.netlist.cell(loads[0][0])):
+            raise ScanError(f"scan output {instance} does not reach exactly one pad")
+        net = graph.pin_net(loads[0][0], "X")
+    raise ScanError(f"scan output {instance} passes too many buffers")
 
 
 # clock edge of every flop in test mode, where the test clock multiplexers select clk_core
@@ -98,6 +117,34 @@ def trace_chain(graph, index):
     return elements, inversions % 2
 
 
+# chain order for the tester, from the scan input to the scan output
+def write_order(path, netlist_path, graph, chains, cycles):
+    netlist = graph.netlist
+    lines = [
+        f"# scan chains of {netlist.name}, written by scripts/scan_chains.py from {os.path.basename(netlist_path)}",
+        "# chain position edge instance cell. Positions count flip-flops from 0 at the scan input, and edge is the",
+        "# clk_core edge that shifts a flip-flop. A lock-up latch takes no position, and its edge is the clk_core",
+        "# level at which it is open.",
+    ]
+    for index, (elements, inverted, stages) in enumerate(chains):
+        scan_in = find_instance(netlist, rf"u_pad_adc_data_{index}")
+        scan_out = driven_pad(graph, find_instance(netlist, rf"u_scan_mux_{index}([./]u_cell)?"))
+        flops = sum(not latch for latch, _ in stages)
+        lines.append(f"chain {index} in {pad_port(graph, scan_in)} {scan_in} out {pad_port(graph, scan_out)} "
+                     f"{scan_out} flops {flops} latches {len(stages) - flops} cycles {cycles[index]} "
+                     f"inverted {inverted}")
+        position = 0
+        for element, (latch, odd) in zip(elements, stages):
+            if latch:
+                edge, place = ("low" if odd else "high"), "-"
+            else:
+                edge, place = ("fall" if odd else "rise"), str(position)
+                position += 1
+            lines.append(f"{index} {place} {edge} {element} {netlist.cell(element)}")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
 # shift cycles
 # time counts half periods, with rising edges at even times and falling edges at odd times. a bit applied after
 # rising edge -1 is sampled at the scan output just before rising edge `cycles`. a flop takes it at its first edge
@@ -119,6 +166,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--chains", type=int, default=8)
     parser.add_argument("--plusargs", help="write the chains' shift cycles and polarity for the testbench")
+    parser.add_argument("--order", help="write every chain's pads, length and order for the tester")
     arguments = parser.parse_args()
 
     try:
@@ -179,6 +227,13 @@ def main():
     if outside:
         faults.append(f"{len(outside)} flops in no chain, first {', '.join(outside[:5])}")
     print(f"scan chains: {len(chained)} flops in {arguments.chains} chains, lengths {min(lengths)} to {max(lengths)}")
+
+    if arguments.order:
+        try:
+            order = [(elements, inverted, stages) for (elements, inverted), (_, _, stages) in zip(traced, chains)]
+            write_order(arguments.order, arguments.netlist, graph, order, cycles)
+        except (NetlistError, ScanError, OSError) as error:
+            faults.append(f"no chain order written, {error}")
 
     if arguments.plusargs:
         with open(arguments.plusargs, "w") as handle:
