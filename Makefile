@@ -9,7 +9,7 @@ synth_dir = build/synth
 netlist = $(abspath $(synth_dir)/som_chip.v)
 config = signoff/som_chip.toml
 
-.PHONY: synth floorplan place cts route gds equiv early early-synth ci signoff views clean check-four-state check-four-state-netlist check-scan check-gating clock-insertion power-workloads power-report ir-map layout-own-checks
+.PHONY: synth floorplan place cts route gds equiv early early-synth ci signoff views clean check-four-state check-four-state-netlist check-scan check-mbist check-gating clock-insertion power-workloads power-report ir-map layout-own-checks
 
 # synthesis
 synth: $(netlist)
@@ -52,7 +52,7 @@ ci:
 signoff: gds
 	$(MAKE) layout-check
 	status=0; signoff run $(config) || status=1; \
-	$(MAKE) -k layout-own-checks check-scan check-gating check-four-state check-four-state-netlist || status=1; \
+	$(MAKE) -k layout-own-checks check-scan check-mbist check-gating check-four-state check-four-state-netlist || status=1; \
 	exit $$status
 
 # hand-off views
@@ -67,6 +67,10 @@ check-four-state-netlist: $(netlist)
 
 check-scan: layout-gds
 	$(SCAN_SHIFT) --def $(FLOW_RESULTS)/6_final.def
+
+# memory BIST on the final netlist, with the kit's memory models and with one stuck cell
+check-mbist: layout-gds
+	tools/checks/mbist_stuck.sh $(FLOW_RESULTS)/6_final.v
 
 check-gating: $(netlist)
 	python3 scripts/clock_gate_share.py $(netlist)

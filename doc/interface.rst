@@ -303,6 +303,13 @@ The word is requested at edge 6 and must be back in ``clk_spi`` two edges before
 ``clk_core`` must run during SPI accesses. The next word of a read is fetched while the current one is shifted
 out.
 
+A write of any register but ``COEF`` is carried out at the fourth rising edge of ``clk_core`` after the rising
+edge of ``spi_sclk`` that samples its last nibble, or at the fifth when that ``spi_sclk`` edge falls within the
+setup and hold window of the synchronizer. The register holds the new value from the ``clk_core`` cycle that
+this edge begins. The detector compares each bin in one cycle, so a write of ``THRESH`` or ``CTRL.detect_en``
+takes effect between two bins of a spectrum, and writes of both that end at the same time take effect at the
+same bin.
+
 Timing
 ------
 

@@ -404,8 +404,10 @@ previous row as empty.
      - none
 
 Full load is the busy-band workload, with every channel live and pulsed interferers filling the event table.
-Standard-cell power is the total power less the macro and pad power, and the project's power script runs the
-three workloads.
+The event table is the label table, and it is filled when all ``OPEN_LABELS`` entries are in use at the busiest
+row while ``PIXEL_DROPS``, ``RECORD_DROPS`` and ``FRAME_DROPS`` stay 0, so that no pixel, record or frame is
+lost. A workload that drops pixels is heavier than full load. Standard-cell power is the total power less the
+macro and pad power, and the project's power script runs the three workloads.
 
 The slot phase toggles every cycle, also while the datapath clocks are stopped. The operand and add or subtract
 selections of the channelizer and twiddle multipliers therefore take ``arith_phase``, which follows the phase
@@ -692,7 +694,9 @@ The self-checking testbench has at most twelve runs, 40 s of simulation in all. 
    * - Run
      - Workload
    * - ``+test=busy_band``
-     - full load, every channel live, pulsed interferers filling the label table, the power workload
+     - full load and the power workload: noise in every channel, two steady tones, and two groups of 62 pulsed
+       interferers, two channels wide, that fill the label table in turn. The run fails unless ``LABELS_USED``
+       reaches ``OPEN_LABELS`` with all drop counters at 0, and it prints ``FIGURE labels_peak N``.
    * - ``+test=idle``
      - ADC clock stopped
    * - ``+test=spectrum_only``

@@ -2,6 +2,19 @@ package som_check_pkg;
 
   import som_model_pkg::*;
 
+  // The labeler and event queue clock gates stay closed while gates_closed is set, which the tests do once
+  // detection is off or the adc clock has stopped and all has drained. Only a bench that binds checks to the
+  // gate cells reads it, and each such check adds the name of its unit to gate_checks.
+  bit gates_closed = 1'b0;
+  string gate_checks[$];
+
+  function automatic bit has_text(string text, string part);
+    for (int i = 0; i + part.len() <= text.len(); i++)
+      if (text.substr(i, i + part.len() - 1) == part)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   class som_port_item;
     byte unsigned bytes[$];
     longint cycle;

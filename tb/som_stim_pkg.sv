@@ -29,11 +29,25 @@ package som_stim_pkg;
     int last_frame;
     int period;
     int duty;
+    int ramp;
 
     function bit active(int frame);
       if (frame < first_frame || frame > last_frame)
         return 1'b0;
       return ((frame - first_frame) % period) < duty;
+    endfunction
+
+    // raised-cosine edges of each pulse, so that a pulse lights no channel beside its own
+    function int amplitude_at(int n);
+      int offset;
+      int distance;
+      if (ramp == 0)
+        return amplitude;
+      offset = ((n / BINS - first_frame) % period) * BINS + n % BINS;
+      distance = offset < duty * BINS - 1 - offset ? offset : duty * BINS - 1 - offset;
+      if (distance >= ramp)
+        return amplitude;
+      return $rtoi(amplitude * (0.5 - 0.5 * $cos(3.14159265358979323846 * (distance + 0.5) / ramp)) + 0.5);
     endfunction
   endclass
 
@@ -82,7 +96,7 @@ package som_stim_pkg;
     endfunction
 
     function void add_tone(int bin, int amplitude, int first_frame, int last_frame,
-                           int period = 1, int duty = 1, int phase = 0);
+                           int period = 1, int duty = 1, int phase = 0, int ramp = 0);
       som_tone tone;
       tone = new();
       tone.bin = bin & 511;
@@ -92,12 +106,14 @@ package som_stim_pkg;
       tone.last_frame = last_frame;
       tone.period = period;
       tone.duty = duty;
+      tone.ramp = ramp;
       tones.push_back(tone);
     endfunction
 
     function void sample(int n, output int sample_i, output int sample_q);
       int frame;
       int amplitude;
+      int level;
       int index;
       longint sum_i;
       longint sum_q;
@@ -109,8 +125,9 @@ package som_stim_pkg;
         if (!tones[t].active(frame))
           continue;
         index = (tones[t].bin * (n % BINS) + tones[t].phase) & 511;
-        sum_i += (longint'(tones[t].amplitude) * cosine[index]) >>> 15;
-        sum_q += (longint'(tones[t].amplitude) * cosine[(index - 128) & 511]) >>> 15;
+        level = tones[t].amplitude_at(n);
+        sum_i += (longint'(level) * cosine[index]) >>> 15;
+        sum_q += (longint'(level) * cosine[(index - 128) & 511]) >>> 15;
       end
       if (frame >= dc_first && frame <= dc_last) begin
         sum_i = dc_value;

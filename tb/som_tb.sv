@@ -46,6 +46,7 @@ module som_tb;
   // decide the label count while the floor settles after a restart
   localparam int DETECT_OFFSET = 40;
   localparam int OPEN_LABELS = 64;
+  localparam int FULL_LOAD_PULSES = 62;
 
   real        period_ns = 8.695;
   string      test = "busy_band";
@@ -67,6 +68,8 @@ module som_tb;
   int         first_row = -1;
   longint     first_from = 0;
   longint     window_from_ns = 0;
+  bit         capturing = 1'b0;
+  logic [63:0] captured[$];
 
   wire        adc_clk;
   wire [11:0] adc_data;
@@ -159,6 +162,9 @@ module som_tb;
         records_seen++;
         if (checking)
           scoreboard.record_in(item);
+        if (capturing)
+          captured.push_back({item.bytes[8], item.bytes[7], item.bytes[6], item.bytes[5],
+                              item.bytes[4], item.bytes[3], item.bytes[2], item.bytes[1]});
       end else begin
         frames_seen++;
         if (first_row < 0 && item.cycle >= first_from) begin
@@ -298,12 +304,12 @@ module som_tb;
     checking = 1'b0;
   endtask
 
-  // the largest LABELS_USED seen while the adc runs
+  // the largest LABELS_USED seen while the adc runs, read about every 500 cycles
   task automatic watch_labels(output int peak);
     logic [31:0] value;
     peak = 0;
     while (u_adc.running) begin
-      cycles(2000);
+      cycles(400);
       read_reg(REG_LABELS_USED, value);
       if (value[7:0] > peak)
         peak = value[7:0];
@@ -355,7 +361,7 @@ module som_tb;
 
   // stimuli
 
-  // pulsed interferers, 48 of them under full load
+  // staggered pulsed interferers
   function automatic som_stimulus busy_stimulus(int unsigned seed, int tones = 13);
     som_stimulus stimulus;
     stimulus = new(seed);
@@ -364,6 +370,30 @@ module som_tb;
     stimulus.loud_factor = 4;
     for (int t = 0; t < tones; t++)
       stimulus.add_tone(3 + (BINS / tones) * t, 150 + 25 * (t % 5), 4 + (t % 4), 1 << 20, 4, 1, t * 37);
+    stimulus.add_tone(100, 900, 4, 1 << 20);
+    stimulus.add_tone(-60, 700, 4, 1 << 20);
+    return stimulus;
+  endfunction
+
+  // Full load: two groups of 62 pulsed interferers, each two channels wide, and two steady tones. A group
+  // pulses for four frames in every eight with raised-cosine edges, so its pulses light their own channels
+  // and no others, and the second group fills the channels halfway between and pulses four frames later.
+  // Each group fills the label table in the middle row of its pulses, and the row between the pulses of the two
+  // groups holds only the steady tones.
+  function automatic som_stimulus full_load_stimulus(int unsigned seed);
+    som_stimulus stimulus;
+    int bin;
+    stimulus = new(seed);
+    stimulus.noise_amplitude = 70;
+    stimulus.loud_frames = 2;
+    stimulus.loud_factor = 4;
+    for (int t = 0; t < FULL_LOAD_PULSES; t++)
+      for (int w = 0; w < 2; w++) begin
+        bin = 3 + (BINS * t) / FULL_LOAD_PULSES + w;
+        stimulus.add_tone(bin, 60, 6, 1 << 20, 8, 4, (37 * t + 101 * w) & 511, 2 * BINS);
+        stimulus.add_tone(bin + BINS / FULL_LOAD_PULSES / 2, 60, 10, 1 << 20, 8, 4, (53 * t + 101 * w) & 511,
+                          2 * BINS);
+      end
     stimulus.add_tone(100, 900, 4, 1 << 20);
     stimulus.add_tone(-60, 700, 4, 1 << 20);
     return stimulus;
@@ -384,16 +414,16 @@ module som_tb;
     int peak;
     bring_up(3, 'h1FF, DETECT_OFFSET, 'h100, 'h80, 1'b1, 1'b1);
     window_from_ns = longint'($realtime);
-    begin_segment(busy_stimulus(32'h5EED_0001, 48));
+    begin_segment(full_load_stimulus(32'h5EED_0001));
     u_adc.start(stop_point(32));
     watch_labels(peak);
     end_segment();
     $display("FIGURE window_from_ns %0d", window_from_ns);
     $display("FIGURE window_to_ns %0d", longint'($realtime));
-    $display("model: %0d rows, %0d pixels, %0d merges, label bound %0d at row %0d",
-             model.rows_done, model.pixels, model.merges, model.label_bound, model.label_bound_row);
+    $display("model: %0d rows, %0d pixels, %0d merges, %0d labels in use at most",
+             model.rows_done, model.pixels, model.merges, model.label_estimate);
     $display("FIGURE labels_peak %0d", peak);
-    if (peak < OPEN_LABELS / 2)
+    if (peak < OPEN_LABELS)
       fail($sformatf("at most %0d of %0d labels in use under full load", peak, OPEN_LABELS));
     expect_counters(0, 0, 0);
   endtask
@@ -401,7 +431,14 @@ module som_tb;
   task automatic test_spectrum_only();
     bring_up(3, 'h1FF, DETECT_OFFSET, 'h100, 'h80, 1'b0, 1'b1);
     window_from_ns = longint'($realtime);
-    run_segment(busy_stimulus(32'h5EED_0002), 24);
+    begin_segment(busy_stimulus(32'h5EED_0002));
+    u_adc.start(stop_point(24));
+
+    // the restart of the bring-up has been scanned and swept, and no other comes before the adc stops
+    gates_closed = 1'b1;
+    wait (!u_adc.running);
+    gates_closed = 1'b0;
+    end_segment();
     $display("FIGURE window_from_ns %0d", window_from_ns);
     $display("FIGURE window_to_ns %0d", longint'($realtime));
     if (records_seen != 0)
@@ -439,12 +476,14 @@ module som_tb;
     cycles(4000);
     window_from_ns = longint'($realtime);
     bytes_before = u_port.bytes;
+    gates_closed = 1'b1;
     for (int i = 0; i < 10; i++) begin
       cycles(2000);
       expect_reg(REG_ID, 32'hFFFF_FFFF, CHIP_ID, "ID while idle");
       expect_reg(REG_STATUS, 32'h0000_003F, 0, "STATUS while idle");
       expect_reg(REG_THRESH, 32'h0000_00FF, DETECT_OFFSET, "THRESH while idle");
     end
+    gates_closed = 1'b0;
     $display("FIGURE window_from_ns %0d", window_from_ns);
     $display("FIGURE window_to_ns %0d", longint'($realtime));
     if (u_port.bytes != bytes_before)
@@ -686,6 +725,120 @@ module som_tb;
     end
     expect_reg(REG_ROW, 32'h0000_FFFF, model.row - 1, "ROW, the row of the latest spectrum");
     expect_counters(0, 0, 0);
+    check_write_timing();
+  endtask
+
+  // In one row detection is closed over a span of items by two CTRL writes, and in the row eight spectra later
+  // by two THRESH writes made at the same sample counts and core cycles. Every register write takes effect in
+  // the same cycle, so both rows must hold the same pixels. The adc clock is two core periods, so the rows repeat
+  // cycle for cycle, and the two writes lie an odd number of cycles apart, so one of them ends in each cycle of a
+  // slot. THRESH is 255 outside a wider span of both rows, so only these two rows can hold pixels.
+  localparam int TIMING_FRAME = 8;
+  localparam int TIMING_REPEAT = 8;
+  localparam int TIMING_ITEM = 100;
+  localparam int TIMING_SPAN = 48;
+  localparam int TIMING_LIT = 4;
+
+  // a write started this many samples ahead of an item takes effect near the comparison of that item
+  localparam int TIMING_LEAD = 8;
+
+  task automatic write_after(int sample, int delay, logic [15:0] address, logic [31:0] value);
+    if (u_adc.taken >= sample)
+      fail($sformatf("write of register %04h for sample %0d started late", address, sample));
+    wait (u_adc.taken >= sample);
+    @(posedge clk_core);
+    cycles(delay);
+    write_reg(address, value);
+  endtask
+
+  function automatic bit timing_lit(int item);
+    return (item >= TIMING_ITEM - TIMING_LIT && item < TIMING_ITEM + TIMING_LIT)
+        || (item >= TIMING_ITEM + TIMING_SPAN - TIMING_LIT && item < TIMING_ITEM + TIMING_SPAN + TIMING_LIT);
+  endfunction
+
+  task automatic check_write_timing();
+    som_stimulus stimulus;
+    int base;
+    int rows[$];
+    bit seen[int][int];
+    int leading[2];
+    int trailing[2];
+
+    // four-frame tones that end with the spectrum of each timed row, on the items on both sides of each write
+    write_reg(REG_THRESH, 255);
+    stimulus = quiet_stimulus(32'h5EED_0017);
+    stimulus.noise_amplitude = 40;
+    for (int m = 0; m < BINS; m++)
+      if (timing_lit(m))
+        stimulus.add_tone(bitrev9(m), 100, TIMING_FRAME - 3, TIMING_FRAME + TIMING_REPEAT, TIMING_REPEAT, 4,
+                          (m * 37) & 511);
+
+    u_adc.period_ns = 2.0 * period_ns;
+    u_adc.segment(stimulus, model, 1'b0);
+    captured.delete();
+    capturing = 1'b1;
+    u_adc.start(stop_point(TIMING_FRAME + TIMING_REPEAT + 3));
+
+    // the items of spectrum f are compared while the samples of frame f + 1 arrive
+    for (int r = 0; r < 2; r++) begin
+      base = (TIMING_FRAME + 1 + r * TIMING_REPEAT) * BINS + TIMING_ITEM - 1 - TIMING_LEAD;
+      write_after(base - TIMING_SPAN - 4, 0, REG_THRESH, DETECT_OFFSET);
+      if (r == 0) begin
+        write_after(base, 0, REG_CTRL, ctrl & ~(1 << CTRL_DETECT_EN));
+        write_after(base + TIMING_SPAN, 1, REG_CTRL, ctrl);
+      end else begin
+        write_after(base, 0, REG_THRESH, 255);
+        write_after(base + TIMING_SPAN, 1, REG_THRESH, DETECT_OFFSET);
+      end
+      write_after(base + 2 * TIMING_SPAN, 0, REG_THRESH, 255);
+    end
+    wait (!u_adc.running);
+    cycles(RESTART_CYCLES);
+    port_quiet(1500);
+    capturing = 1'b0;
+    u_adc.period_ns = 20.0;
+    write_reg(REG_THRESH, DETECT_OFFSET);
+
+    // single pixels, in one row for each register
+    foreach (captured[r]) begin
+      logic [63:0] word;
+      word = captured[r];
+      if (word[63:48] != word[47:32] || word[31:23] != word[22:14] || word[13:0] != 1) begin
+        fail($sformatf("record %016h is not a single pixel", word));
+        continue;
+      end
+      if (!seen.exists(word[63:48]))
+        rows.push_back(word[63:48]);
+      seen[word[63:48]][bitrev9(word[31:23] ^ 256)] = 1'b1;
+    end
+    if (rows.size() != 2 || rows[1] - rows[0] != TIMING_REPEAT) begin
+      fail($sformatf("pixels in %0d rows around the timed writes, expected two rows %0d apart", rows.size(),
+                     TIMING_REPEAT));
+      return;
+    end
+    for (int m = 0; m < BINS; m++)
+      if (seen[rows[0]].exists(m) != seen[rows[1]].exists(m))
+        fail($sformatf("item %0d is %0s pixel in row %0d (CTRL writes) and %0s pixel in row %0d (THRESH writes)",
+                       m, seen[rows[0]].exists(m) ? "a" : "no", rows[0], seen[rows[1]].exists(m) ? "a" : "no",
+                       rows[1]));
+
+    // each write must fall among the lit items, or the rows would agree whatever the timing
+    for (int w = 0; w < 2; w++) begin
+      leading[w] = 0;
+      trailing[w] = 0;
+      for (int m = 0; m < BINS; m++) begin
+        if (seen[rows[w]].exists(m) && !timing_lit(m))
+          fail($sformatf("item %0d is a pixel in row %0d without a tone", m, rows[w]));
+        if (seen[rows[w]].exists(m) && m < TIMING_ITEM + TIMING_LIT)
+          leading[w]++;
+        if (seen[rows[w]].exists(m) && m >= TIMING_ITEM + TIMING_LIT)
+          trailing[w]++;
+      end
+      $display("row %0d: %0d of %0d lit items detected before the first write, %0d of %0d after the second",
+               rows[w], leading[w], 2 * TIMING_LIT, trailing[w], 2 * TIMING_LIT);
+      if (leading[w] == 0 || leading[w] == 2 * TIMING_LIT || trailing[w] == 0 || trailing[w] == 2 * TIMING_LIT)
+        fail($sformatf("a timed write of row %0d took effect outside its lit items", rows[w]));
+    end
   endtask
 
   task automatic test_resets();
@@ -772,16 +925,41 @@ module som_tb;
     expect_counters(0, 0, 0);
   endtask
 
-  task automatic test_mbist();
+  // BIST_RESULT of every macro after a run, with one macro failing at one address or none failing
+  task automatic expect_bist_results(int failing, int address, string when);
+    logic [31:0] value;
+    string line;
+    line = "";
+    for (int m = 0; m < 12; m++) begin
+      read_reg(REG_BIST_RESULT + m, value);
+      if (!value[30])
+        line = {line, $sformatf(" %0d:not-done", m)};
+      else if (value[31])
+        line = {line, $sformatf(" %0d:pass", m)};
+      else
+        line = {line, $sformatf(" %0d:fail@%0d", m, value[8:0])};
+      if ((value & 32'hC000_01FF) !== (m == failing ? 32'h4000_0000 | address : 32'hC000_0000))
+        fail($sformatf("BIST_RESULT %0d %s reads %08h, expected %s", m, when, value,
+                       m == failing ? $sformatf("a failure at address %0d", address) : "a pass"));
+    end
+    $display("BIST_RESULT %s:%s", when, line);
+  endtask
+
+  // With failing at -1 every macro must pass. Otherwise the simulation model of that macro holds a stuck bit
+  // at the given address, which must be the only failure, and the datapath then runs unchecked on it.
+  task automatic test_mbist(int failing = -1, int address = 0);
     logic [31:0] value;
     longint bytes_at_start;
     int polls;
     bring_up(3, 'h1FF, DETECT_OFFSET, 'h100, 'h80, 1'b1, 1'b1);
 
-    // records wait under out_hold while the memory test starts
+    // records wait under out_hold while the memory test starts, and a faulty memory leaves them unchecked
     scoreboard.allow_frame_drops = 1'b1;
     scoreboard.allow_record_drops = 1'b1;
-    begin_segment(busy_stimulus(32'h5EED_000D));
+    if (failing < 0)
+      begin_segment(busy_stimulus(32'h5EED_000D));
+    else
+      u_adc.segment(busy_stimulus(32'h5EED_000D), model, 1'b0);
     u_adc.start(1 << 30);
     wait (u_adc.taken >= 14 * BINS);
     out_hold = 1'b1;
@@ -804,14 +982,12 @@ module som_tb;
     end
     if (!value[3])
       fail("memory test never finished");
-    if (value[4])
-      fail("memory test reports a failure");
-    for (int m = 0; m < 12; m++)
-      expect_reg(REG_BIST_RESULT + m, 32'hC000_01FF, 32'hC000_0000, $sformatf("BIST_RESULT %0d", m));
+    if (value[4] != (failing >= 0))
+      fail(failing >= 0 ? "memory test reports no failure" : "memory test reports a failure");
+    expect_bist_results(failing, address, "after the run");
     expect_reg(REG_CTRL, 32'h0000_001B, 32'h5, "CTRL after the memory test");
     cycles(3000);
-    for (int m = 0; m < 12; m++)
-      expect_reg(REG_BIST_RESULT + m, 32'hC000_01FF, 32'hC000_0000, $sformatf("BIST_RESULT %0d held", m));
+    expect_bist_results(failing, address, "held");
     if (u_port.bytes > bytes_at_start + 515)
       fail($sformatf("%0d bytes left the port after the memory test started", u_port.bytes - bytes_at_start));
     u_adc.halt();
@@ -819,7 +995,7 @@ module som_tb;
     model.records.delete();
     scoreboard.received.delete();
 
-    // cleared state, new coefficients, checked spectra
+    // cleared state, new coefficients, checked spectra unless a memory is faulty
     scoreboard.allow_frame_drops = 1'b0;
     scoreboard.allow_record_drops = 1'b0;
     set_ctrl(CTRL_CORE_RESET, 1'b0);
@@ -827,8 +1003,28 @@ module som_tb;
     load_coefficients(COEF_SCALE);
     set_ctrl(CTRL_COEF_LOADED, 1'b1);
     cycles(RESTART_CYCLES);
-    run_segment(busy_stimulus(32'h5EED_000E), 14);
-    expect_reg(REG_STATUS, 32'h0000_0008, 32'h8, "STATUS bist_done held");
+    if (failing < 0) begin
+      run_segment(busy_stimulus(32'h5EED_000E), 14);
+    end else begin
+      u_adc.segment(busy_stimulus(32'h5EED_000E), model, 1'b0);
+      u_adc.run(stop_point(14));
+      cycles(RESTART_CYCLES);
+      port_quiet(1500);
+      expect_bist_results(failing, address, "after traffic");
+    end
+    expect_reg(REG_STATUS, 32'h0000_0018, failing >= 0 ? 32'h18 : 32'h8, "STATUS bist_done and bist_fail held");
+  endtask
+
+  // the stuck bit comes from a memory model that this run is built with, and the plusargs name its macro
+  task automatic test_mbist_stuck();
+    int failing;
+    int address;
+    if (!$value$plusargs("stuck_macro=%d", failing) || !$value$plusargs("stuck_address=%d", address)
+        || failing < 0 || failing >= 12) begin
+      fail("mbist_stuck needs +stuck_macro=M (0 to 11) and +stuck_address=A");
+      return;
+    end
+    test_mbist(failing, address);
   endtask
 
   task automatic test_labeler();
@@ -989,6 +1185,7 @@ module som_tb;
   // run
 
   initial begin
+    int expected_checks;
     model = new();
     scoreboard = new(model);
 
@@ -1015,6 +1212,7 @@ module som_tb;
       "registers": test_registers();
       "resets": test_resets();
       "mbist": test_mbist();
+      "mbist_stuck": test_mbist_stuck();
       "port_hold": test_port_hold();
       "labeler": test_labeler();
       "table_full": test_table_full();
@@ -1022,6 +1220,13 @@ module som_tb;
       default: fail($sformatf("unknown test %s", test));
     endcase
 
+    if (gate_checks.size() == 0)
+      $display("clock gate checks: not bound");
+    else
+      foreach (gate_checks[g])
+        $display("clock gate check bound to the %s gate", gate_checks[g]);
+    if ($value$plusargs("gate_checks=%d", expected_checks) && gate_checks.size() != expected_checks)
+      fail($sformatf("%0d clock gate checks bound, expected %0d", gate_checks.size(), expected_checks));
     failures += u_port.errors + u_adc.errors + scoreboard.mismatches;
     $display("FIGURE cycles %0d", cycle);
     $display("summary %s: %0d frames and %0d records seen, %0d frames and %0d records checked, %0d mismatches, %0d failures, %0d cycles",
