@@ -29,7 +29,6 @@ module fft_stage_flops #(
   logic                     token_q;
   logic                     tag_q;
   logic                     second_half;
-  logic [31:0]              line [LENGTH];
   logic [31:0]              delayed;
   logic signed [15:0]       result_re;
   logic signed [15:0]       result_im;
@@ -78,6 +77,7 @@ module fft_stage_flops #(
   if (LENGTH >= 4) begin : g_addressed
     logic [$clog2(LENGTH)-1:0] pointer;
     logic [LENGTH-1:0]         word_clk;
+    logic [31:0]               line [LENGTH];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n)
@@ -87,6 +87,9 @@ module fft_stage_flops #(
     end
 
     for (genvar w = 0; w < LENGTH; w++) begin : g_word
+      // each word is a register of its own, so that the line is read through a selection, not as a memory
+      logic [31:0] word;
+
       clock_gate u_word_gate (
         .clk         (clk),
         .enable      (advance && pointer == w),
@@ -95,13 +98,16 @@ module fft_stage_flops #(
       );
 
       always_ff @(posedge word_clk[w]) begin
-        line[w] <= {feedback_im, feedback_re};
+        word <= {feedback_im, feedback_re};
       end
+
+      assign line[w] = word;
     end
 
     assign delayed = line[pointer];
   end else begin : g_shifted
-    logic line_clk;
+    logic        line_clk;
+    logic [31:0] line [LENGTH];
 
     clock_gate u_line_gate (
       .clk         (clk),
