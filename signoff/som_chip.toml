@@ -11,11 +11,11 @@ gds = "build/flow/results/ihp-sg13g2/som_chip/base/6_filled.gds"
 [platform]
 lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
 
-# the labeler and event queue clock gate checks, bound to the RTL only, run apart from the main bench
+# the clock gate and memory enable checks, bound to the RTL only, run apart from the main bench
 [[extra_bench]]
 top = "som_tb"
 files = ["tb/som_stim_pkg.sv", "tb/som_model_pkg.sv", "tb/som_check_pkg.sv", "tb/som_spi_host.sv", "tb/som_adc_driver.sv", "tb/som_port_monitor.sv", "tb/som_tb.sv", "tb/som_gate_check.sv"]
-plusargs = ["+test=spectrum_only +gate_checks=2", "+test=idle +gate_checks=2"]
+plusargs = ["+test=spectrum_only +gate_checks=2 +memory_checks=12", "+test=idle +gate_checks=2 +memory_checks=12"]
 
 # modes
 
@@ -148,3 +148,4 @@ mode = "func"
 # them out too.
 [decks]
 extra_rules = false
+

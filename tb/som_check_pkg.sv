@@ -8,6 +8,9 @@ package som_check_pkg;
   bit gates_closed = 1'b0;
   string gate_checks[$];
 
+  // each memory enable check bound to a macro adds the macro's path
+  string memory_checks[$];
+
   function automatic bit has_text(string text, string part);
     for (int i = 0; i + part.len() <= text.len(); i++)
       if (text.substr(i, i + part.len() - 1) == part)

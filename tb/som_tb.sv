@@ -61,6 +61,7 @@ module som_tb;
   int         failures = 0;
   int         frames_seen = 0;
   int         records_seen = 0;
+  int         empty_holds = 0;
   int         welch_log2 = 3;
   logic [31:0] ctrl = 32'h0000_0004;
   longint     spectrum_headers[$];
@@ -173,11 +174,20 @@ module som_tb;
         end
         if (item.bytes[0] == KIND_SPECTRUM)
           spectrum_headers.push_back(item.cycle);
+        if (item.bytes[0] == KIND_MAXHOLD && all_zero(item))
+          empty_holds++;
         if (checking)
           scoreboard.frame_in(item);
       end
     end
   end
+
+  function automatic bit all_zero(som_port_item item);
+    for (int m = 0; m < BINS; m++)
+      if (item.bytes[3 + m] != 8'h00)
+        return 1'b0;
+    return 1'b1;
+  endfunction
 
   function void fail(string text);
     failures++;
@@ -1158,6 +1168,17 @@ module som_tb;
     write_coefficient(100, coefficient_word(100, COEF_SCALE));
     write_coefficient(300, coefficient_word(300, COEF_SCALE));
 
+    // A tone in the first frames and then an input of exactly zero, with no noise. Every bin has a power of
+    // zero through the second Welch period, whose max-hold frame must carry the code of zero power, 0, in
+    // every byte.
+    stimulus = new(32'h5EED_0017);
+    stimulus.add_tone(77, 400, 0, 2);
+    empty_holds = 0;
+    run_segment(stimulus, 22);
+    $display("max-hold frames of zero power: %0d", empty_holds);
+    if (empty_holds == 0)
+      fail("no max-hold frame of zero power after the input fell to zero");
+
     // detection off and on again under a continuous signal, changed during
     // short pauses of the adc clock that do not restart the datapath
     stimulus = quiet_stimulus(32'h5EED_0013);
@@ -1227,6 +1248,9 @@ module som_tb;
         $display("clock gate check bound to the %s gate", gate_checks[g]);
     if ($value$plusargs("gate_checks=%d", expected_checks) && gate_checks.size() != expected_checks)
       fail($sformatf("%0d clock gate checks bound, expected %0d", gate_checks.size(), expected_checks));
+    $display("memory enable checks bound to %0d macros", memory_checks.size());
+    if ($value$plusargs("memory_checks=%d", expected_checks) && memory_checks.size() != expected_checks)
+      fail($sformatf("%0d memory enable checks bound, expected %0d", memory_checks.size(), expected_checks));
     failures += u_port.errors + u_adc.errors + scoreboard.mismatches;
     $display("FIGURE cycles %0d", cycle);
     $display("summary %s: %0d frames and %0d records seen, %0d frames and %0d records checked, %0d mismatches, %0d failures, %0d cycles",
