@@ -81,6 +81,13 @@ processor.threads = int(globals().get("threads", 4))
 processor.tile_size(tile, tile)
 processor.tile_origin(0.0, 0.0)
 processor.tile_border(6.0, 6.0)
+
+# A window in microns (x0 y0 x1 y1) limits the fill to the tiles over it, so that a test need not fill the whole
+# die. The tiles cover the frame grown by the tile border, so the frame is set 7 um inside the window.
+if "window" in globals():
+    x0, y0, x1, y1 = (float(value) for value in window.split())
+    processor.tile_origin(x0, y0)
+    processor.frame = pya.DBox(x0 + 7.0, y0 + 7.0, x1 - 7.0, y1 - 7.0)
 processor.input("inside", inside)
 results = {}
 

@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import argparse
 import pathlib
 import sys
 
@@ -15,12 +16,15 @@ def read_result(path):
 
 
 def main():
-    if len(sys.argv) != 2:
-        sys.exit("usage: power_workloads.py RESULT_DIR")
-    result_dir = pathlib.Path(sys.argv[1])
+    parser = argparse.ArgumentParser(description="standard-cell power of each workload against the busy-band run")
+    parser.add_argument("result_dir", type=pathlib.Path)
+    parser.add_argument("--workloads", nargs="+", choices=list(LIMITS), default=list(LIMITS),
+                        help="workloads judged against their limits; the busy-band result is read in every case")
+    arguments = parser.parse_args()
+    result_dir = arguments.result_dir
 
     results = {}
-    for workload in ["busy_band", *LIMITS]:
+    for workload in ["busy_band", *arguments.workloads]:
         path = result_dir / f"power_{workload}.txt"
         if not path.is_file():
             print(f"power: FAIL no result for {workload} ({path})")

@@ -149,3 +149,91 @@ mode = "func"
 [decks]
 extra_rules = false
 
+# faults
+
+# a flop placed in the halo of the coefficient SRAM
+[[fault]]
+name = "cell_in_macro_keepout"
+build = "python3 tests/faults/move_cell.py build/flow/placed.def 'u_core.arith_phase$_DFF_PN0_' u_core.u_channelizer.u_coef.u_macro 20 -7.56"
+command = "make layout-check"
+says = "standard cells in macro keep-outs"
+needs = ["build/flow/floorplan.def", "build/flow/placed.def"]
+
+# a delay cell in place of a clock trunk buffer
+[[fault]]
+name = "delay_cell_in_clock_trunk"
+build = "python3 tests/faults/resize_cell.py build/flow/results/ihp-sg13g2/som_chip/base/6_final.def 'clock_trunk_3*' sg13g2_dlygate4sd3_1"
+command = "LAYOUT_DEF=build/flow/results/ihp-sg13g2/som_chip/base/6_final.def LAYOUT_SPEF=build/flow/results/ihp-sg13g2/som_chip/base/6_final_slow.spef openroad -threads 1 -exit -no_init scripts/clock_insertion.tcl"
+says = "clock insertion: FAIL insertion delay over the limit"
+needs = ["build/flow/results/ihp-sg13g2/som_chip/base/6_final.def", "build/flow/results/ihp-sg13g2/som_chip/base/6_final_slow.spef"]
+
+# the FFT's unit clock gate replaced by a buffer
+[[fault]]
+name = "fft_clock_gate_bypassed"
+build = "python3 tests/faults/bypass_clock_gate.py build/synth/som_chip.v u_core.u_gate_fft.u_cell"
+command = "python3 scripts/clock_gate_share.py build/synth/som_chip.v"
+says = "(target 92%)\nclock gating: FAIL"
+needs = ["build/synth/som_chip.v"]
+
+# The idle run takes the busy-band activity, as if the ADC clock had kept running. Only the idle ratio is judged,
+# because the spectrum-only ratio fails without the fault.
+[[fault]]
+name = "idle_activity_of_busy_band"
+build = "cp build/layoutchecks/activity/busy_band.saif build/layoutchecks/activity/idle.saif"
+command = "LAYOUT_DEF=build/flow/results/ihp-sg13g2/som_chip/base/6_final.def LAYOUT_SPEF=build/flow/results/ihp-sg13g2/som_chip/base/6_final_slow.spef POWER_WORKLOAD=idle POWER_ACTIVITY=build/layoutchecks/activity/idle.saif POWER_RESULT=build/layoutchecks/power_idle.txt openroad -threads 1 -exit -no_init scripts/power_workloads.tcl && python3 scripts/power_workloads.py build/layoutchecks --workloads idle"
+says = "power: FAIL idle takes"
+needs = ["build/flow/results/ihp-sg13g2/som_chip/base/6_final.def", "build/flow/results/ihp-sg13g2/som_chip/base/6_final_slow.spef", "build/layoutchecks/activity/idle.saif", "build/layoutchecks/activity/busy_band.saif"]
+
+# full-load activity read with a tenth of its time unit, so ten times the toggle rate
+[[fault]]
+name = "full_load_activity_tenfold"
+build = "sed -i 's/^(TIMESCALE 1 ps)$/(TIMESCALE 100 fs)/' build/layoutchecks/activity/busy_band.saif && grep -qx '(TIMESCALE 100 fs)' build/layoutchecks/activity/busy_band.saif"
+command = "LAYOUT_DEF=build/flow/results/ihp-sg13g2/som_chip/base/6_final.def LAYOUT_SPEF=build/flow/results/ihp-sg13g2/som_chip/base/6_final_slow.spef POWER_ACTIVITY=build/layoutchecks/activity/busy_band.saif POWER_RESULT=build/layoutchecks/ir_power.txt QT_QPA_PLATFORM=offscreen openroad -threads 1 -exit -no_init scripts/ir_map.tcl"
+says = "drop over the limit"
+needs = ["build/flow/results/ihp-sg13g2/som_chip/base/6_final.def", "build/flow/results/ihp-sg13g2/som_chip/base/6_final_slow.spef", "build/layoutchecks/activity/busy_band.saif"]
+
+# One scan flop's SCE is moved from the scan_en tree to a tie-low net. The bench prints each wrong bit at the
+# chain's output as "out_data V, expected V".
+[[fault]]
+name = "scan_enable_tied_low"
+build = "python3 tests/faults/reconnect_pin.py build/flow/results/ihp-sg13g2/som_chip/base/6_final.def 'u_core.arith_phase$_DFF_PN0_' SCE u_core.u_channelizer.u_hist0.u_macro_1 L_LO"
+command = "tools/checks/scan_shift.sh --def build/flow/results/ihp-sg13g2/som_chip/base/6_final.def"
+says = ", expected "
+needs = ["build/flow/results/ihp-sg13g2/som_chip/base/6_final.def"]
+
+# the output port's frame byte counter without reset, in the RTL and in the netlist
+[[fault]]
+patch = "tests/faults/four_state_unreset_frame_counter.patch"
+command = "make check-four-state"
+says = "samples had an unknown control output"
+
+[[fault]]
+name = "netlist_frame_counter_unreset"
+build = "python3 tests/faults/unreset_flops.py build/synth/som_chip.v 'u_core.u_output.frame_left*'"
+command = "tools/checks/four_state.sh --netlist build/synth/som_chip.v"
+says = "samples had an unknown control output"
+needs = ["build/synth/som_chip.v"]
+
+# The merged layout lacks the seal ring. The fill runs on one tile at the core's corner, because the whole die
+# takes 9 minutes of one core.
+[[fault]]
+name = "merged_layout_without_seal_ring"
+build = "klayout -zz -r tests/faults/drop_cell.py -rd gds=build/flow/results/ihp-sg13g2/som_chip/base/6_final.gds -rd cell=sealring_top"
+command = "mkdir -p build/faults_fill && PDK=ihp-sg13g2 KLAYOUT_PATH=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz -r flow/metal_fill.py -rd input=build/flow/results/ihp-sg13g2/som_chip/base/6_final.gds -rd output=build/faults_fill/6_filled.gds -rd threads=1 -rd window='378 378 756 756'"
+says = "no seal ring (EdgeSeal 39/0) in the layout"
+needs = ["build/flow/results/ihp-sg13g2/som_chip/base/6_final.gds"]
+
+# a Metal1 no-fill marker over the whole tile
+[[fault]]
+name = "metal1_fill_blocked"
+build = "klayout -zz -r tests/faults/add_box.py -rd gds=build/flow/results/ihp-sg13g2/som_chip/base/6_final.gds -rd layer=8/23 -rd box='378 378 756 756'"
+command = "mkdir -p build/faults_fill && PDK=ihp-sg13g2 KLAYOUT_PATH=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz -r flow/metal_fill.py -rd input=build/flow/results/ihp-sg13g2/som_chip/base/6_final.gds -rd output=build/faults_fill/6_filled.gds -rd threads=1 -rd window='378 378 756 756'"
+says = "no Metal1 fill placed"
+needs = ["build/flow/results/ihp-sg13g2/som_chip/base/6_final.gds"]
+
+# the seal ring step with KLayout pointed above the kit's setup
+[[fault]]
+patch = "tests/faults/seal_ring_without_kit.patch"
+command = "tests/faults/seal_ring.sh"
+says = "the SG13_dev cell library is not loaded"
+needs = ["build/flow/results/ihp-sg13g2/som_chip/base/6_final.def"]
