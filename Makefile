@@ -109,8 +109,10 @@ $(power_dump)/%.facts.tsv: $(check_dir)/activity/%.saif $(CHECK_DEF)
 	$(check_layout) POWER_WORKLOAD=$* POWER_ACTIVITY=$< POWER_DUMP_DIR=$(power_dump) \
 	  $(OPENROAD) -threads 1 -exit -no_init scripts/power_report.tcl
 
+POWER_RUN ?= make power-report
+
 power-report: $(foreach workload,$(workloads),$(power_dump)/$(workload).facts.tsv)
-	python3 scripts/power_report.py --dump $(power_dump) --out runs/power $(workloads)
+	python3 scripts/power_report.py --dump $(power_dump) --out runs/power --run "$(POWER_RUN)" $(workloads)
 
 # the maps are captioned only in a session with the GUI, which the script ends itself
 ir-map: $(check_dir)/activity/busy_band.saif

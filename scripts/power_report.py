@@ -3,6 +3,7 @@ import argparse
 import collections
 import pathlib
 import re
+import subprocess
 import sys
 import time
 
@@ -939,8 +940,15 @@ def main():
     parser.add_argument("--dump", required=True, type=pathlib.Path)
     parser.add_argument("--out", required=True, type=pathlib.Path)
     parser.add_argument("workloads", nargs="+")
+    parser.add_argument("--run", default="make power-report", help="the run that the report comes from")
     arguments = parser.parse_args()
-    generator = "scripts/power_report.py"
+    try:
+        commit = subprocess.run(["git", "describe", "--always", "--dirty"], capture_output=True, text=True,
+                                check=True).stdout.strip()
+    except (OSError, subprocess.CalledProcessError):
+        print("power report: FAIL the commit of the sources cannot be read (git describe)")
+        return 1
+    generator = f"scripts/power_report.py ({arguments.run}, commit {commit})"
     try:
         arguments.out.mkdir(parents=True, exist_ok=True)
         results = {}
