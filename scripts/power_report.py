@@ -948,7 +948,7 @@ def main():
     except (OSError, subprocess.CalledProcessError):
         print("power report: FAIL the commit of the sources cannot be read (git describe)")
         return 1
-    generator = f"scripts/power_report.py ({arguments.run}, commit {commit})"
+    generator = f"scripts/power_report.py at commit {commit} for {arguments.run}"
     try:
         arguments.out.mkdir(parents=True, exist_ok=True)
         results = {}
