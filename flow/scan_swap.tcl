@@ -32,3 +32,58 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 utl::info FLW 921 "swapped $swapped flops for sg13g2_sdfrbp_1"
+
+# shared tie cells
+# The tie repair gives every reset-less flop a tie cell of its own, 7.3 um2 each, which is more area than the
+# shared constant needs. The loads are taken in name order, so that the bits of one register share a tie, and
+# each tie keeps up to the library's fanout limit.
+set tie_fanout 8
+foreach master_name {sg13g2_tiehi sg13g2_tielo} {
+  set loads {}
+  set ties {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master_name} {
+      continue
+    }
+    set net NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net eq "NULL"} {
+      continue
+    }
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sinks $iterm
+      }
+    }
+    if {[llength $sinks] != 1 || [llength [$net getBTerms]] != 0} {
+      continue
+    }
+    set load [lindex $sinks 0]
+    lappend loads [list [[$load getInst] getName] [[$load getMTerm] getName] $inst $net]
+  }
+  set kept 0
+  set removed 0
+  set group 0
+  set tie_net NULL
+  foreach load [lsort -index 0 $loads] {
+    lassign $load load_name pin inst net
+    if {$group == 0} {
+      set tie_net $net
+      incr kept
+    } else {
+      set iterm [[$block findInst $load_name] findITerm $pin]
+      $iterm disconnect
+      $iterm connect $tie_net
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+    }
+    set group [expr {($group + 1) % $tie_fanout}]
+  }
+  utl::info FLW 922 "$master_name: $kept tie cells serve [llength $loads] loads, $removed removed"
+}
