@@ -166,6 +166,11 @@ registers and by the power runs on the routed chip.
        the FFT, the power and spectral units and their clock trees, which spectra need, take the rest, so closing
        every gate of the detection path leaves at least 90%.
      - medium
-     - None within the plan. The gates close as planned, and the limit stays open until the requirement or the
-       workloads are reconsidered.
-     - the project's power script on every routed layout (``spectrum_only_power`` among the open items)
+     - None within the plan. Three attempts were measured on routed layouts: the planned gates (93.3%), zero
+       inputs for twiddle products whose result is not used (93.2%), and delay lines of FFT stages 4 to 7 that
+       clock one word a sample (91.7%, 91.4% with both). The last two lowered full-load power by 5.1 mW and are
+       kept. With full load filling the label table, detection and labeling take 4.5 mW of 49 mW, so the limit
+       needs the spectrum path below 10.4 mW, where the FFT alone takes 22.6 mW. The limit stays open until the
+       requirement or the workloads are reconsidered.
+     - the project's power script on every routed layout (``spectrum_only_power`` among the open items); run
+       records 06 and 07

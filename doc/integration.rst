@@ -11,11 +11,11 @@ Pad ring and bond-out
 =====================
 
 The core runs from 1.2 V and the I/O ring from 3.3 V, and timing is closed at the slow corner of both
-(1.08 V and 3.0 V at 125 C). The die is 2,764 um square. The pad ring is 355 um deep on each side, with the pad
+(1.08 V and 3.0 V at 125 C). The die is 2,741 um square. The pad ring is 355 um deep on each side, with the pad
 cells 180 um deep, their bond pads of 70 um outside them, and the seal ring 70 um beyond. The pads of a side are
 spread evenly between the corner cells, each centred in an equal slot, so that an I/O filler separates any two
-neighbours. The slot pitch is 125 um on the west side, 142 um on the north side, 112 um on the east side and
-425 um on the south side.
+neighbours. The slot pitch is 123.6 um on the west side, 140 um on the north side, 110.6 um on the east side
+and 420 um on the south side.
 
 The table lists the 56 pads as placed in the routed layout. The order counts from the south end on the west and
 east sides and from the west end on the north and south sides. Bond pad centres are in um from the south-west
@@ -45,385 +45,385 @@ corner of the die. Each signal port has a single pin on its bond pad.
      - ``adc_data[1]``
      - in
      - ``sg13g2_IOPadIn``
-     - 105, 507
+     - 105, 505
    * - west
      - 3
      - ``u_pad_adc_data_2``
      - ``adc_data[2]``
      - in
      - ``sg13g2_IOPadIn``
-     - 105, 632
+     - 105, 629
    * - west
      - 4
      - ``u_pad_adc_data_3``
      - ``adc_data[3]``
      - in
      - ``sg13g2_IOPadIn``
-     - 105, 757
+     - 105, 753
    * - west
      - 5
      - ``u_pad_adc_data_4``
      - ``adc_data[4]``
      - in
      - ``sg13g2_IOPadIn``
-     - 105, 882
+     - 105, 876
    * - west
      - 6
      - ``u_pad_adc_data_5``
      - ``adc_data[5]``
      - in
      - ``sg13g2_IOPadIn``
-     - 105, 1007
+     - 105, 1000
    * - west
      - 7
      - ``u_pad_iovss_w``
      - IOVSS
      - supply
      - ``sg13g2_IOPadIOVss``
-     - 105, 1132
+     - 105, 1123
    * - west
      - 8
      - ``u_pad_vdd_w0``
      - VDD
      - supply
      - ``sg13g2_IOPadVdd``
-     - 105, 1257
+     - 105, 1247
    * - west
      - 9
      - ``u_pad_adc_clk``
      - ``adc_clk``
      - in
      - ``sg13g2_IOPadIn``
-     - 105, 1382
+     - 105, 1371
    * - west
      - 10
      - ``u_pad_vss_w0``
      - VSS
      - supply
      - ``sg13g2_IOPadVss``
-     - 105, 1507
+     - 105, 1494
    * - west
      - 11
      - ``u_pad_iovdd_w``
      - IOVDD
      - supply
      - ``sg13g2_IOPadIOVdd``
-     - 105, 1632
+     - 105, 1618
    * - west
      - 12
      - ``u_pad_adc_data_6``
      - ``adc_data[6]``
      - in
      - ``sg13g2_IOPadIn``
-     - 105, 1757
+     - 105, 1741
    * - west
      - 13
      - ``u_pad_adc_data_7``
      - ``adc_data[7]``
      - in
      - ``sg13g2_IOPadIn``
-     - 105, 1882
+     - 105, 1865
    * - west
      - 14
      - ``u_pad_adc_data_8``
      - ``adc_data[8]``
      - in
      - ``sg13g2_IOPadIn``
-     - 105, 2007
+     - 105, 1988
    * - west
      - 15
      - ``u_pad_adc_data_9``
      - ``adc_data[9]``
      - in
      - ``sg13g2_IOPadIn``
-     - 105, 2132
+     - 105, 2112
    * - west
      - 16
      - ``u_pad_adc_data_10``
      - ``adc_data[10]``
      - in
      - ``sg13g2_IOPadIn``
-     - 105, 2257
+     - 105, 2236
    * - west
      - 17
      - ``u_pad_adc_data_11``
      - ``adc_data[11]``
      - in
      - ``sg13g2_IOPadIn``
-     - 105, 2382
+     - 105, 2359
    * - north
      - 1
      - ``u_pad_vdd_n0``
      - VDD
      - supply
      - ``sg13g2_IOPadVdd``
-     - 391, 2659
+     - 390, 2636
    * - north
      - 2
      - ``u_pad_vss_n0``
      - VSS
      - supply
      - ``sg13g2_IOPadVss``
-     - 532, 2659
+     - 530, 2636
    * - north
      - 3
      - ``u_pad_rst_n``
      - ``rst_n``
      - in
      - ``sg13g2_IOPadIn``
-     - 674, 2659
+     - 670, 2636
    * - north
      - 4
      - ``u_pad_test_mode``
      - ``test_mode``
      - in
      - ``sg13g2_IOPadIn``
-     - 816, 2659
+     - 810, 2636
    * - north
      - 5
      - ``u_pad_scan_en``
      - ``scan_en``
      - in
      - ``sg13g2_IOPadIn``
-     - 957, 2659
+     - 950, 2636
    * - north
      - 6
      - ``u_pad_iovdd_n``
      - IOVDD
      - supply
      - ``sg13g2_IOPadIOVdd``
-     - 1099, 2659
+     - 1090, 2636
    * - north
      - 7
      - ``u_pad_spi_sclk``
      - ``spi_sclk``
      - in
      - ``sg13g2_IOPadIn``
-     - 1240, 2659
+     - 1230, 2636
    * - north
      - 8
      - ``u_pad_spi_cs_n``
      - ``spi_cs_n``
      - in
      - ``sg13g2_IOPadIn``
-     - 1382, 2659
+     - 1371, 2636
    * - north
      - 9
      - ``u_pad_iovss_n``
      - IOVSS
      - supply
      - ``sg13g2_IOPadIOVss``
-     - 1524, 2659
+     - 1511, 2636
    * - north
      - 10
      - ``u_pad_spi_io_0``
      - ``spi_io[0]``
      - inout
      - ``sg13g2_IOPadInOut16mA``
-     - 1665, 2659
+     - 1651, 2636
    * - north
      - 11
      - ``u_pad_spi_io_1``
      - ``spi_io[1]``
      - inout
      - ``sg13g2_IOPadInOut16mA``
-     - 1807, 2659
+     - 1791, 2636
    * - north
      - 12
      - ``u_pad_spi_io_2``
      - ``spi_io[2]``
      - inout
      - ``sg13g2_IOPadInOut16mA``
-     - 1948, 2659
+     - 1931, 2636
    * - north
      - 13
      - ``u_pad_spi_io_3``
      - ``spi_io[3]``
      - inout
      - ``sg13g2_IOPadInOut16mA``
-     - 2090, 2659
+     - 2071, 2636
    * - north
      - 14
      - ``u_pad_vdd_n1``
      - VDD
      - supply
      - ``sg13g2_IOPadVdd``
-     - 2232, 2659
+     - 2211, 2636
    * - north
      - 15
      - ``u_pad_vss_n1``
      - VSS
      - supply
      - ``sg13g2_IOPadVss``
-     - 2373, 2659
+     - 2351, 2636
    * - east
      - 1
      - ``u_pad_vdd_e0``
      - VDD
      - supply
      - ``sg13g2_IOPadVdd``
-     - 2659, 376
+     - 2636, 375
    * - east
      - 2
      - ``u_pad_vss_e0``
      - VSS
      - supply
      - ``sg13g2_IOPadVss``
-     - 2659, 488
+     - 2636, 486
    * - east
      - 3
      - ``u_pad_out_irq``
      - ``out_irq``
      - out
      - ``sg13g2_IOPadOut16mA``
-     - 2659, 599
+     - 2636, 596
    * - east
      - 4
      - ``u_pad_out_hold``
      - ``out_hold``
      - in
      - ``sg13g2_IOPadIn``
-     - 2659, 711
+     - 2636, 707
    * - east
      - 5
      - ``u_pad_out_data_0``
      - ``out_data[0]``
      - out
      - ``sg13g2_IOPadOut16mA``
-     - 2659, 823
+     - 2636, 818
    * - east
      - 6
      - ``u_pad_out_data_1``
      - ``out_data[1]``
      - out
      - ``sg13g2_IOPadOut16mA``
-     - 2659, 935
+     - 2636, 928
    * - east
      - 7
      - ``u_pad_out_data_2``
      - ``out_data[2]``
      - out
      - ``sg13g2_IOPadOut16mA``
-     - 2659, 1047
+     - 2636, 1039
    * - east
      - 8
      - ``u_pad_out_data_3``
      - ``out_data[3]``
      - out
      - ``sg13g2_IOPadOut16mA``
-     - 2659, 1158
+     - 2636, 1149
    * - east
      - 9
      - ``u_pad_iovdd_e``
      - IOVDD
      - supply
      - ``sg13g2_IOPadIOVdd``
-     - 2659, 1270
+     - 2636, 1260
    * - east
      - 10
      - ``u_pad_out_clk``
      - ``out_clk``
      - out
      - ``sg13g2_IOPadOut16mA``
-     - 2659, 1382
+     - 2636, 1371
    * - east
      - 11
      - ``u_pad_iovss_e``
      - IOVSS
      - supply
      - ``sg13g2_IOPadIOVss``
-     - 2659, 1494
+     - 2636, 1481
    * - east
      - 12
      - ``u_pad_out_data_4``
      - ``out_data[4]``
      - out
      - ``sg13g2_IOPadOut16mA``
-     - 2659, 1606
+     - 2636, 1592
    * - east
      - 13
      - ``u_pad_out_data_5``
      - ``out_data[5]``
      - out
      - ``sg13g2_IOPadOut16mA``
-     - 2659, 1717
+     - 2636, 1702
    * - east
      - 14
      - ``u_pad_out_data_6``
      - ``out_data[6]``
      - out
      - ``sg13g2_IOPadOut16mA``
-     - 2659, 1829
+     - 2636, 1813
    * - east
      - 15
      - ``u_pad_out_data_7``
      - ``out_data[7]``
      - out
      - ``sg13g2_IOPadOut16mA``
-     - 2659, 1941
+     - 2636, 1923
    * - east
      - 16
      - ``u_pad_out_valid``
      - ``out_valid``
      - out
      - ``sg13g2_IOPadOut16mA``
-     - 2659, 2053
+     - 2636, 2034
    * - east
      - 17
      - ``u_pad_out_frame``
      - ``out_frame``
      - out
      - ``sg13g2_IOPadOut16mA``
-     - 2659, 2165
+     - 2636, 2145
    * - east
      - 18
      - ``u_pad_vdd_e1``
      - VDD
      - supply
      - ``sg13g2_IOPadVdd``
-     - 2659, 2276
+     - 2636, 2255
    * - east
      - 19
      - ``u_pad_vss_e1``
      - VSS
      - supply
      - ``sg13g2_IOPadVss``
-     - 2659, 2388
+     - 2636, 2366
    * - south
      - 1
      - ``u_pad_clk_core``
      - ``clk_core``
      - in
      - ``sg13g2_IOPadIn``
-     - 532, 105
+     - 530, 105
    * - south
      - 2
      - ``u_pad_vdd_s0``
      - VDD
      - supply
      - ``sg13g2_IOPadVdd``
-     - 957, 105
+     - 950, 105
    * - south
      - 3
      - ``u_pad_vss_s0``
      - VSS
      - supply
      - ``sg13g2_IOPadVss``
-     - 1382, 105
+     - 1371, 105
    * - south
      - 4
      - ``u_pad_iovdd_s``
      - IOVDD
      - supply
      - ``sg13g2_IOPadIOVdd``
-     - 1807, 105
+     - 1791, 105
    * - south
      - 5
      - ``u_pad_iovss_s``
      - IOVSS
      - supply
      - ``sg13g2_IOPadIOVss``
-     - 2232, 105
+     - 2211, 105
 
 Six core VDD and VSS pairs feed a core ring on TopMetal1 and TopMetal2, and each side has one I/O supply pair
 for its pad drivers. The two pads of a core pair are neighbours, except on the west side, where ``adc_clk``
@@ -577,7 +577,7 @@ The host should discard a frame shorter than 515 bytes, which only a core reset 
 Scan
 ====
 
-Full scan uses eight chains of 1,461 flip-flops each, 11,688 in all. Chain n is loaded through ``adc_data[n]``
+Full scan uses eight chains of 1,462 or 1,463 flip-flops, 11,702 in all. Chain n is loaded through ``adc_data[n]``
 and unloaded through ``out_data[n]``, so scan adds no pads, and ``clk_core`` is the scan clock at 25 MHz. The
 order below is that of the pad map.
 
@@ -594,51 +594,51 @@ order below is that of the pad map.
    * - 0
      - ``adc_data[0]`` (1)
      - ``out_data[0]`` (5)
-     - 1,461
+     - 1,463
      - 1
-     - 1,460
+     - 1,462
    * - 1
      - ``adc_data[1]`` (2)
      - ``out_data[1]`` (6)
-     - 1,461
+     - 1,463
      - 1
-     - 1,460
+     - 1,462
    * - 2
      - ``adc_data[2]`` (3)
      - ``out_data[2]`` (7)
-     - 1,461
+     - 1,463
      - 1
-     - 1,460
+     - 1,462
    * - 3
      - ``adc_data[3]`` (4)
      - ``out_data[3]`` (8)
-     - 1,461
+     - 1,463
      - 1
-     - 1,460
+     - 1,462
    * - 4
      - ``adc_data[4]`` (5)
      - ``out_data[4]`` (12)
-     - 1,461
+     - 1,463
      - 1
-     - 1,460
+     - 1,462
    * - 5
      - ``adc_data[5]`` (6)
      - ``out_data[5]`` (13)
-     - 1,461
+     - 1,463
      - 1
-     - 1,460
+     - 1,462
    * - 6
      - ``adc_data[6]`` (12)
      - ``out_data[6]`` (14)
-     - 1,461
+     - 1,462
      - 1
-     - 1,460
+     - 1,461
    * - 7
      - ``adc_data[7]`` (13)
      - ``out_data[7]`` (15)
-     - 1,461
+     - 1,462
      - 4
-     - 1,460
+     - 1,461
 
 Each chain starts with flip-flops that capture on the falling edge of ``adc_clk`` and shift on the falling edge
 of ``clk_core`` in test mode. A lock-up latch, open while ``clk_core`` is low, stands wherever a chain passes

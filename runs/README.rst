@@ -108,6 +108,42 @@ each run that decided something follows the table.
      - 5 edges
      - 0
      - 1.455 mm2
+   * - 11
+     - run 10 RTL with zero inputs for unused twiddle products
+     - filled GDS
+     - +0.204
+     - 0
+     - +0.085
+     - not kept
+     - not run
+     - 1.450 mm2
+   * - 12
+     - run 10 RTL with addressed delay lines in FFT stages 4 to 7
+     - filled GDS
+     - +0.169
+     - 0
+     - +0.090
+     - 4 edges
+     - not run
+     - 1.497 mm2
+   * - 13
+     - both changes
+     - filled GDS
+     - +0.135
+     - 0
+     - +0.096
+     - 25 edges
+     - not run
+     - 1.495 mm2
+   * - 14
+     - run 13 with each delay word a register, full-load workload
+     - whole sign-off, goals failed
+     - +0.203
+     - 0
+     - +0.091
+     - 1 edge
+     - 0
+     - 1.502 mm2
 
 ``signoff.csv`` holds the figures of the last whole sign-off run, written by ``signoff run --record``.
 
@@ -119,3 +155,5 @@ Records
 - ``03_first_route.rst``: the first route to a filled GDS
 - ``04_pin_timing_and_hold_round.rst``: runs 6 to 8, port budgets from the pins and the routed hold round
 - ``05_idle_power_and_fill.rst``: runs 9 and 10, idle power after traffic, the tiled fill and the whole sign-off
+- ``06_power_attribution.rst``: the power of run 9 by unit, FFT stage and clock network
+- ``07_spectrum_path_power.rst``: runs 11 to 14, the two power changes, full load and the outline
