@@ -693,6 +693,6 @@ Open items
      - Limit
      - Note
    * - spectrum-only standard-cell power
-     - 93.3% of full load
+     - 91.2% of full load (run 15)
      - 70% of full load
      - design review, case 20

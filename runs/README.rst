@@ -144,6 +144,24 @@ each run that decided something follows the table.
      - 1 edge
      - 0
      - 1.502 mm2
+   * - 15
+     - shared tie cells, clean checkout of c77c48c, make signoff
+     - filled GDS, own checks
+     - +0.209
+     - 0
+     - +0.081
+     - 14 edges
+     - 0
+     - 1.473 mm2
+   * - 16
+     - run 15, signoff run --release
+     - SIGNOFF PASS
+     - +0.209
+     - 0
+     - +0.081
+     - 14 edges
+     - 0
+     - 1.473 mm2
 
 ``signoff.csv`` holds the figures of the last whole sign-off run, written by ``signoff run --record``.
 
@@ -157,3 +175,4 @@ Records
 - ``05_idle_power_and_fill.rst``: runs 9 and 10, idle power after traffic, the tiled fill and the whole sign-off
 - ``06_power_attribution.rst``: the power of run 9 by unit, FFT stage and clock network
 - ``07_spectrum_path_power.rst``: runs 11 to 14, the two power changes, full load and the outline
+- ``08_release.rst``: runs 15 and 16, the release build from a clean checkout and the release run
