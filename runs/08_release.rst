@@ -99,7 +99,18 @@ The whole sign-off run inside ``make signoff`` was stopped by the kernel for wan
 resident) while the recorded run, the release run and the extra DRC rules ran beside it. Its own checks went on
 and gave the figures above. ``make signoff`` was then repeated on the same build, which was up to date:
 
-@@MAKESIGNOFF@@
+The repeated run of ``make signoff`` (62 minutes, the flow up to date) gave this verdict of the whole sign-off,
+and its own checks repeated the figures above, with the one miss:
+
+.. code-block:: text
+
+   PASS  faults       11 of 11 items passed, 341 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS som_chip: 30 passed; not applicable: lock, frozen, rebuilt, levels
+   power: FAIL spectrum_only takes 91.2% of the busy-band power, limit 70%
+   make: *** [Makefile:54: signoff] Error 1
+
+``make signoff`` fails only on the spectrum-only ratio, as its own checks are meant to.
 
 The design is not signed off, because the spectrum-only power misses its limit (91.2% against 70%), which
 stands in ``signoff/pending``. The 746 bond pad markers and the 5,376 ``metal1_pin_Offgrid`` markers that the
