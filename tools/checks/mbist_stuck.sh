@@ -32,15 +32,17 @@ for size in 512x32 512x64 512x16 256x32 256x64 64x64; do
   kit_memories="$kit_memories $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_${size}_c2_bm_bist.v"
   [ "$size" = 512x16 ] || stuck_memories="$stuck_memories $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_${size}_c2_bm_bist.v"
 done
-bench="tb/som_model_pkg.sv tb/som_stim_pkg.sv tb/som_check_pkg.sv tb/som_spi_host.sv tb/som_adc_driver.sv
-  tb/som_port_monitor.sv tb/som_tb.sv"
+bench="tb/som_spi_host.sv tb/som_adc_driver.sv tb/som_port_monitor.sv tb/som_tb.sv"
+
+# The packages are compiled ahead of the models because the stuck model imports som_check_pkg.
+packages="tb/som_model_pkg.sv tb/som_stim_pkg.sv tb/som_check_pkg.sv"
 
 # both runs side by side, one simulation thread and one build thread each
 run() {
   local name=$1 memories=$2
   shift 2
   timeout 3600 $poppy sim -DFUNCTIONAL --timescale 1ns/1ps -nospecify --threads 1 --build-threads 1 --seed 1 \
-    --cache "$out_dir/cache_$name" --top som_tb $cells $memories "$netlist" $bench "$@" \
+    --cache "$out_dir/cache_$name" --top som_tb $packages $cells $memories "$netlist" $bench "$@" \
     > "$out_dir/$name.log" 2>&1
 }
 set +e
