@@ -23,6 +23,8 @@ module RM_IHPSG13_1P_512x16_c2_bm_bist (
   input  [15:0] A_BIST_BM
 );
 
+  import som_check_pkg::has_text;
+
   localparam int STUCK_BIT = 5;
 
   wire [15:0] stored;
@@ -53,13 +55,6 @@ module RM_IHPSG13_1P_512x16_c2_bm_bist (
     .A_BIST_DIN  (A_BIST_DIN),
     .A_BIST_BM   (A_BIST_BM)
   );
-
-  function automatic bit has_text(string text, string part);
-    for (int i = 0; i + part.len() <= text.len(); i++)
-      if (text.substr(i, i + part.len() - 1) == part)
-        return 1'b1;
-    return 1'b0;
-  endfunction
 
   initial begin
     string name;
