@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 import argparse
-import os
 import re
 import sys
+
+from rewrite import replace_file
 
 
 def main():
@@ -21,11 +22,7 @@ def main():
     buffer = f"sg13g2_buf_8 \\{arguments.instance}  (\n    .X({pins['GCLK']}),\n    .A({pins['CLK']})\n  );"
     text = text[:match.start()] + buffer + text[match.end():]
 
-    # the file is replaced, never written in place, so that a link keeps its target
-    temporary = arguments.netlist + ".new"
-    with open(temporary, "w") as stream:
-        stream.write(text)
-    os.replace(temporary, arguments.netlist)
+    replace_file(arguments.netlist, text)
     print(f"bypass clock gate: {arguments.instance} is a buffer from {pins['CLK'].strip()} to {pins['GCLK'].strip()}")
 
 

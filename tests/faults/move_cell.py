@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 import argparse
-import os
 import re
 import sys
+
+from rewrite import replace_file
 
 
 def main():
@@ -42,11 +43,7 @@ def main():
     index, match = found[arguments.instance]
     lines[index] = f"{match[1]}{x} {y}{match[5]}\n"
 
-    # replaced, never written in place, so that a link keeps its target
-    temporary = arguments.def_file + ".new"
-    with open(temporary, "w") as stream:
-        stream.writelines(lines)
-    os.replace(temporary, arguments.def_file)
+    replace_file(arguments.def_file, "".join(lines))
     print(f"move cell: {arguments.instance} from ({match[3]}, {match[4]}) to ({x}, {y})")
 
 

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 import argparse
-import os
 import sys
+
+from rewrite import replace_file
 
 
 def main():
@@ -40,11 +41,7 @@ def main():
     name = f"- {new_net} "
     lines[new_header] = lines[new_header].replace(name, f"{name}{moved} ", 1)
 
-    # replaced, never written in place, so that a link keeps its target
-    temporary = arguments.def_file + ".new"
-    with open(temporary, "w") as stream:
-        stream.writelines(lines)
-    os.replace(temporary, arguments.def_file)
+    replace_file(arguments.def_file, "".join(lines))
     print(f"reconnect pin: {arguments.instance}/{arguments.pin} from net {old_net} to net {new_net}")
 
 

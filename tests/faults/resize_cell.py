@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 import argparse
 import fnmatch
-import os
 import re
 import sys
+
+from rewrite import replace_file
 
 
 def main():
@@ -28,11 +29,7 @@ def main():
     index, match = found[0]
     lines[index] = match[1] + arguments.master + match[4] + "\n"
 
-    # replaced, never written in place, so that a link keeps its target
-    temporary = arguments.def_file + ".new"
-    with open(temporary, "w") as stream:
-        stream.writelines(lines)
-    os.replace(temporary, arguments.def_file)
+    replace_file(arguments.def_file, "".join(lines))
     print(f"resize cell: {match[2]} from {match[3]} to {arguments.master}")
 
 

@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 import argparse
 import fnmatch
-import os
 import re
 import sys
+
+from rewrite import replace_file
 
 
 def main():
@@ -28,11 +29,7 @@ def main():
     if count == 0:
         sys.exit(f"unreset flops: no flop with a reset matches {arguments.pattern} in {arguments.netlist}")
 
-    # replaced, never written in place, so that a link keeps its target
-    temporary = arguments.netlist + ".new"
-    with open(temporary, "w") as stream:
-        stream.write(text)
-    os.replace(temporary, arguments.netlist)
+    replace_file(arguments.netlist, text)
     print(f"unreset flops: {count} flops matching {arguments.pattern} hold RESET_B high")
 
 
