@@ -148,6 +148,10 @@ module four_state_tb;
     #1;
     rst_n = 1'b0;
     repeat (RESET_CYCLES) @(posedge clk_core);
+
+    // the release comes on a falling edge, because at a rising edge it races the first stage of the reset
+    // synchronizers, which the RTL then takes on that edge and the flop cells of a netlist on the next one
+    @(negedge clk_core);
     rst_n = 1'b1;
     checking = 1'b1;
 
