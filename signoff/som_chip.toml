@@ -218,16 +218,16 @@ needs = ["build/synth/som_chip.v"]
 # takes 9 minutes of one core.
 [[fault]]
 name = "merged_layout_without_seal_ring"
-build = "klayout -zz -r tests/faults/drop_cell.py -rd gds=build/flow/results/ihp-sg13g2/som_chip/base/6_final.gds -rd cell=sealring_top"
-command = "mkdir -p build/faults_fill && PDK=ihp-sg13g2 KLAYOUT_PATH=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz -r flow/metal_fill.py -rd input=build/flow/results/ihp-sg13g2/som_chip/base/6_final.gds -rd output=build/faults_fill/6_filled.gds -rd threads=1 -rd window='378 378 756 756'"
+build = "TMPDIR=$(mktemp -d) klayout -zz -r tests/faults/drop_cell.py -rd gds=build/flow/results/ihp-sg13g2/som_chip/base/6_final.gds -rd cell=sealring_top"
+command = "mkdir -p build/faults_fill && PDK=ihp-sg13g2 KLAYOUT_PATH=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout TMPDIR=$(mktemp -d) klayout -n sg13g2 -zz -r flow/metal_fill.py -rd input=build/flow/results/ihp-sg13g2/som_chip/base/6_final.gds -rd output=build/faults_fill/6_filled.gds -rd threads=1 -rd window='378 378 756 756'"
 says = "no seal ring (EdgeSeal 39/0) in the layout"
 needs = ["build/flow/results/ihp-sg13g2/som_chip/base/6_final.gds"]
 
 # a Metal1 no-fill marker over the whole tile
 [[fault]]
 name = "metal1_fill_blocked"
-build = "klayout -zz -r tests/faults/add_box.py -rd gds=build/flow/results/ihp-sg13g2/som_chip/base/6_final.gds -rd layer=8/23 -rd box='378 378 756 756'"
-command = "mkdir -p build/faults_fill && PDK=ihp-sg13g2 KLAYOUT_PATH=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz -r flow/metal_fill.py -rd input=build/flow/results/ihp-sg13g2/som_chip/base/6_final.gds -rd output=build/faults_fill/6_filled.gds -rd threads=1 -rd window='378 378 756 756'"
+build = "TMPDIR=$(mktemp -d) klayout -zz -r tests/faults/add_box.py -rd gds=build/flow/results/ihp-sg13g2/som_chip/base/6_final.gds -rd layer=8/23 -rd box='378 378 756 756'"
+command = "mkdir -p build/faults_fill && PDK=ihp-sg13g2 KLAYOUT_PATH=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout TMPDIR=$(mktemp -d) klayout -n sg13g2 -zz -r flow/metal_fill.py -rd input=build/flow/results/ihp-sg13g2/som_chip/base/6_final.gds -rd output=build/faults_fill/6_filled.gds -rd threads=1 -rd window='378 378 756 756'"
 says = "no Metal1 fill placed"
 needs = ["build/flow/results/ihp-sg13g2/som_chip/base/6_final.gds"]
 

@@ -9,5 +9,6 @@ mkdir -p $out
 die=$(awk '/^DIEAREA/ { print $7 / 1000, $8 / 1000; exit }' $def)
 export PDK=ihp-sg13g2
 export KLAYOUT_PATH=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout
+export TMPDIR=$(mktemp -d)
 klayout -n sg13g2 -zz -r flow/seal_ring.py -rd die="$die" -rd output=$out/sealring.gds
 echo "seal ring: $out/sealring.gds for a die of $die um"
