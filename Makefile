@@ -48,10 +48,13 @@ ci:
 	$(MAKE) place layout-check
 	$(MAKE) early equiv
 
-# every own check runs even when an earlier one or the command fails, and any failure fails the target
+# Every own check runs even when an earlier one or the command fails, and any failure fails the target. The
+# activity files come first, because faults of the sign-off run read them.
+SIGNOFF_FLAGS ?=
+
 signoff: gds
-	$(MAKE) layout-check
-	status=0; signoff run $(config) || status=1; \
+	$(MAKE) layout-check $(activity_files)
+	status=0; signoff run $(config) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k layout-own-checks check-scan check-mbist check-gating check-four-state check-four-state-netlist || status=1; \
 	exit $$status
 
@@ -90,7 +93,8 @@ clock-insertion: layout-gds
 	  | tee $(check_dir)/clock_insertion.log
 
 # the activity files feed both the power and the IR scripts, so make keeps them
-.SECONDARY: $(foreach workload,$(workloads),$(check_dir)/activity/$(workload).saif)
+activity_files = $(foreach workload,$(workloads),$(check_dir)/activity/$(workload).saif)
+.SECONDARY: $(activity_files)
 
 $(check_dir)/activity/%.saif: $(CHECK_NETLIST) $(wildcard tb/*.sv)
 	tools/checks/power_activity.sh $(CHECK_NETLIST) $* $(check_dir)/activity
