@@ -588,6 +588,68 @@ Each column, with a 50 um channel under each macro, is 1.13 mm tall, and the two
 columns take 1.57 mm of the north edge, which leaves 0.46 mm between them. The ADC capture and FIFO sit at the
 west pads, the output port at the east pads, and the label table in the east half of the centre.
 
+Spare cells
+-----------
+
+Spare cells let a functional fix after tape-out be made in the metal layers alone. The core holds 100 clusters,
+each of the nine cells below in one row, 45.6 um wide. Three tie cells of the cluster hold every input low, so
+the flip-flop's clock stays low and its reset asserted and it draws no clock power. The outputs are left open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 14 36
+
+   * - Kind
+     - Kit cell
+     - Area (um2)
+     - Serves
+   * - ``nand2``, ``nor2``
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 7.3 each
+     - gating and decoding terms
+   * - ``inv``, ``inv4``
+     - ``sg13g2_inv_1``, ``sg13g2_inv_4``
+     - 5.4, 10.9
+     - inversion, and a stronger driver for a longer new wire
+   * - ``buf``
+     - ``sg13g2_buf_2``
+     - 9.1
+     - a delay or a repeater on a new wire
+   * - ``mux2``
+     - ``sg13g2_mux2_1``
+     - 18.1
+     - a selection or a hold of a register
+   * - ``aoi21``
+     - ``sg13g2_a21oi_1``
+     - 9.1
+     - an AND-OR term
+   * - ``xor2``
+     - ``sg13g2_xor2_1``
+     - 14.5
+     - a compare or a parity bit
+   * - ``flop``
+     - ``sg13g2_sdfrbp_1``
+     - 68.9
+     - one register bit with reset, the design's own flip-flop
+   * - ``tie0`` to ``tie2``
+     - ``sg13g2_tielo``
+     - 7.3 each
+     - the held inputs, up to eight on each
+
+A cluster takes 172 um2 with its tie cells, and the hundred take 17,237 um2, 1.25% of the standard-cell area,
+within the usual 1 to 2%. The count follows the reach that a change needs. A cluster of nine cells makes a
+typical fix of a gate or two and a register bit, and a hundred of them put one near every part of the logic.
+
+The clusters are spread over an 8 by 8 grid of the core, bins of about 255 um. Every bin whose logic covers at
+least 0.5% of it gets one, and the rest follow the logic area, so that the dense logic of the FFT stages, the
+channelizer and the label table gets two or three a bin. Within a bin the clusters take the centres of its
+logic, and where logic lies more than 250 um from every cluster, such as in the channels between the macro
+columns, the cluster that stands closest to another one moves there. The places are taken from the first
+global placement. The spares are then fixed, so that the main placement, the clock tree and the repair steps
+place around them, and they are marked do-not-touch, so that buffer removal and repair leave them alone. No
+scan chain takes the spare flip-flops, and the clock gating figure is taken on the synthesized netlist, which
+has no spares. The core is sized with them at the same 53% starting utilization.
+
 Clock distribution
 ------------------
 

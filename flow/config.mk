@@ -44,6 +44,15 @@ export FASTROUTE_TCL = $(flow_dir)/route_layers.tcl
 export POST_FLOORPLAN_TCL = $(flow_dir)/scan_swap.tcl
 export REMOVE_ABC_BUFFERS = 1
 
+# spare cells
+# 100 clusters of nine cells and three tie cells, about 1.2% of the standard-cell area. The floorplan creates
+# them, so that the core is sized with them, and they are placed and fixed after the first global placement,
+# one in each bin of an 8 by 8 grid that holds logic and the rest by logic area.
+export SPARE_CLUSTERS = 100
+export SPARE_BINS = 8
+export SPARE_CELLS_TCL = $(flow_dir)/spare_cells.tcl
+export SPARE_PLACE_TCL = $(flow_dir)/spare_place.tcl
+
 # macro placement
 export MACRO_PLACE_HALO = 10 10
 export MACRO_PLACEMENT_TCL = $(flow_dir)/macro_place.tcl

@@ -14,6 +14,10 @@ if {$unplaced > 0} {
   global_placement -skip_io -density $::env(PLACE_DENSITY)
 }
 
+# spare cells
+# they are placed and fixed before the chains are stitched, and no chain takes them
+source $::env(SPARE_PLACE_TCL)
+
 # clock root and edge of a flop
 # the clock pin is traced back through buffers, inverters and clock gates to the pad or to the test clock
 # multiplexer of its domain
@@ -59,7 +63,7 @@ foreach group {adc_fall adc_rise spi_fall spi_rise core_fall core_rise half_fall
   set members($group) {}
 }
 foreach inst [$block getInsts] {
-  if {![regexp {^sg13g2_sdfrbpq?_[12]$} [[$inst getMaster] getName]]} {
+  if {![regexp {^sg13g2_sdfrbpq?_[12]$} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   lassign [location $inst] x y

@@ -40,7 +40,6 @@ utl::info FLW 921 "swapped $swapped flops for sg13g2_sdfrbp_1"
 set tie_fanout 8
 foreach master_name {sg13g2_tiehi sg13g2_tielo} {
   set loads {}
-  set ties {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $master_name} {
       continue
@@ -64,19 +63,18 @@ foreach master_name {sg13g2_tiehi sg13g2_tielo} {
       continue
     }
     set load [lindex $sinks 0]
-    lappend loads [list [[$load getInst] getName] [[$load getMTerm] getName] $inst $net]
+    lappend loads [list [[$load getInst] getName] $load $inst $net]
   }
   set kept 0
   set removed 0
   set group 0
   set tie_net NULL
   foreach load [lsort -index 0 $loads] {
-    lassign $load load_name pin inst net
+    lassign $load load_name iterm inst net
     if {$group == 0} {
       set tie_net $net
       incr kept
     } else {
-      set iterm [[$block findInst $load_name] findITerm $pin]
       $iterm disconnect
       $iterm connect $tie_net
       odb::dbInst_destroy $inst
@@ -87,3 +85,6 @@ foreach master_name {sg13g2_tiehi sg13g2_tielo} {
   }
   utl::info FLW 922 "$master_name: $kept tie cells serve [llength $loads] loads, $removed removed"
 }
+
+# spare cells
+source $::env(SPARE_CELLS_TCL)

@@ -162,6 +162,72 @@ if {$stage eq "placed"} {
   check {$intruders == 0} "$intruders standard cells in macro keep-outs"
 }
 
+# spare cells
+# every cluster holds the kinds of the first one, each input on a tie cell of its own cluster and each output
+# open, and once placed they are fixed
+set clusters [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_([0-9]+)_([a-z0-9]+)$} [$inst getName] -> cluster kind]} {
+    dict lappend clusters $cluster [list $kind $inst]
+  }
+}
+set expected_clusters [expr {[dict exists $settings SPARE_CLUSTERS] ? [dict get $settings SPARE_CLUSTERS] : 0}]
+puts "spare clusters: [dict size $clusters]"
+check {$expected_clusters > 0 && [dict size $clusters] == $expected_clusters} \
+  "[dict size $clusters] spare clusters where the flow settings ask for $expected_clusters"
+set reference_kinds {}
+set misplaced 0
+set loose_inputs 0
+set loaded_outputs 0
+foreach cluster [lsort [dict keys $clusters]] {
+  set kinds {}
+  foreach item [dict get $clusters $cluster] {
+    lassign $item kind inst
+    if {[string match tie* $kind]} {
+      continue
+    }
+    lappend kinds $kind
+    if {$stage eq "placed" && [$inst getPlacementStatus] ne "FIRM"} {
+      incr misplaced
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal]} {
+        set held 0
+        if {$net ne "NULL"} {
+          foreach other [$net getITerms] {
+            if {[$other isOutputSignal] && [[[$other getInst] getMaster] getName] eq "sg13g2_tielo"
+                && [string match spare_${cluster}_tie* [[$other getInst] getName]]} {
+              set held 1
+            }
+          }
+        }
+        if {!$held} {
+          incr loose_inputs
+          if {$loose_inputs <= 10} {
+            puts "  [$inst getName]/[[$iterm getMTerm] getName] is not held by a tie cell of its cluster"
+          }
+        }
+      } elseif {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] > 1} {
+        incr loaded_outputs
+        if {$loaded_outputs <= 10} {
+          puts "  [$inst getName]/[[$iterm getMTerm] getName] drives [$net getName]"
+        }
+      }
+    }
+  }
+  set kinds [lsort $kinds]
+  if {$reference_kinds eq ""} {
+    set reference_kinds $kinds
+    puts "spare kinds: $kinds"
+  }
+  check {$kinds eq $reference_kinds} "spare cluster $cluster holds $kinds, the first one $reference_kinds"
+}
+check {[llength $reference_kinds] >= 9} "a spare cluster holds only [llength $reference_kinds] kinds"
+check {$misplaced == 0} "$misplaced spare cells are not fixed"
+check {$loose_inputs == 0} "$loose_inputs spare cell inputs are not held by their cluster's tie cells"
+check {$loaded_outputs == 0} "$loaded_outputs spare cell outputs drive a net"
+
 # pad sides as the plan's pad table
 set pad_sides {
   west  {u_pad_adc_data_* u_pad_adc_clk u_pad_*_w u_pad_*_w[01]}
@@ -331,6 +397,9 @@ if {$stage eq "placed"} {
   set plain_flops 0
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    if {[string match spare_* [$inst getName]]} {
+      continue
+    }
     if {[regexp {^sg13g2_sdfrbpq?_[12]$} $master]} {
       incr scan_flops
     } elseif {[regexp {^sg13g2_dfrbpq?_[12]$} $master]} {
@@ -433,7 +502,8 @@ if {$stage eq "placed"} {
         lappend pending [[$inst findITerm X] getNet] $parity
       } elseif {[regexp {^sg13g2_inv_} $master]} {
         lappend pending [[$inst findITerm Y] getNet] [expr {1 - $parity}]
-      } elseif {[[$iterm getMTerm] getName] eq "SCE" && [regexp {^sg13g2_sdfrbpq?_[12]$} $master]} {
+      } elseif {[[$iterm getMTerm] getName] eq "SCE" && [regexp {^sg13g2_sdfrbpq?_[12]$} $master]
+                && ![string match spare_* [$inst getName]]} {
         if {$parity} {
           incr inverted
         } else {

@@ -221,11 +221,15 @@ def main():
     if closed:
         faults.append(f"{len(closed)} clock gates without scan_en on SCE, first {', '.join(closed[:5])}")
 
+    # spare flops are held in reset with their clock low, and no chain may take one
     chained = {flop for flops, _, _ in chains for flop in flops}
     outside = sorted(name for name, (cell, _) in graph.netlist.instances.items()
-                     if is_flop(cell) and name not in chained)
+                     if is_flop(cell) and name not in chained and not name.startswith("spare_"))
     if outside:
         faults.append(f"{len(outside)} flops in no chain, first {', '.join(outside[:5])}")
+    spares_chained = sorted(name for name in chained if name.startswith("spare_"))
+    if spares_chained:
+        faults.append(f"{len(spares_chained)} spare flops on a chain, first {', '.join(spares_chained[:5])}")
     print(f"scan chains: {len(chained)} flops in {arguments.chains} chains, lengths {min(lengths)} to {max(lengths)}")
 
     if arguments.order:

@@ -159,6 +159,14 @@ command = "make layout-check"
 says = "standard cells in macro keep-outs"
 needs = ["build/flow/floorplan.def", "build/flow/placed.def"]
 
+# a spare cell's input moved from its cluster's tie cell to a logic net
+[[fault]]
+name = "spare_input_on_logic"
+build = "python3 tests/faults/reconnect_pin.py build/flow/placed.def spare_000_nand2 A 'u_core.arith_phase$_DFF_PN0_' Q"
+command = "make layout-check"
+says = "spare cell inputs are not held by their cluster's tie cells"
+needs = ["build/flow/floorplan.def", "build/flow/placed.def"]
+
 # a delay cell in place of a clock trunk buffer
 [[fault]]
 name = "delay_cell_in_clock_trunk"
