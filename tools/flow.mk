@@ -39,9 +39,9 @@ FORCE:
 $(STAMPS)/synth: $(FLOW_NETLIST) FORCE
 	$(input_stamp)
 $(STAMPS)/floorplan: $(STAMPS)/synth $(addprefix flow/,core_size.tcl pad_ring.tcl tracks.tcl route_layers.tcl \
-  scan_swap.tcl macro_place.tcl tapcell.tcl clock_trunk.tcl pdn.tcl) FORCE
+  scan_swap.tcl spare_cells.tcl macro_place.tcl tapcell.tcl clock_trunk.tcl pdn.tcl) FORCE
 	$(input_stamp)
-$(STAMPS)/place: $(STAMPS)/floorplan flow/scan_stitch.tcl FORCE
+$(STAMPS)/place: $(STAMPS)/floorplan flow/scan_stitch.tcl flow/spare_place.tcl FORCE
 	$(input_stamp)
 $(STAMPS)/cts: $(STAMPS)/place flow/clock_tree.tcl flow/clock_repair.tcl flow/shift_hold.tcl FORCE
 	$(input_stamp)
@@ -117,16 +117,20 @@ $(FLOW_REPORTS)/6_timing.log: $(FLOW_RESULTS)/6_final.def
 	rm $@.tmp
 
 # seal ring and merged GDS with pads and bond pads
+# The kit's cell library writes a module by a fixed name into the temporary folder and deletes it after loading,
+# so KLayout sessions that start together would race on that file. Each session gets a folder of its own.
+klayout_tmp = TMPDIR=$$(mktemp -d)
+
 $(FLOW_RESULTS)/6_final.gds: $(STAMPS)/gds $(FLOW_REPORTS)/6_timing.log
 	die=$$(awk '/^DIEAREA/ { print $$7 / 1000, $$8 / 1000; exit }' $(FLOW_RESULTS)/6_final.def); \
-	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout $(klayout_tmp) \
 	  $(KLAYOUT) -n sg13g2 -zz -r flow/seal_ring.py -rd die="$$die" -rd output=$(SEAL_RING_FILE)
-	$(orfs) do-gds
+	$(klayout_tmp) $(orfs) do-gds
 
 # tiled fill of active, poly and Metal1 to Metal5 to the kit's density rules, on the merged GDS
 $(FLOW_RESULTS)/6_filled.gds: $(FLOW_RESULTS)/6_final.gds
 	rm -f $@
-	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout $(klayout_tmp) \
 	  $(KLAYOUT) -n sg13g2 -zz -r flow/metal_fill.py -rd input=$< -rd output=$@
 	test -s $@
 
@@ -146,7 +150,7 @@ layout-gds: $(FLOW_RESULTS)/6_filled.gds
 VIEWS = $(abspath build/views)
 view_corners = slow fast
 view_modes = func shift mbist
-view_files = som_chip.gds som_chip.lef som_chip.v som_chip.def som_chip.scan_chains \
+view_files = som_chip.gds som_chip.lef som_chip.v som_chip.def som_chip.scan_chains som_chip.spares \
   $(foreach corner,$(view_corners),som_chip_$(corner).lib som_chip_$(corner).spef) \
   $(foreach mode,$(view_modes),sdc/$(mode).sdc)
 
@@ -194,13 +198,17 @@ $(VIEWS)/sdc/%.sdc: constraints/%.sdc
 	mkdir -p $(@D)
 	cp $< $@
 
+# spare cells of the final layout, with the nets that hold their inputs
+$(VIEWS)/som_chip.spares: $(VIEWS)/som_chip.def scripts/spare_list.py
+	python3 scripts/spare_list.py --def $< --lef $(flow_platform)/lef/sg13g2_stdcell.lef --out $@
+
 # scan chain order of the hand-off netlist
 $(VIEWS)/som_chip.scan_chains: $(VIEWS)/som_chip.v scripts/scan_chains.py scripts/netlist_reader.py
 	python3 scripts/scan_chains.py $< --order $@
 
 layout-views: $(addprefix $(VIEWS)/,$(view_files))
 
-# checks and pictures in the open tools, from DEF
+# checks, pictures and the pad map, from DEF
 layout-check:
 	CHECK_STAGE=floorplan CHECK_DEF=$(FLOW_WORK)/floorplan.def FLOW_SETTINGS=$(FLOW_CONFIG) \
 	  $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
@@ -212,3 +220,6 @@ layout-image: $(FLOW_RESULTS)/6_final.def
 	  $(OPENROAD) -threads 2 -exit -no_init flow/placed_image.tcl
 	DEF_IN=$(FLOW_RESULTS)/6_final.def IMAGE_OUT=$(FLOW_WORK)/routed.png SMALL_IMAGE_OUT=$(abspath doc/layout.png) \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads 2 -exit -no_init flow/placed_image.tcl
+	DEF_IN=$(FLOW_RESULTS)/6_final.def IMAGE_OUT=$(abspath doc/spare_cells.png) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -gui -threads 2 -no_init scripts/spare_image.tcl
+	python3 scripts/pad_map.py --def $(FLOW_RESULTS)/6_final.def --output doc/pad_map.rst
