@@ -11,419 +11,11 @@ Pad ring and bond-out
 =====================
 
 The core runs from 1.2 V and the I/O ring from 3.3 V, and timing is closed at the slow corner of both
-(1.08 V and 3.0 V at 125 C). The die is 2,741 um square. The pad ring is 355 um deep on each side, with the pad
-cells 180 um deep, their bond pads of 70 um outside them, and the seal ring 70 um beyond. The pads of a side are
-spread evenly between the corner cells, each centred in an equal slot, so that an I/O filler separates any two
-neighbours. The slot pitch is 123.6 um on the west side, 140 um on the north side, 110.6 um on the east side
-and 420 um on the south side.
+(1.08 V and 3.0 V at 125 C). The pad ring is 355 um deep on each side, with the pad cells 180 um deep, their bond
+pads of 70 um outside them, and the seal ring 70 um beyond. The pads of a side are spread evenly between the
+corner cells, each centred in an equal slot, so that an I/O filler separates any two neighbours.
 
-The table lists the 56 pads as placed in the routed layout. The order counts from the south end on the west and
-east sides and from the west end on the north and south sides. Bond pad centres are in um from the south-west
-corner of the die. Each signal port has a single pin on its bond pad.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 8 7 22 15 8 24 16
-
-   * - Side
-     - Order
-     - Pad
-     - Signal
-     - Dir
-     - Pad cell
-     - Bond pad x, y
-   * - west
-     - 1
-     - ``u_pad_adc_data_0``
-     - ``adc_data[0]``
-     - in
-     - ``sg13g2_IOPadIn``
-     - 105, 382
-   * - west
-     - 2
-     - ``u_pad_adc_data_1``
-     - ``adc_data[1]``
-     - in
-     - ``sg13g2_IOPadIn``
-     - 105, 505
-   * - west
-     - 3
-     - ``u_pad_adc_data_2``
-     - ``adc_data[2]``
-     - in
-     - ``sg13g2_IOPadIn``
-     - 105, 629
-   * - west
-     - 4
-     - ``u_pad_adc_data_3``
-     - ``adc_data[3]``
-     - in
-     - ``sg13g2_IOPadIn``
-     - 105, 753
-   * - west
-     - 5
-     - ``u_pad_adc_data_4``
-     - ``adc_data[4]``
-     - in
-     - ``sg13g2_IOPadIn``
-     - 105, 876
-   * - west
-     - 6
-     - ``u_pad_adc_data_5``
-     - ``adc_data[5]``
-     - in
-     - ``sg13g2_IOPadIn``
-     - 105, 1000
-   * - west
-     - 7
-     - ``u_pad_iovss_w``
-     - IOVSS
-     - supply
-     - ``sg13g2_IOPadIOVss``
-     - 105, 1123
-   * - west
-     - 8
-     - ``u_pad_vdd_w0``
-     - VDD
-     - supply
-     - ``sg13g2_IOPadVdd``
-     - 105, 1247
-   * - west
-     - 9
-     - ``u_pad_adc_clk``
-     - ``adc_clk``
-     - in
-     - ``sg13g2_IOPadIn``
-     - 105, 1371
-   * - west
-     - 10
-     - ``u_pad_vss_w0``
-     - VSS
-     - supply
-     - ``sg13g2_IOPadVss``
-     - 105, 1494
-   * - west
-     - 11
-     - ``u_pad_iovdd_w``
-     - IOVDD
-     - supply
-     - ``sg13g2_IOPadIOVdd``
-     - 105, 1618
-   * - west
-     - 12
-     - ``u_pad_adc_data_6``
-     - ``adc_data[6]``
-     - in
-     - ``sg13g2_IOPadIn``
-     - 105, 1741
-   * - west
-     - 13
-     - ``u_pad_adc_data_7``
-     - ``adc_data[7]``
-     - in
-     - ``sg13g2_IOPadIn``
-     - 105, 1865
-   * - west
-     - 14
-     - ``u_pad_adc_data_8``
-     - ``adc_data[8]``
-     - in
-     - ``sg13g2_IOPadIn``
-     - 105, 1988
-   * - west
-     - 15
-     - ``u_pad_adc_data_9``
-     - ``adc_data[9]``
-     - in
-     - ``sg13g2_IOPadIn``
-     - 105, 2112
-   * - west
-     - 16
-     - ``u_pad_adc_data_10``
-     - ``adc_data[10]``
-     - in
-     - ``sg13g2_IOPadIn``
-     - 105, 2236
-   * - west
-     - 17
-     - ``u_pad_adc_data_11``
-     - ``adc_data[11]``
-     - in
-     - ``sg13g2_IOPadIn``
-     - 105, 2359
-   * - north
-     - 1
-     - ``u_pad_vdd_n0``
-     - VDD
-     - supply
-     - ``sg13g2_IOPadVdd``
-     - 390, 2636
-   * - north
-     - 2
-     - ``u_pad_vss_n0``
-     - VSS
-     - supply
-     - ``sg13g2_IOPadVss``
-     - 530, 2636
-   * - north
-     - 3
-     - ``u_pad_rst_n``
-     - ``rst_n``
-     - in
-     - ``sg13g2_IOPadIn``
-     - 670, 2636
-   * - north
-     - 4
-     - ``u_pad_test_mode``
-     - ``test_mode``
-     - in
-     - ``sg13g2_IOPadIn``
-     - 810, 2636
-   * - north
-     - 5
-     - ``u_pad_scan_en``
-     - ``scan_en``
-     - in
-     - ``sg13g2_IOPadIn``
-     - 950, 2636
-   * - north
-     - 6
-     - ``u_pad_iovdd_n``
-     - IOVDD
-     - supply
-     - ``sg13g2_IOPadIOVdd``
-     - 1090, 2636
-   * - north
-     - 7
-     - ``u_pad_spi_sclk``
-     - ``spi_sclk``
-     - in
-     - ``sg13g2_IOPadIn``
-     - 1230, 2636
-   * - north
-     - 8
-     - ``u_pad_spi_cs_n``
-     - ``spi_cs_n``
-     - in
-     - ``sg13g2_IOPadIn``
-     - 1371, 2636
-   * - north
-     - 9
-     - ``u_pad_iovss_n``
-     - IOVSS
-     - supply
-     - ``sg13g2_IOPadIOVss``
-     - 1511, 2636
-   * - north
-     - 10
-     - ``u_pad_spi_io_0``
-     - ``spi_io[0]``
-     - inout
-     - ``sg13g2_IOPadInOut16mA``
-     - 1651, 2636
-   * - north
-     - 11
-     - ``u_pad_spi_io_1``
-     - ``spi_io[1]``
-     - inout
-     - ``sg13g2_IOPadInOut16mA``
-     - 1791, 2636
-   * - north
-     - 12
-     - ``u_pad_spi_io_2``
-     - ``spi_io[2]``
-     - inout
-     - ``sg13g2_IOPadInOut16mA``
-     - 1931, 2636
-   * - north
-     - 13
-     - ``u_pad_spi_io_3``
-     - ``spi_io[3]``
-     - inout
-     - ``sg13g2_IOPadInOut16mA``
-     - 2071, 2636
-   * - north
-     - 14
-     - ``u_pad_vdd_n1``
-     - VDD
-     - supply
-     - ``sg13g2_IOPadVdd``
-     - 2211, 2636
-   * - north
-     - 15
-     - ``u_pad_vss_n1``
-     - VSS
-     - supply
-     - ``sg13g2_IOPadVss``
-     - 2351, 2636
-   * - east
-     - 1
-     - ``u_pad_vdd_e0``
-     - VDD
-     - supply
-     - ``sg13g2_IOPadVdd``
-     - 2636, 375
-   * - east
-     - 2
-     - ``u_pad_vss_e0``
-     - VSS
-     - supply
-     - ``sg13g2_IOPadVss``
-     - 2636, 486
-   * - east
-     - 3
-     - ``u_pad_out_irq``
-     - ``out_irq``
-     - out
-     - ``sg13g2_IOPadOut16mA``
-     - 2636, 596
-   * - east
-     - 4
-     - ``u_pad_out_hold``
-     - ``out_hold``
-     - in
-     - ``sg13g2_IOPadIn``
-     - 2636, 707
-   * - east
-     - 5
-     - ``u_pad_out_data_0``
-     - ``out_data[0]``
-     - out
-     - ``sg13g2_IOPadOut16mA``
-     - 2636, 818
-   * - east
-     - 6
-     - ``u_pad_out_data_1``
-     - ``out_data[1]``
-     - out
-     - ``sg13g2_IOPadOut16mA``
-     - 2636, 928
-   * - east
-     - 7
-     - ``u_pad_out_data_2``
-     - ``out_data[2]``
-     - out
-     - ``sg13g2_IOPadOut16mA``
-     - 2636, 1039
-   * - east
-     - 8
-     - ``u_pad_out_data_3``
-     - ``out_data[3]``
-     - out
-     - ``sg13g2_IOPadOut16mA``
-     - 2636, 1149
-   * - east
-     - 9
-     - ``u_pad_iovdd_e``
-     - IOVDD
-     - supply
-     - ``sg13g2_IOPadIOVdd``
-     - 2636, 1260
-   * - east
-     - 10
-     - ``u_pad_out_clk``
-     - ``out_clk``
-     - out
-     - ``sg13g2_IOPadOut16mA``
-     - 2636, 1371
-   * - east
-     - 11
-     - ``u_pad_iovss_e``
-     - IOVSS
-     - supply
-     - ``sg13g2_IOPadIOVss``
-     - 2636, 1481
-   * - east
-     - 12
-     - ``u_pad_out_data_4``
-     - ``out_data[4]``
-     - out
-     - ``sg13g2_IOPadOut16mA``
-     - 2636, 1592
-   * - east
-     - 13
-     - ``u_pad_out_data_5``
-     - ``out_data[5]``
-     - out
-     - ``sg13g2_IOPadOut16mA``
-     - 2636, 1702
-   * - east
-     - 14
-     - ``u_pad_out_data_6``
-     - ``out_data[6]``
-     - out
-     - ``sg13g2_IOPadOut16mA``
-     - 2636, 1813
-   * - east
-     - 15
-     - ``u_pad_out_data_7``
-     - ``out_data[7]``
-     - out
-     - ``sg13g2_IOPadOut16mA``
-     - 2636, 1923
-   * - east
-     - 16
-     - ``u_pad_out_valid``
-     - ``out_valid``
-     - out
-     - ``sg13g2_IOPadOut16mA``
-     - 2636, 2034
-   * - east
-     - 17
-     - ``u_pad_out_frame``
-     - ``out_frame``
-     - out
-     - ``sg13g2_IOPadOut16mA``
-     - 2636, 2145
-   * - east
-     - 18
-     - ``u_pad_vdd_e1``
-     - VDD
-     - supply
-     - ``sg13g2_IOPadVdd``
-     - 2636, 2255
-   * - east
-     - 19
-     - ``u_pad_vss_e1``
-     - VSS
-     - supply
-     - ``sg13g2_IOPadVss``
-     - 2636, 2366
-   * - south
-     - 1
-     - ``u_pad_clk_core``
-     - ``clk_core``
-     - in
-     - ``sg13g2_IOPadIn``
-     - 530, 105
-   * - south
-     - 2
-     - ``u_pad_vdd_s0``
-     - VDD
-     - supply
-     - ``sg13g2_IOPadVdd``
-     - 950, 105
-   * - south
-     - 3
-     - ``u_pad_vss_s0``
-     - VSS
-     - supply
-     - ``sg13g2_IOPadVss``
-     - 1371, 105
-   * - south
-     - 4
-     - ``u_pad_iovdd_s``
-     - IOVDD
-     - supply
-     - ``sg13g2_IOPadIOVdd``
-     - 1791, 105
-   * - south
-     - 5
-     - ``u_pad_iovss_s``
-     - IOVSS
-     - supply
-     - ``sg13g2_IOPadIOVss``
-     - 2211, 105
+.. include:: pad_map.rst
 
 Six core VDD and VSS pairs feed a core ring on TopMetal1 and TopMetal2, and each side has one I/O supply pair
 for its pad drivers. The two pads of a core pair are neighbours, except on the west side, where ``adc_clk``
@@ -680,6 +272,33 @@ whether it inverts. One line follows for each element, from the scan input to th
      - the instance name in the hand-off netlist
    * - cell
      - the kit cell
+
+Metal-only changes
+==================
+
+The core holds 100 clusters of spare cells for a functional fix after the base layers are made. Each cluster
+has a two-input NAND and NOR, inverters of two strengths, a buffer, a two-input multiplexer, an AND-OR-invert,
+an XOR and a scan flip-flop with reset, whose inputs are held low through three tie cells of the cluster and
+whose outputs are open. The flip-flop's clock is held low and its reset asserted. The specification's floorplan
+section gives the kinds, the count and the spread. ``som_chip.spares``, handed over with the layout views, lists
+every spare with its cell, the lower left corner of its place in um, its orientation and the tie nets that
+hold its inputs.
+
+A change is made on the routed database of the release, as follows:
+
+#. Take the spares of the cluster nearest the logic to be changed from ``som_chip.spares``.
+#. Disconnect each spare input that the change uses from its tie net and connect it to the new driver. The
+   cell's output goes to the new loads. A spare flip-flop takes the functional reset of its domain on
+   ``RESET_B``, a leaf net of that domain's clock tree on ``CLK``, and stays on its tie net at ``SCE``, so that
+   it shifts in no chain.
+#. Remove the wires of every net whose pins changed, route them again incrementally, and extract the
+   parasitics.
+#. Run the whole sign-off with ``[frozen]`` keeping ``base_layers`` against the release database, which proves
+   that cells, places and fill are unchanged and only Metal1 to TopMetal2 and the vias differ.
+
+A tie cell whose loads are all taken stays in place with an open output, because removing it would change
+the base layers. A new register on a clock leaf adds a sink to that branch, so hold and skew must be judged
+again at the fast corner.
 
 Open items
 ==========
