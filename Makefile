@@ -9,7 +9,7 @@ synth_dir = build/synth
 netlist = $(abspath $(synth_dir)/som_chip.v)
 config = signoff/som_chip.toml
 
-.PHONY: synth floorplan place cts route gds equiv early early-synth ci signoff views clean check-four-state check-four-state-netlist check-scan check-mbist check-gating clock-insertion power-workloads power-report ir-map layout-own-checks
+.PHONY: synth floorplan place cts route gds equiv early early-synth ci signoff views clean check-labeler-wrap check-four-state check-four-state-netlist check-scan check-mbist check-gating clock-insertion power-workloads power-report ir-map layout-own-checks
 
 # synthesis
 synth: $(netlist)
@@ -45,6 +45,7 @@ early:
 
 ci:
 	signoff run $(config) --only lock,design,bench,coverage,mutants
+	$(MAKE) check-labeler-wrap
 	$(MAKE) place layout-check
 	$(MAKE) early equiv
 
@@ -62,6 +63,10 @@ signoff: gds
 views: layout-views
 
 # own checks
+# the labeler alone through the row-number wrap
+check-labeler-wrap:
+	tools/checks/labeler_wrap.sh
+
 check-four-state:
 	$(FOUR_STATE)
 

@@ -114,8 +114,10 @@ registers and by the power runs on the routed chip.
      - medium
      - A root 65,535 rows old is closed as a record and restarts its statistics in place. A merge keeps the
        start row of greater age, (current row - start row) mod 65,536.
-     - ``+test=labeler`` for merges. The wrap itself needs a labeler simulation with rows starting just below
-       it, because the top-level bench cannot run 65,536 rows.
+     - ``+test=labeler`` for merges. The wrap itself is run by the labeler alone (``make
+       check-labeler-wrap``, in CI), because the top-level bench cannot run 65,536 rows: an event across the
+       wrap, merges across it where the older root has the larger start row, and events older than 65,535
+       rows, all records checked against the bench's reference.
    * - 14
      - Coefficients are unknown at power-up and zero after BIST. With the ADC running before they are loaded,
        spectra from them count as valid, train the floor and reach the port.
