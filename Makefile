@@ -9,7 +9,7 @@ synth_dir = build/synth
 netlist = $(abspath $(synth_dir)/som_chip.v)
 config = signoff/som_chip.toml
 
-.PHONY: synth floorplan place cts route gds equiv early early-synth ci signoff views clean check-labeler-wrap check-four-state check-four-state-netlist check-scan check-mbist check-gating clock-insertion power-workloads power-report ir-map layout-own-checks
+.PHONY: synth floorplan place cts route gds equiv early early-synth ci signoff signoff-inputs views clean check-labeler-wrap check-four-state check-four-state-netlist check-scan check-mbist check-gating clock-insertion power-workloads power-report ir-map layout-own-checks
 
 # synthesis
 synth: $(netlist)
@@ -50,11 +50,14 @@ ci:
 	$(MAKE) early equiv
 
 # Every own check runs even when an earlier one or the command fails, and any failure fails the target. The
-# activity files come first, because faults of the sign-off run read them.
+# activity files and the power results come first, because faults of the sign-off run read them.
 SIGNOFF_FLAGS ?=
+signoff_inputs = $(activity_files) $(foreach workload,$(workloads),$(check_dir)/power_$(workload).txt)
 
-signoff: gds
-	$(MAKE) layout-check $(activity_files)
+signoff-inputs: gds
+	$(MAKE) layout-check $(signoff_inputs)
+
+signoff: signoff-inputs
 	status=0; signoff run $(config) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k layout-own-checks check-scan check-mbist check-gating check-four-state check-four-state-netlist || status=1; \
 	exit $$status

@@ -190,7 +190,7 @@ name = "idle_activity_of_busy_band"
 build = "cp build/layoutchecks/activity/busy_band.saif build/layoutchecks/activity/idle.saif"
 command = "LAYOUT_DEF=build/flow/results/ihp-sg13g2/som_chip/base/6_final.def LAYOUT_SPEF=build/flow/results/ihp-sg13g2/som_chip/base/6_final_slow.spef POWER_WORKLOAD=idle POWER_ACTIVITY=build/layoutchecks/activity/idle.saif POWER_RESULT=build/layoutchecks/power_idle.txt openroad -threads 1 -exit -no_init scripts/power_workloads.tcl && python3 scripts/power_workloads.py build/layoutchecks --workloads idle"
 says = "power: FAIL idle takes"
-needs = ["build/flow/results/ihp-sg13g2/som_chip/base/6_final.def", "build/flow/results/ihp-sg13g2/som_chip/base/6_final_slow.spef", "build/layoutchecks/activity/idle.saif", "build/layoutchecks/activity/busy_band.saif"]
+needs = ["build/flow/results/ihp-sg13g2/som_chip/base/6_final.def", "build/flow/results/ihp-sg13g2/som_chip/base/6_final_slow.spef", "build/layoutchecks/activity/idle.saif", "build/layoutchecks/activity/busy_band.saif", "build/layoutchecks/power_busy_band.txt"]
 
 # full-load activity read with a tenth of its time unit, so ten times the toggle rate
 [[fault]]
