@@ -312,6 +312,6 @@ Open items
      - Limit
      - Note
    * - spectrum-only standard-cell power
-     - 91.2% of full load (run 15)
+     - 91.0% of full load (run 18)
      - 70% of full load
      - design review, case 20

@@ -520,9 +520,9 @@ own, so the estimate is low. Each further 0.1 mm2 of cells widens the core by ab
 columns and the pad sides below fit any outline from 2.03 mm upwards, so only the outline follows the
 synthesized area.
 
-The outline is taken from the synthesized netlist at ``OPEN_LABELS`` 64. After the scan flip-flop swap and the
-tie cells, the standard cells take 1.35 mm2 and, with the macros, fill a core of 2,053 by 2,053 um to 53.0%.
-The die is 2.764 mm square, with the core 355 um inside its edge.
+The outline is taken from the synthesized netlist at ``OPEN_LABELS`` 64. After the scan flip-flop swap, the
+shared tie cells and the spare cells, the standard cells take 1.32 mm2 and, with the macros, fill a core of
+2,038 by 2,037 um to 53.0%. The die is 2.749 mm square, with the core 355 um inside its edge.
 
 Pads
 ----
@@ -636,8 +636,8 @@ the flip-flop's clock stays low and its reset asserted and it draws no clock pow
      - 7.3 each
      - the held inputs, up to eight on each
 
-A cluster takes 172 um2 with its tie cells, and the hundred take 17,237 um2, 1.25% of the standard-cell area,
-within the usual 1 to 2%. The count follows the reach that a change needs. A cluster of nine cells makes a
+A cluster takes 172 um2 with its tie cells, and the hundred take 17,237 um2, 1.3% of the 1.32 mm2 of standard
+cells at the floorplan and 1.2% of those of the routed layout, within the usual 1 to 2%. The count follows the reach that a change needs. A cluster of nine cells makes a
 typical fix of a gate or two and a register bit, and a hundred of them put one near every part of the logic.
 
 The clusters are spread over an 8 by 8 grid of the core, bins of about 255 um. Every bin whose logic covers at
