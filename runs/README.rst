@@ -163,6 +163,43 @@ each run that decided something follows the table.
      - 0
      - 1.473 mm2
 
+   * - 17
+     - run 15 with 100 spare cell clusters, files of 803e461
+     - filled GDS, decks, views
+     - +0.148
+     - 0
+     - +0.083
+     - 8 edges
+     - 0
+     - 1.491 mm2
+   * - 18
+     - run 17 from a clean checkout of 803e461, make signoff
+     - whole sign-off, one fault in error
+     - +0.148
+     - 0
+     - +0.083
+     - 8 edges
+     - 0
+     - 1.491 mm2
+   * - 19
+     - run 18, signoff run --release at 0db06ab
+     - SIGNOFF PASS
+     - +0.148
+     - 0
+     - +0.083
+     - 8 edges
+     - 0
+     - 1.491 mm2
+   * - 20
+     - clean checkout of 0e15b90, signoff-inputs and faults
+     - faults 12 of 12
+     - n/a
+     - n/a
+     - n/a
+     - 8 edges
+     - n/a
+     - 1.491 mm2
+
 ``signoff.csv`` holds the figures of the last whole sign-off run, written by ``signoff run --record``.
 
 Records
@@ -176,3 +213,4 @@ Records
 - ``06_power_attribution.rst``: the power of run 9 by unit, FFT stage and clock network
 - ``07_spectrum_path_power.rst``: runs 11 to 14, the two power changes, full load and the outline
 - ``08_release.rst``: runs 15 and 16, the release build from a clean checkout and the release run
+- ``09_release_1_1.rst``: runs 17 to 20, the spare cells, release 1.1 and the decks on its GDS
