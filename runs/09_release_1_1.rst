@@ -163,7 +163,7 @@ run 20 and the extra rules) passed every check:
    PASS  drc          3 of 3 items passed, 5623 s
    PASS  lvs          30 of 30 items passed, 6134 s
    PASS  goals        2 of 2 items passed, 0 s
-   PASS  faults       12 of 12 items passed
+   PASS  faults       12 of 12 items passed, 795 s
    PASS  record       20 of 20 items passed, 0 s
    SIGNOFF PASS som_chip: 30 passed; not applicable: lock, frozen, rebuilt, levels
 
