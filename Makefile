@@ -52,7 +52,7 @@ ci:
 # Every own check runs even when an earlier one or the command fails, and any failure fails the target. The
 # activity files and the power results come first, because faults of the sign-off run read them.
 SIGNOFF_FLAGS ?=
-signoff_inputs = $(activity_files) $(foreach workload,$(workloads),$(check_dir)/power_$(workload).txt)
+signoff_inputs = $(activity_files) $(power_results)
 
 signoff-inputs: gds
 	$(MAKE) layout-check $(signoff_inputs)
@@ -111,7 +111,9 @@ $(check_dir)/power_%.txt: $(check_dir)/activity/%.saif $(CHECK_DEF)
 	$(check_layout) POWER_WORKLOAD=$* POWER_ACTIVITY=$< POWER_RESULT=$@ \
 	  $(OPENROAD) -threads 1 -exit -no_init scripts/power_workloads.tcl
 
-power-workloads: $(foreach workload,$(workloads),$(check_dir)/power_$(workload).txt)
+power_results = $(foreach workload,$(workloads),$(check_dir)/power_$(workload).txt)
+
+power-workloads: $(power_results)
 	python3 scripts/power_workloads.py $(check_dir) | tee $(check_dir)/power_workloads.log
 
 # power by unit, FFT stage and clock network for each workload, written to runs/power
