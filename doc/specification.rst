@@ -637,8 +637,9 @@ the flip-flop's clock stays low and its reset asserted and it draws no clock pow
      - the held inputs, up to eight on each
 
 A cluster takes 172 um2 with its tie cells, and the hundred take 17,237 um2, 1.3% of the 1.32 mm2 of standard
-cells at the floorplan and 1.2% of those of the routed layout, within the usual 1 to 2%. The count follows the reach that a change needs. A cluster of nine cells makes a
-typical fix of a gate or two and a register bit, and a hundred of them put one near every part of the logic.
+cells at the floorplan and 1.2% of those of the routed layout, within the usual 1 to 2%. The count follows the
+reach that a change needs. A cluster of nine cells makes a typical fix of a gate or two and a register bit,
+and a hundred of them put one near every part of the logic.
 
 The clusters are spread over an 8 by 8 grid of the core, bins of about 255 um. Every bin whose logic covers at
 least 0.5% of it gets one, and the rest follow the logic area, so that the dense logic of the FFT stages, the
