@@ -146,7 +146,9 @@ layout-final: $(FLOW_REPORTS)/6_timing.log
 layout-gds: $(FLOW_RESULTS)/6_filled.gds
 
 # hand-off views
-# every view is taken from the final layout, which the filled GDS stands for
+# every view is taken from the final layout of release 1.2, the patched layout of tools/eco.mk, which its filled
+# GDS stands for
+VIEW_RESULTS = $(abspath build/frame_irq/flow/results/ihp-sg13g2/som_chip/base)
 VIEWS = $(abspath build/views)
 view_corners = slow fast
 view_modes = func shift mbist
@@ -161,12 +163,12 @@ view_files = som_chip.gds som_chip.lef som_chip.v som_chip.def som_chip.scan_cha
 # flow's results are only read.
 view_results = $(VIEWS)/work/$*/results/ihp-sg13g2/som_chip/base
 
-$(VIEWS)/som_chip_%.lib: $(FLOW_RESULTS)/6_filled.gds
+$(VIEWS)/som_chip_%.lib: $(VIEW_RESULTS)/6_filled.gds
 	rm -rf $(VIEWS)/work/$*
 	mkdir -p $(view_results)
-	ln -s $(FLOW_RESULTS)/6_final.odb $(view_results)/6_final.odb
-	ln -s $(FLOW_RESULTS)/6_final_$*.spef $(view_results)/6_final.spef
-	cp $(FLOW_RESULTS)/6_final.sdc $(FLOW_RESULTS)/clock_period.txt $(view_results)/
+	ln -s $(VIEW_RESULTS)/6_final.odb $(view_results)/6_final.odb
+	ln -s $(VIEW_RESULTS)/6_final_$*.spef $(view_results)/6_final.spef
+	cp $(VIEW_RESULTS)/6_final.sdc $(VIEW_RESULTS)/clock_period.txt $(view_results)/
 	$(orfs) WORK_HOME=$(VIEWS)/work/$* CORNERS=$* do-generate_abstract
 	grep -q '^read_spef' $(VIEWS)/work/$*/logs/ihp-sg13g2/som_chip/base/generate_abstract.log \
 	  || { echo "views: the $* Liberty was written without the extracted parasitics"; exit 1; }
@@ -177,21 +179,21 @@ $(VIEWS)/som_chip.lef: $(VIEWS)/som_chip_slow.lib
 	cp $(VIEWS)/work/slow/results/ihp-sg13g2/som_chip/base/som_chip.lef $@
 
 # copies of the final layout
-$(VIEWS)/som_chip.gds: $(FLOW_RESULTS)/6_filled.gds
+$(VIEWS)/som_chip.gds: $(VIEW_RESULTS)/6_filled.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/som_chip.v: $(FLOW_RESULTS)/6_filled.gds
+$(VIEWS)/som_chip.v: $(VIEW_RESULTS)/6_filled.gds
 	mkdir -p $(@D)
-	cp $(FLOW_RESULTS)/6_final.v $@
+	cp $(VIEW_RESULTS)/6_final.v $@
 
-$(VIEWS)/som_chip.def: $(FLOW_RESULTS)/6_filled.gds
+$(VIEWS)/som_chip.def: $(VIEW_RESULTS)/6_filled.gds
 	mkdir -p $(@D)
-	cp $(FLOW_RESULTS)/6_final.def $@
+	cp $(VIEW_RESULTS)/6_final.def $@
 
-$(VIEWS)/som_chip_%.spef: $(FLOW_RESULTS)/6_filled.gds
+$(VIEWS)/som_chip_%.spef: $(VIEW_RESULTS)/6_filled.gds
 	mkdir -p $(@D)
-	cp $(FLOW_RESULTS)/6_final_$*.spef $@
+	cp $(VIEW_RESULTS)/6_final_$*.spef $@
 
 # constraints of each mode, under their own names, because mbist.sdc reads func.sdc from its own folder
 $(VIEWS)/sdc/%.sdc: constraints/%.sdc
@@ -199,12 +201,14 @@ $(VIEWS)/sdc/%.sdc: constraints/%.sdc
 	cp $< $@
 
 # spare cells of the final layout, with the nets that hold their inputs
-$(VIEWS)/som_chip.spares: $(VIEWS)/som_chip.def scripts/spare_list.py
-	python3 scripts/spare_list.py --def $< --lef $(flow_platform)/lef/sg13g2_stdcell.lef --out $@
+$(VIEWS)/som_chip.spares: $(VIEWS)/som_chip.def scripts/spare_list.py eco/frame_irq/patch.tsv
+	python3 scripts/spare_list.py --def $< --lef $(flow_platform)/lef/sg13g2_stdcell.lef --patch eco/frame_irq/patch.tsv \
+	  --out $@
 
 # scan chain order of the hand-off netlist
-$(VIEWS)/som_chip.scan_chains: $(VIEWS)/som_chip.v scripts/scan_chains.py scripts/netlist_reader.py
-	python3 scripts/scan_chains.py $< --order $@
+$(VIEWS)/som_chip.scan_chains: $(VIEWS)/som_chip.v scripts/scan_chains.py scripts/netlist_reader.py \
+  eco/frame_irq/patch.tsv
+	python3 scripts/scan_chains.py $< --patch eco/frame_irq/patch.tsv --order $@
 
 layout-views: $(addprefix $(VIEWS)/,$(view_files))
 

@@ -47,3 +47,4 @@ $(EQUIV_PAD_LIB): $(PAD_LIB)
 # own checks that run the simulator
 FOUR_STATE = tools/checks/four_state.sh
 SCAN_SHIFT = tools/checks/scan_shift.sh
+include tools/eco.mk

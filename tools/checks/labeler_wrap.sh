@@ -4,6 +4,7 @@
 #   --patch applies a patch to a copy of rtl/ first, --case N runs case N alone
 #   --kit-cells takes the kit's clock gate model instead of the faster one in tests/cases (about 11 minutes)
 #   --limit ends the simulation after SECONDS, 600 by default and 1800 with the kit's model
+#   SOURCE_ROOT (relative to the project root) holds the rtl/ and tb/ to read instead of this checkout's
 #   failing case: tools/checks/labeler_wrap.sh --patch tests/cases/labeler_merge_start_compare.patch
 set -euo pipefail
 cd "$(dirname "$0")/../.."
@@ -36,18 +37,30 @@ for file in $models; do
   [ -s "$file" ] || { echo "labeler-wrap: FAIL, no model $file"; exit 1; }
 done
 
+# source copy
+# runs on a copy keep their logs and cache in a folder named after it, apart from this checkout's
+source_root=$(realpath -m "${SOURCE_ROOT:-.}")
+checks=build/ownchecks
+if [ "$source_root" != "$PWD" ]; then
+  if [ ! -d "$source_root/rtl" ] || [ ! -d "$source_root/tb" ]; then
+    echo "labeler-wrap: FAIL, no rtl/ and tb/ in $source_root"
+    exit 1
+  fi
+  checks=$checks/$(realpath -m --relative-to="$(realpath -m build)" "$source_root" | sed 's/[^A-Za-z0-9]\+/_/g; s/^_//')
+fi
+
 # design files
-work=build/ownchecks/labeler_wrap/rtl
-[ $kit_cells -eq 0 ] || work=build/ownchecks/labeler_wrap/kit_cells
-rtl_dir=rtl
+work=$checks/labeler_wrap/rtl
+[ $kit_cells -eq 0 ] || work=$checks/labeler_wrap/kit_cells
+rtl_dir=$source_root/rtl
 if [ -n "$patch" ]; then
   [ -s "$patch" ] || { echo "labeler-wrap: FAIL, no patch $patch"; exit 1; }
-  work=build/ownchecks/labeler_wrap/patched
+  work=$checks/labeler_wrap/patched
   rm -rf "$work/rtl"
   mkdir -p "$work"
-  cp -r rtl "$work/rtl"
+  cp -r "$source_root/rtl" "$work/rtl"
   patch -s -d "$work" -p1 < "$patch"
-  if diff -rq rtl "$work/rtl" > /dev/null; then
+  if diff -rq "$source_root/rtl" "$work/rtl" > /dev/null; then
     echo "labeler-wrap: FAIL, $patch changes nothing"
     exit 1
   fi
@@ -65,7 +78,7 @@ set +e
 start=$(date +%s)
 # shellcheck disable=SC2086
 timeout $limit $poppy sim -DFUNCTIONAL --timescale 1ns/1ps -nospecify --threads 1 --build-threads 2 --seed 1 \
-  --cache "$work/cache" --top labeler_wrap_tb $plusargs $models $design tb/som_model_pkg.sv \
+  --cache "$work/cache" --top labeler_wrap_tb $plusargs $models $design "$source_root/tb/som_model_pkg.sv" \
   tests/labeler_wrap_tb.sv > "$log" 2>&1
 status=$?
 finish=$(date +%s)

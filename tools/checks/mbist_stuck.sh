@@ -3,6 +3,7 @@
 #   runs the bench's memory test on NETLIST with the kit's memory models, where every macro must pass, and with
 #   one cell of one macro stuck (tests/cases/sram_512x16_stuck.sv), where that macro alone must fail at that address
 #   --case FILE: the plusargs of the stuck run, by default the cell of the max-hold memory given below
+#   SOURCE_ROOT (relative to the project root) holds the tb/ to read instead of this checkout's
 #   failing case: tools/checks/mbist_stuck.sh NETLIST --case tests/cases/mbist_stuck_other_macro.args
 set -euo pipefail
 cd "$(dirname "$0")/../.."
@@ -11,7 +12,17 @@ cd "$(dirname "$0")/../.."
 netlist=$1
 shift
 stuck_args="+stuck_instance=u_spectral.u_maxhold. +stuck_macro=8 +stuck_address=165"
-out_dir=build/ownchecks/mbist
+
+# source copy
+# runs on a copy keep their logs and caches in a folder named after it, apart from this checkout's
+source_root=$(realpath -m "${SOURCE_ROOT:-.}")
+checks=build/ownchecks
+if [ "$source_root" != "$PWD" ]; then
+  [ -d "$source_root/tb" ] || { echo "mbist: FAIL, no tb/ in $source_root"; exit 1; }
+  checks=$checks/$(realpath -m --relative-to="$(realpath -m build)" "$source_root" | sed 's/[^A-Za-z0-9]\+/_/g; s/^_//')
+fi
+out_dir=$checks/mbist
+
 while [ $# -gt 0 ]; do
   case $1 in
     --case) stuck_args=$(cat "$2"); shift 2 ;;
@@ -32,10 +43,16 @@ for size in 512x32 512x64 512x16 256x32 256x64 64x64; do
   kit_memories="$kit_memories $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_${size}_c2_bm_bist.v"
   [ "$size" = 512x16 ] || stuck_memories="$stuck_memories $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_${size}_c2_bm_bist.v"
 done
-bench="tb/som_spi_host.sv tb/som_adc_driver.sv tb/som_port_monitor.sv tb/som_tb.sv"
+bench=""
+for file in som_spi_host som_adc_driver som_port_monitor som_tb; do
+  bench="$bench $source_root/tb/$file.sv"
+done
 
 # The packages are compiled ahead of the models because the stuck model imports som_check_pkg.
-packages="tb/som_model_pkg.sv tb/som_stim_pkg.sv tb/som_check_pkg.sv"
+packages=""
+for file in som_model_pkg som_stim_pkg som_check_pkg; do
+  packages="$packages $source_root/tb/$file.sv"
+done
 
 # both runs side by side, one simulation thread and one build thread each
 run() {

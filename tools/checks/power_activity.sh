@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # usage: tools/checks/power_activity.sh NETLIST TEST OUT_DIR
 #   writes OUT_DIR/TEST.saif, the activity of the bench run +test=TEST over its steady-state window
+#   SOURCE_ROOT (relative to the project root) holds the tb/ to read instead of this checkout's
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -19,8 +20,12 @@ for size in 512x32 512x64 512x16 256x32 256x64 64x64; do
   models="$models $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_${size}_c2_bm_bist.v"
 done
 
-bench="tb/som_model_pkg.sv tb/som_stim_pkg.sv tb/som_check_pkg.sv tb/som_spi_host.sv tb/som_adc_driver.sv
-  tb/som_port_monitor.sv tb/som_tb.sv"
+source_root=$(realpath -m "${SOURCE_ROOT:-.}")
+[ -d "$source_root/tb" ] || { echo "power activity: FAIL, no tb/ in $source_root" >&2; exit 1; }
+bench=""
+for file in som_model_pkg som_stim_pkg som_check_pkg som_spi_host som_adc_driver som_port_monitor som_tb; do
+  bench="$bench $source_root/tb/$file.sv"
+done
 simulate() {
   $poppy sim -DFUNCTIONAL --timescale 1ns/1ps -nospecify --threads 1 --build-threads 2 --seed 1 \
     --cache "$out_dir/cache_$test_name" --top som_tb "+test=$test_name" $models "$netlist" $bench "$@"

@@ -1,6 +1,9 @@
 #!/usr/bin/env bash
-# usage: tools/checks/scan_shift.sh [--netlist FILE | --def FILE] [--patch FILE] [--seed N]
+# usage: tools/checks/scan_shift.sh [--netlist FILE | --def FILE] [--patch FILE] [--eco-patch FILE] [--seed N]
 #   with neither, the netlist is written from the placed layout, build/flow/placed.def
+#   --patch applies a text patch to the netlist, --eco-patch names the spare cell patch of a metal-only revision,
+#   whose spare flip-flops then belong on the chains
+#   SOURCE_ROOT (relative to the project root) names the source copy whose runs keep a work folder of their own
 #   failing cases:
 #     tools/checks/scan_shift.sh --netlist tests/cases/scan_small.v --patch tests/cases/scan_small_sce_tied.patch
 #     tools/checks/scan_shift.sh --netlist tests/cases/scan_small.v --patch tests/cases/scan_small_unbalanced.patch
@@ -10,19 +13,32 @@ cd "$(dirname "$0")/../.."
 netlist=""
 def=build/flow/placed.def
 patch=""
+eco_patch=""
 seed=1
 while [ $# -gt 0 ]; do
   case $1 in
     --netlist) netlist=$2; shift 2 ;;
     --def) def=$2; shift 2 ;;
     --patch) patch=$2; shift 2 ;;
+    --eco-patch) eco_patch=$2; shift 2 ;;
     --seed) seed=$2; shift 2 ;;
     *) echo "scan shift: unknown argument $1" >&2; exit 2 ;;
   esac
 done
 
+[ -z "$eco_patch" ] || [ -s "$eco_patch" ] || { echo "scan shift: FAIL, no patch $eco_patch"; exit 1; }
+
 poppy=${POPPY:-poppy}
-work=build/ownchecks/scan
+
+# source copy
+# runs on a copy keep their netlist and logs in a folder named after it, apart from this checkout's
+source_root=$(realpath -m "${SOURCE_ROOT:-.}")
+checks=build/ownchecks
+if [ "$source_root" != "$PWD" ]; then
+  [ -d "$source_root" ] || { echo "scan shift: FAIL, no source copy $source_root"; exit 1; }
+  checks=$checks/$(realpath -m --relative-to="$(realpath -m build)" "$source_root" | sed 's/[^A-Za-z0-9]\+/_/g; s/^_//')
+fi
+work=$checks/scan
 mkdir -p $work
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 
@@ -51,7 +67,9 @@ if [ -n "$patch" ]; then
 fi
 
 # chains
-python3 scripts/scan_chains.py "$netlist" --plusargs $work/chains.args | tee $work/chains.txt
+chain_options=(--plusargs $work/chains.args)
+[ -z "$eco_patch" ] || chain_options+=(--patch "$eco_patch")
+python3 scripts/scan_chains.py "$netlist" "${chain_options[@]}" | tee $work/chains.txt
 
 # shift
 models="$kit/sg13g2_stdcell/verilog/sg13g2_udp.v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v
