@@ -117,6 +117,22 @@ def trace_chain(graph, index):
     return elements, inversions % 2
 
 
+# instances that a revision's patch connects, from its rows of instance, role, pin and net
+def read_patch(path):
+    instances = set()
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 4 or not all(field.strip() for field in fields):
+                raise ScanError(f"{path} line {number} is not instance, role, pin and net")
+            instances.add(fields[0])
+    if not instances:
+        raise ScanError(f"{path} connects nothing")
+    return instances
+
+
 # chain order for the tester, from the scan input to the scan output
 def write_order(path, netlist_path, graph, chains, cycles):
     netlist = graph.netlist
@@ -167,10 +183,16 @@ def main():
     parser.add_argument("--chains", type=int, default=8)
     parser.add_argument("--plusargs", help="write the chains' shift cycles and polarity for the testbench")
     parser.add_argument("--order", help="write every chain's pads, length and order for the tester")
+    parser.add_argument("--patch", help="patch of a metal-only revision, whose spare flops join the chains")
     arguments = parser.parse_args()
 
     try:
         graph = Graph(read_netlist(arguments.netlist), read_pin_directions(kit_model_files()))
+        patched = read_patch(arguments.patch) if arguments.patch else set()
+        missing = sorted(patched - graph.netlist.instances.keys())
+        if missing:
+            raise ScanError(f"{len(missing)} instances of the patch are not in the netlist, first "
+                            f"{', '.join(missing[:5])}")
         clock = TestClock(graph)
         traced = [trace_chain(graph, index) for index in range(arguments.chains)]
         chains = []
@@ -221,16 +243,20 @@ def main():
     if closed:
         faults.append(f"{len(closed)} clock gates without scan_en on SCE, first {', '.join(closed[:5])}")
 
-    # spare flops are held in reset with their clock low, and no chain may take one
+    # An unused spare flop is held in reset with its clock low, and no chain may take one. A spare flop that the
+    # patch uses is an ordinary flop.
+    used = {name for name in patched if name.startswith("spare_") and is_flop(graph.netlist.cell(name))}
     chained = {flop for flops, _, _ in chains for flop in flops}
     outside = sorted(name for name, (cell, _) in graph.netlist.instances.items()
-                     if is_flop(cell) and name not in chained and not name.startswith("spare_"))
+                     if is_flop(cell) and name not in chained and (name in used or not name.startswith("spare_")))
     if outside:
         faults.append(f"{len(outside)} flops in no chain, first {', '.join(outside[:5])}")
-    spares_chained = sorted(name for name in chained if name.startswith("spare_"))
+    spares_chained = sorted(name for name in chained if name.startswith("spare_") and name not in used)
     if spares_chained:
         faults.append(f"{len(spares_chained)} spare flops on a chain, first {', '.join(spares_chained[:5])}")
     print(f"scan chains: {len(chained)} flops in {arguments.chains} chains, lengths {min(lengths)} to {max(lengths)}")
+    if arguments.patch:
+        print(f"scan chains: {len(used & chained)} of the patch's {len(used)} spare flops on a chain")
 
     if arguments.order:
         try:
