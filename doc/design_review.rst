@@ -176,3 +176,61 @@ registers and by the power runs on the routed chip.
        requirement or the workloads are reconsidered.
      - the project's power script on every routed layout (``spectrum_only_power`` among the open items); run
        records 06 and 07
+
+Release 1.2
+===========
+
+The plan of release 1.2, the metal revision that adds the frame interrupt, was reviewed in the same way against
+the requirements, the design of release 1.1 and the sign-off command's rules for frozen designs and ECOs. Cases
+21 to 25 were fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 21
+     - The plan put the two new flip-flops on the core reset, while every other bit of ``STATUS`` and
+       ``IRQ_MASK`` is on the chip reset. A host that sets ``IRQ_MASK`` to 0x80 and starts a memory BIST loses
+       the frame interrupt, while bits 6 to 0 keep their values.
+     - high
+     - Both flip-flops take the chip reset of the register file, like the other bits of their registers.
+     - the bench of the revision: a core reset and a BIST start, each in mid-traffic with bit 7 of both
+       registers set, and both bits kept
+   * - 22
+     - The release run named the configuration of release 1.1, which judges the rebuilt 1.1 layout. Release 1.2
+       would be released on a verdict about release 1.1, and the frozen check would never run.
+     - high
+     - The revision is released by the release run of its own configuration, and the recorded figures are kept
+       apart for each configuration.
+     - the release run of the revision
+   * - 23
+     - The Activ and GatPoly fill, the seal ring and the pad views are drawn after the DEF. A hash of the DEF and
+       an XOR against a rebuilt 1.1 GDS therefore both pass when a tool change moves a base-layer shape in both
+       rebuilds.
+     - medium
+     - The full hash of the final DEF of release 1.1 and a digest of each base layer of its filled GDS are kept
+       as a generated file with its generator. The rebuilt start is compared with them at the start stage, and
+       the 1.2 GDS is compared with the rebuilt start by a base-layer XOR.
+     - the start check and the base-layer XOR, each seen to fail once on a moved base-layer shape
+   * - 24
+     - Listing the rewired spares as exceptions of the frozen check fails every run, because the base-layer
+       comparison ignores names and an exception that matches nothing fails. Renaming a spare counts as one
+       cell added and one removed, and the check cannot read the routed database of the flow.
+     - medium
+     - Spares keep their names, and the patch data records what each became. The exceptions hold only what the
+       check reports (the new clock sinks), the start is the final DEF of release 1.1, and the targets of the
+       revision are no cell added, removed, moved or resized.
+     - the frozen check and its figures in the release run of the revision
+   * - 25
+     - The incremental route also moves nets that the patch does not touch, the clock trunks among them, and no
+       frozen item sees a moved wire. The mask list grows, and the hold slack of +0.083 ns at the fast corner
+       may be lost with no base cell allowed to mend it.
+     - medium
+     - Every net outside the patch keeps its wiring, held as special wiring while the patch nets are routed,
+       and the count of rerouted nets is bounded by the nets of the patch.
+     - the rerouted nets among the frozen figures, the layer list of the XOR, hold at the fast corner

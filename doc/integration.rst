@@ -117,7 +117,7 @@ coefficients have been loaded. The bring-up sequence is:
 #. Apply both supplies with ``rst_n`` low, ``test_mode`` and ``scan_en`` low and ``spi_cs_n`` high, and start
    ``clk_core``.
 #. Release ``rst_n`` after at least two ``clk_core`` cycles, and keep ``spi_cs_n`` high for at least six more.
-#. Read ``ID`` (0x534F4D01) to check the SPI link.
+#. Read ``ID`` to check the SPI link and to find the release, as given under Releases.
 #. Write ``WELCH``, ``FFT_SCALE``, ``THRESH``, ``FLOOR_STEP`` and ``IRQ_MASK`` as needed.
 #. Load the coefficients as 1,024 words from address 0x1000, low word before high word for each branch. One
    write command does it in 8,198 cycles of ``spi_sclk``, 328 us at 25 MHz.
@@ -236,8 +236,8 @@ Each chain starts with flip-flops that capture on the falling edge of ``adc_clk`
 of ``clk_core`` in test mode. A lock-up latch, open while ``clk_core`` is low, stands wherever a chain passes
 from the flip-flops of one functional clock to those of another. The head of each chain takes the first bit at
 the falling edge of the cycle in which it is applied, so a chain shifts through in one cycle fewer than it has
-flip-flops. No chain inverts. The figures are those of the routed layout, and the scan chain file gives them
-for the netlist that is handed over.
+flip-flops. No chain inverts. The figures are those of the routed layout of release 1.1, and the scan chain
+file gives them for the netlist that is handed over. Release 1.2 lengthens two chains, as given under Releases.
 
 #. Set ``test_mode`` high and keep it high for the whole test. All clock roots are then ``clk_core``, and
    ``rst_n`` drives the resets directly, so ``adc_clk`` and ``spi_sclk`` are not needed.
@@ -288,17 +288,115 @@ A change is made on the routed database of the release, as follows:
 
 #. Take the spares of the cluster nearest the logic to be changed from ``som_chip.spares``.
 #. Disconnect each spare input that the change uses from its tie net and connect it to the new driver. The
-   cell's output goes to the new loads. A spare flip-flop takes the functional reset of its domain on
-   ``RESET_B``, a leaf net of that domain's clock tree on ``CLK``, and stays on its tie net at ``SCE``, so that
-   it shifts in no chain.
-#. Remove the wires of every net whose pins changed, route them again incrementally, and extract the
-   parasitics.
-#. Run the whole sign-off with ``[frozen]`` keeping ``base_layers`` against the release database, which proves
-   that cells, places and fill are unchanged and only Metal1 to TopMetal2 and the vias differ.
+   cell's output goes to the new loads. A spare keeps its name, and the patch data records what it became. A
+   spare flip-flop takes the functional reset of its domain on ``RESET_B`` and a leaf net of that domain's
+   clock tree on ``CLK``. It shifts in no chain while ``SCE`` stays on its tie net, and it joins a chain when
+   ``SCE`` is connected to ``scan_en`` and ``SCD`` to the element before it.
+#. Remove the wires of every net whose pins changed and route them again incrementally, with every other net
+   held as special wiring so that the router leaves it in place. Then extract the parasitics.
+#. Run the whole sign-off with the revision's own configuration. Its ``[frozen]`` table starts from the final
+   DEF of the release and keeps ``base_layers``, which proves that cells, places and fill are unchanged.
+#. Compare the filled GDS with the rebuilt GDS of the release by an XOR of every layer. No layer below Metal1
+   may differ, and the layers that differ are the mask list of the revision.
 
 A tie cell whose loads are all taken stays in place with an open output, because removing it would change
 the base layers. A new register on a clock leaf adds a sink to that branch, so hold and skew must be judged
 again at the fast corner.
+
+Releases
+========
+
+Release 1.2 is a metal revision of release 1.1 that adds a frame interrupt. Both have the same pads, board
+loads, timing and bring-up. A host tells them apart by reading ``ID`` after the chip reset, which gives the
+release as listed in the register map of the Interface document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Release
+     - What the host can rely on
+   * - 1.1
+     - Bit 7 of ``STATUS`` and of ``IRQ_MASK`` reads 0, and writes to it are ignored. The host follows the
+       frames on the output port alone.
+   * - 1.2
+     - ``STATUS.frame_started`` is set for every spectrum and max-hold frame whose type byte is produced, also
+       when ``out_hold`` drops the frame, and ``out_irq`` follows it while bit 7 of ``IRQ_MASK`` is set. Both
+       bits keep their values through a core reset and a BIST start, so the interrupt set up before a BIST run
+       is still in place after it.
+
+Host software that sets bit 7 of ``IRQ_MASK`` also runs on release 1.1, where it gets no frame interrupt, so it
+reads ``ID`` before it relies on one. The spectrum frame and the max-hold frame of a Welch period
+start about one spectrum apart (10.24 us at 50 MS/s). A host that clears ``frame_started`` after each interrupt
+must do so within that time to be interrupted for both frames.
+
+In release 1.2 the two new flip-flops join the two shortest scan chains of release 1.1. The other chains are
+unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Chain
+     - Flip-flops
+     - Lock-up latches
+     - Shift cycles
+   * - 6
+     - 1,463
+     - 1
+     - 1,462
+   * - 7
+     - 1,463
+     - 4
+     - 1,462
+
+``irq_mask_frame`` (``spare_045_flop``) follows ``u_core.u_mbist.fail_addr[106]`` in chain 6, and
+``frame_started`` (``spare_046_flop``) follows ``u_core.u_regs.pixel_drops[3]`` in chain 7. Every chain then has
+1,463 flip-flops.
+
+The base layers of release 1.2 are those of release 1.1, and only metal and via masks are made again. The
+XOR of its filled GDS with the rebuilt GDS of release 1.1 gives the mask list below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Layer
+     - Drawn shapes changed
+     - Fill shapes changed
+   * - Via1
+     - 128
+     - none
+   * - Metal2
+     - 2,717
+     - 624
+   * - Via2
+     - 910
+     - none
+   * - Metal3
+     - 782
+     - 440
+   * - Via3
+     - 26
+     - none
+   * - Metal4
+     - 52
+     - 137
+   * - Via4
+     - 6
+     - none
+   * - Metal5
+     - 13
+     - 93
+
+Metal1, the top metals and their vias, and every base layer are unchanged. The new wiring lies on Metal2 and
+Metal3 alone. Via3 to Metal5 change only where the old wiring of a patch net is taken out: every net whose pins
+change is routed again as a whole, and ten of them, three of which hand a load over to a spare cell, had
+wiring on Metal4 or Metal5 in release 1.1.
+
+The hand-off views of release 1.2 (GDS, LEF, Liberty, netlist, SPEF, SDC, the scan chain file and the spare list)
+are made from the patched layout. In its ``som_chip.spares`` every spare that the revision uses is marked with
+what it became, and the others keep their tie nets for later revisions.
 
 Open items
 ==========

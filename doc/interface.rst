@@ -341,6 +341,26 @@ them.
 Register map
 ============
 
+Release 1.2 is a metal revision of release 1.1 that adds a frame interrupt. The two releases differ only in the
+fields below, and everything else in this document applies to both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Field
+     - Release 1.1
+     - Release 1.2
+   * - ``ID``
+     - 0x534F4D01
+     - 0x534F4D02
+   * - ``STATUS`` [7]
+     - reads 0, writes ignored
+     - ``frame_started``, R/W1C (0)
+   * - ``IRQ_MASK`` [7]
+     - reads 0, writes ignored
+     - enable of ``frame_started`` (0)
+
 Registers are 32 bits wide. Bits not listed read 0 and ignore writes, unmapped addresses read 0 and ignore
 writes, and the reset value is set by the chip reset.
 
@@ -355,7 +375,7 @@ writes, and the reset value is set by the chip reset.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x534F4D01
+     - the release, as in the table above
    * - 0x0001
      - ``CTRL``
      - RW
@@ -380,11 +400,11 @@ writes, and the reset value is set by the chip reset.
      - ``STATUS``
      - R/W1C
      - [0] frame_dropped, [1] record_dropped, [2] pixel_dropped, [3] bist_done, [4] bist_fail,
-       [5] access_refused, [6] event_pending (read only) (0)
+       [5] access_refused, [6] event_pending (read only), [7] frame_started (release 1.2) (0)
    * - 0x0007
      - ``IRQ_MASK``
      - RW
-     - [6:0] one enable for each ``STATUS`` bit (0)
+     - [7:0] one enable for each ``STATUS`` bit, bit 7 in release 1.2 (0)
    * - 0x0008
      - ``FRAME_DROPS``
      - RO
@@ -422,7 +442,12 @@ A WELCH value outside 3 to 8 is taken as the nearer limit. Writing 1 to ``CTRL.b
 BIST run, sets ``CTRL.core_reset`` and clears ``CTRL.coef_loaded``. The macro index m of ``BIST_RESULT`` is given
 in the memory table of the specification. A ``STATUS`` bit is set by its event and cleared by writing 1 to it,
 and an event in the same cycle as the clear leaves the bit set. ``event_pending`` is high while the event queue
-holds a record. ``out_irq`` is the registered OR of the ``STATUS`` bits enabled in ``IRQ_MASK``.
+holds a record. ``frame_started`` is set when the type byte of a spectrum or max-hold frame is produced, whether
+the frame is then sent or dropped because of ``out_hold``, and event records do not set it. ``out_irq`` is the
+registered OR of the ``STATUS`` bits enabled in ``IRQ_MASK``. With bit 7 enabled it rises when
+``frame_started`` is set and stays high until the host clears the bit, so the host can be interrupted once a
+frame. ``STATUS`` and ``IRQ_MASK`` are reset by the chip reset only. A core reset or a BIST start leaves their
+bits as they are, except ``event_pending``, which follows the queue.
 
 A coefficient branch is written as a pair. The write of the low word is staged in one register shared by all
 branches, and the write of the high word commits that register and the high word to its branch at once. A

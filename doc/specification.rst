@@ -22,7 +22,8 @@ The labeler is sized by the parameter ``OPEN_LABELS`` of ``som_core``. The plan 
 planned 33,000, so ``OPEN_LABELS`` is 64, the accepted value nearest that size (63,644 cells).
 
 Ports, the SPI protocol, the register map and the output formats are specified in the Interface document, and
-board-level use in the Integration notes.
+board-level use in the Integration notes. This document describes release 1.2, a metal revision of release 1.1,
+and the Releases section gives what differs between them.
 
 Pipeline
 ========
@@ -647,9 +648,16 @@ channelizer and the label table gets two or three a bin. Within a bin the cluste
 logic, and where logic lies more than 250 um from every cluster, such as in the channels between the macro
 columns, the cluster that stands closest to another one moves there. The places are taken from the first
 global placement. The spares are then fixed, so that the main placement, the clock tree and the repair steps
-place around them, and they are marked do-not-touch, so that buffer removal and repair leave them alone. No
-scan chain takes the spare flip-flops, and the clock gating figure is taken on the synthesized netlist, which
-has no spares. The core is sized with them at the same 53% starting utilization.
+place around them, and they are marked do-not-touch, so that buffer removal and repair leave them alone. In
+release 1.1 no scan chain takes the spare flip-flops, and the clock gating figure is taken on the synthesized
+netlist, which has no spares. The core is sized with them at the same 53% starting utilization.
+
+Release 1.2 takes two flip-flops and 17 gates from the clusters ``spare_044``, ``spare_045``, ``spare_046`` and
+``spare_076``: 3 AOI21, 3 inverters, 3 strong inverters, 3 multiplexers, 2 NAND2, 2 XOR2 and 1 NOR2. The header
+strobe is made in ``spare_076``, 44 um from the framer, and the rest in the three clusters around the register
+file.
+Every spare keeps its name, and the patch data records what each one became. The other clusters, and the cells
+left unused in the ones taken, stay as they are for later revisions.
 
 Clock distribution
 ------------------
@@ -769,3 +777,50 @@ The self-checking testbench has at most twelve runs, 40 s of simulation in all. 
 
 The throughput run prints ``FIGURE spectrum_cycles N``, the core cycles from one spectrum start to the next,
 which must be at most 1,024.
+
+Releases
+========
+
+Release 1.1 is the layout with the spare cells of the floorplan. Release 1.2 is made from its routed database in
+the metal layers alone and adds a frame interrupt. ``ID`` reads a new value, and bit 7 of ``STATUS`` and of
+``IRQ_MASK``, which read 0 in release 1.1, become ``frame_started`` and its interrupt enable. The register map
+of the Interface document gives these fields for both releases, and nothing else in the behaviour changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Item
+     - Release 1.1
+     - Release 1.2
+   * - RTL and testbench
+     - the frozen files
+     - a copy of the frozen files with the patches of ``eco/frame_irq`` applied by make
+   * - netlist
+     - synthesized from the RTL
+     - the patched RTL, synthesized only as the reference of the equivalence check
+   * - layout
+     - the flow from synthesis to the filled GDS
+     - the final database of release 1.1, with spare cells wired into the register file in the metal layers
+   * - base layers
+     - drawn by the flow
+     - those of release 1.1
+   * - sign-off configuration
+     - ``som_chip``
+     - ``som_chip_frame_irq``, with the same limits, a ``[frozen]`` table and targets of its own
+
+The base layers are every layer below Metal1 (wells, implants, Activ, GatPoly and Cont) with their fill. The new
+logic takes two spare flip-flops (``sg13g2_sdfrbp_1``) and the spare gates that the floorplan section lists,
+wired to nets that the netlist of release 1.1 already has. The flip-flops are clocked by the ``STATUS`` and
+``IRQ_MASK`` clock gates of the register file and reset by the chip reset, as given in the control section, and
+they join the two shortest scan chains. Every net outside the patch keeps its wiring, because it is held as
+special wiring while the patch nets are routed.
+
+The revision is signed off with its own configuration. Its frozen check starts from the final DEF of release
+1.1, keeps the base layers, ports, pins, pin order and outline, and lists as exceptions only what the check
+reports (the two new clock sinks). The targets of the revision are no cell added, removed, moved or resized, and
+no more nets rerouted than the patch has. Before the patch, the rebuilt database of release 1.1 is compared with
+the recorded hash of its final DEF and the digest of each base layer of its filled GDS. After the patch, the
+filled GDS of release 1.2 is compared with the rebuilt GDS of release 1.1 by an XOR of every layer, in which no
+base layer may differ. The layers that differ are the mask list of the revision, which the Integration notes
+give.
