@@ -278,3 +278,9 @@ build = "TMPDIR=$(mktemp -d) klayout -b -r tests/faults/move_shape.py -rd gds=bu
 command = "python3 scripts/layer_digest.py build/flow/results/ihp-sg13g2/som_chip/base/6_filled.gds --def build/flow/results/ihp-sg13g2/som_chip/base/6_final.def --check eco/frame_irq/release_1_1.digest"
 says = "layer digest: FAIL"
 needs = ["build/flow/results/ihp-sg13g2/som_chip/base/6_filled.gds", "build/flow/results/ihp-sg13g2/som_chip/base/6_final.def"]
+
+# a clear of frame_started that also drops the frame header of its own cycle, a mutant of the new logic
+[[fault]]
+name = "frame_started_clear_wins"
+build = "make frame-irq-source && tests/faults/frame_started_clear_wins.sh"
+fails = "bench"

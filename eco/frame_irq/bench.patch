@@ -138,8 +138,8 @@
  
 +  // only while no frame header is in flight, since the model takes a frame one spectrum after the chip
 +  task automatic expect_frame_bits(string when);
-+    expect_reg(REG_STATUS, 32'h0000_0080, model.frame_started << 7, {"STATUS.frame_started ", when});
-+    expect_reg(REG_IRQ_MASK, 32'h0000_0080, model.irq_mask_frame << 7, {"IRQ_MASK bit 7 ", when});
++    expect_reg(REG_STATUS, 32'h0000_0080, {24'd0, model.frame_started, 7'd0}, {"STATUS.frame_started ", when});
++    expect_reg(REG_IRQ_MASK, 32'h0000_0080, {24'd0, model.irq_mask_frame, 7'd0}, {"IRQ_MASK bit 7 ", when});
 +  endtask
 +
 +  // only while the other STATUS bits enabled in IRQ_MASK are clear
@@ -243,7 +243,7 @@
      check_write_timing();
    endtask
  
-@@ -766,9 +830,55 @@
+@@ -766,9 +830,58 @@
          || (item >= TIMING_ITEM + TIMING_SPAN - TIMING_LIT && item < TIMING_ITEM + TIMING_SPAN + TIMING_LIT);
    endfunction
  
@@ -256,8 +256,11 @@
 +    rise = irq_rise;
 +    for (int i = 0; i < 8 * BINS && irq_rise == rise; i++)
 +      @(negedge clk_core);
-+    if (irq_rise == rise)
++    header_edge = -1;
++    if (irq_rise == rise) begin
 +      fail("no frame header raised out_irq with IRQ_MASK 0x80");
++      return;
++    end
 +    header_edge = irq_rise - 1;
 +    write_reg(REG_STATUS, 32'h80);
 +    clear_edge = sclk_cycle + 4;
@@ -299,7 +302,7 @@
      int rows[$];
      bit seen[int][int];
      int leading[2];
-@@ -776,6 +886,8 @@
+@@ -776,6 +889,8 @@
  
      // four-frame tones that end with the spectrum of each timed row, on the items on both sides of each write
      write_reg(REG_THRESH, 255);
@@ -308,7 +311,7 @@
      stimulus = quiet_stimulus(32'h5EED_0017);
      stimulus.noise_amplitude = 40;
      for (int m = 0; m < BINS; m++)
-@@ -801,13 +913,25 @@
+@@ -801,13 +916,25 @@
          write_after(base + TIMING_SPAN, 1, REG_THRESH, DETECT_OFFSET);
        end
        write_after(base + 2 * TIMING_SPAN, 0, REG_THRESH, 255);
@@ -334,7 +337,7 @@
  
      // single pixels, in one row for each register
      foreach (captured[r]) begin
-@@ -856,6 +980,7 @@
+@@ -856,6 +983,7 @@
      logic [31:0] row_in_reset;
      longint bytes_before;
      bring_up(3, 'h1FF, DETECT_OFFSET, 'h100, 'h80, 1'b1, 1'b1);
@@ -342,7 +345,7 @@
  
      // chip reset in traffic and released inside an spi write, which is
      // ignored, then a command as early as the interface allows
-@@ -886,7 +1011,9 @@
+@@ -886,7 +1014,9 @@
      if (value !== CHIP_ID)
        fail($sformatf("first command after the chip reset read ID %08h", value));
      ctrl = 32'h0000_0004;
@@ -352,7 +355,7 @@
      cycles(3000);
      if (u_port.bytes != bytes_before)
        fail("port active after the chip reset without coefficients");
-@@ -897,7 +1024,11 @@
+@@ -897,7 +1027,11 @@
      set_ctrl(CTRL_COEF_LOADED, 1'b1);
      first_frame_then_segment("chip reset", 7, busy_stimulus(32'h5EED_0008));
  
@@ -365,7 +368,7 @@
      u_adc.segment(busy_stimulus(32'h5EED_0009), model, 1'b0);
      u_adc.start(1 << 30);
      cycles(9000);
-@@ -910,11 +1041,15 @@
+@@ -910,11 +1044,15 @@
      cycles(2000);
      if (u_port.bytes != bytes_before)
        fail("port active during core reset");
@@ -381,7 +384,7 @@
      first_frame_then_segment("core reset", 7, busy_stimulus(32'h5EED_000A));
  
      // adc reset in traffic: the spectra around it are not live, and rows go on from the one that the
-@@ -974,6 +1109,12 @@
+@@ -974,6 +1112,12 @@
      wait (u_adc.taken >= 14 * BINS);
      out_hold = 1'b1;
      wait (u_adc.taken >= 16 * BINS);
@@ -394,7 +397,7 @@
      set_ctrl(CTRL_BIST_START, 1'b1);
      ctrl[CTRL_BIST_START] = 1'b0;
      ctrl[CTRL_CORE_RESET] = 1'b1;
-@@ -990,6 +1131,10 @@
+@@ -990,6 +1134,10 @@
        read_reg(REG_STATUS, value);
        polls++;
      end
