@@ -103,6 +103,19 @@ foreach net [$block getNets] {
 }
 puts "hold: $held nets held as special wiring, $shapes shapes"
 
+# The router does not see the fill shapes of the DEF, and it keeps only the wire spacing (0.21 um on Metal2 and
+# Metal3) to an obstruction, where the kit asks 0.42 um from fill to wiring (M2Fil.c, M3Fil.c). Each fill shape
+# is therefore an obstruction of its layer, grown by the difference, while the patch nets are routed.
+set grow 210
+set fills 0
+foreach fill [$block getFills] {
+  set box [$fill getRect]
+  odb::dbObstruction_create $block [$fill getTechLayer] [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
+    [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]
+  incr fills
+}
+puts "hold: $fills fill shapes held as obstructions"
+
 # route the patch nets
 # Metal2 and Metal3 take the patch without a violation, so Metal4, Metal5 and their vias keep the masks of 1.1.
 set_routing_layers -signal Metal2-Metal3
