@@ -52,7 +52,6 @@ close $handle
 puts "patch: $rows pins connected, [dict size $touched] nets touched"
 
 # the touched nets lose their wiring and are routed again
-set patch_nets {}
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
@@ -61,7 +60,6 @@ foreach name [dict keys $touched] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  lappend patch_nets $net
 }
 set handle [open $::env(TOUCHED_FILE) w]
 puts $handle [join [lsort [dict keys $touched]] "\n"]
@@ -117,7 +115,7 @@ foreach fill [$block getFills] {
 puts "hold: $fills fill shapes held as obstructions"
 
 # route the patch nets
-# Metal2 and Metal3 take the patch without a violation, so Metal4, Metal5 and their vias keep the masks of 1.1.
+# Metal2 and Metal3 take the patch without a violation, so no new wiring reaches Metal4 or Metal5.
 set_routing_layers -signal Metal2-Metal3
 global_route -verbose
 set_thread_count $::env(THREADS)
