@@ -365,17 +365,17 @@ XOR of its filled GDS with the rebuilt GDS of release 1.1 gives the mask list be
      - Drawn shapes changed
      - Fill shapes changed
    * - Via1
-     - 128
+     - 134
      - none
    * - Metal2
-     - 2,717
-     - 624
+     - 2,718
+     - 642
    * - Via2
-     - 910
+     - 1,218
      - none
    * - Metal3
-     - 782
-     - 440
+     - 789
+     - 445
    * - Via3
      - 26
      - none
