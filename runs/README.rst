@@ -199,6 +199,42 @@ each run that decided something follows the table.
      - 8 edges
      - n/a
      - 1.491 mm2
+   * - 21
+     - release 1.2 patch on run 17, routed on Metal2 to Metal5
+     - frozen check
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - 0 router
+     - 1.491 mm2
+   * - 22
+     - patch of 0931899 on Metal2 and Metal3, quick checks, record, decks
+     - filled GDS, sign-off subsets
+     - +0.148
+     - 0
+     - +0.083
+     - none
+     - 75 extra-rule
+     - 1.491 mm2
+   * - 23
+     - make signoff, clean checkout of 0931899
+     - SIGNOFF FAIL, drc
+     - +0.148
+     - 0
+     - +0.083
+     - none
+     - 75
+     - 1.491 mm2
+   * - 24
+     - patch of d7b557b, fill kept at 0.42 um, release run
+     - release run stopped for memory; faults 13 of 13
+     - +0.148
+     - 0
+     - +0.083
+     - none
+     - 0 main deck
+     - 1.491 mm2
 
 ``signoff.csv`` holds the figures of the last whole sign-off run, written by ``signoff run --record``.
 
@@ -214,3 +250,4 @@ Records
 - ``07_spectrum_path_power.rst``: runs 11 to 14, the two power changes, full load and the outline
 - ``08_release.rst``: runs 15 and 16, the release build from a clean checkout and the release run
 - ``09_release_1_1.rst``: runs 17 to 20, the spare cells, release 1.1 and the decks on its GDS
+- ``10_release_1_2.rst``: runs 21 to 24, the metal-only revision, its start, patch, mask list and sign-off
