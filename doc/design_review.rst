@@ -207,7 +207,7 @@ the requirements, the design of release 1.1 and the sign-off command's rules for
      - high
      - The revision is released by the release run of its own configuration, and the recorded figures are kept
        apart for each configuration.
-     - the release run of the revision
+     - the release run of the revision (run 26, SIGNOFF PASS on ``signoff/som_chip_frame_irq.toml``)
    * - 23
      - The Activ and GatPoly fill, the seal ring and the pad views are drawn after the DEF. A hash of the DEF and
        an XOR against a rebuilt 1.1 GDS therefore both pass when a tool change moves a base-layer shape in both
@@ -225,7 +225,8 @@ the requirements, the design of release 1.1 and the sign-off command's rules for
      - Spares keep their names, and the patch data records what each became. The exceptions hold only what the
        check reports (the new clock sinks), the start is the final DEF of release 1.1, and the targets of the
        revision are no cell added, removed, moved or resized.
-     - the frozen check and its figures in the release run of the revision
+     - the frozen check and its figures in the release run of the revision (runs 25 and 26: 0 cells added,
+       removed, moved or resized)
    * - 25
      - The incremental route also moves nets that the patch does not touch, the clock trunks among them, and no
        frozen item sees a moved wire. The mask list grows, and the hold slack of +0.083 ns at the fast corner

@@ -15,7 +15,12 @@ The frozen RTL and bench stay as they are; the revision's RTL, bench and four-st
   build folder and an empty home folder, so its layout is that of run 22.
 - Run 24 is the patch of commit d7b557b, whose wiring keeps its distance from the DEF's fill, in the project's
   build: the base-layer XOR, the own checks, both decks, and the release run ``signoff run
-  signoff/som_chip_frame_irq.toml --release -j 4``.
+  signoff/som_chip_frame_irq.toml --release -j 4``, which the kernel stopped for memory.
+- Run 25 is ``make signoff SIGNOFF_FLAGS="--record -j 4"`` in a fresh clone of commit edf9670, whose layout files
+  are those of d7b557b, with an empty build folder and an empty home folder, alone on the machine. Its
+  ``--record`` run wrote the revision's rows of ``runs/signoff.csv`` (commit 79153c2). It is the release layout.
+- Run 26 is ``signoff run signoff/som_chip_frame_irq.toml --release -j 4`` in a clone of commit 79153c2 on the
+  build of run 25, with the kit's decks on copies of run 25's filled GDS beside it or after it.
 
 The start
 ---------
@@ -89,11 +94,12 @@ Metal3     27           0
 The frozen check
 ----------------
 
-From the sign-off run on the layout of run 22, with ``start`` the 1.1 final DEF:
+From the sign-off run of run 25, with ``start`` the 1.1 final DEF rebuilt in the same clean checkout (run 22
+gave the same figures in 326 s):
 
 .. code-block:: text
 
-   PASS  frozen       7 of 7 items passed, 326 s
+   PASS  frozen       7 of 7 items passed, 369 s
            note: clock_tree: frozen.except allows 2 changes
    figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=49
 
@@ -105,7 +111,8 @@ cells added, removed, moved and resized to 0 and nets rerouted to 49.
 Base layers and mask list
 -------------------------
 
-``scripts/base_layer_xor.py`` compares the filled GDS of 1.2 with the rebuilt 1.1 GDS layer by layer. Run 24:
+``scripts/base_layer_xor.py`` compares the filled GDS of 1.2 with the rebuilt 1.1 GDS layer by layer. Run 24
+(run 25 gave every count the same, compared in 299 s):
 
 .. code-block:: text
 
@@ -135,8 +142,9 @@ shape of the 1.2 GDS by 0.5 um, and the check then fails.
 Timing
 ------
 
-Worst paths from the sign-off reports of the recorded run (run 22): setup at the slow corner and hold at the
-fast corner. They are the paths of 1.1, with the same slack.
+Worst paths from the sign-off reports (``sta.tsv`` of each mode) of the recorded run of run 25, the release
+layout: setup at the slow corner and hold at the fast corner. Run 22 gave the same slacks. They are the paths
+of 1.1, with the same slack.
 
 .. code-block:: text
 
@@ -153,30 +161,36 @@ fast corner. They are the paths of 1.1, with the same slack.
      +0.085  u_core.u_fft.u_stage3.write_data[28]  ->  u_core.u_fft.u_delay3.u_macro
      +0.095  u_core.u_events.write_pending  ->  u_core.u_events.u_records.u_macro
 
-The worst path inside ``clk_core`` is still the SRAM read at +0.604 ns. The patched paths, from an OpenROAD
-session on the flow's extraction of run 24 (functional mode, and shift mode for the chain links):
+The worst path inside ``clk_core`` is still the SRAM read at +0.604 ns. The patched paths on the layout of
+run 25, from ``eco/frame_irq/patched_paths.tcl`` in OpenROAD with the flow's extraction of that corner, one
+corner a session (functional mode, and shift mode for the chain links):
 
 .. code-block:: text
 
    endpoint                                   setup, slow   hold, fast
-   spare_046_flop/D (frame_started)              +4.203        +0.563
-   spare_045_flop/D (irq_mask_frame)             +6.916        +0.334
-   u_core.u_regs.irq/D                           +5.180        +0.363
-   u_core.u_regs.spi_ack_rdata[7]/D              +3.633        +0.438
-   u_core.u_regs.spi_ack_rdata[0]/D              +3.486        +0.479
-   u_core.u_regs.spi_ack_rdata[1]/D              +2.240        +0.565
-   u_core.u_regs.u_status_gate.u_cell/GATE       +4.221        +0.470
-   shift: spare_046_flop/SCD                                   +0.124
-   shift: spare_045_flop/SCD                                   +0.158
-   shift: u_core.u_mbist.fail_addr[36]/SCD                     +0.157
-   shift: u_core.u_regs.frame_drops[7]/SCD                     +0.205
+   spare_046_flop/D (frame_started)              +4.091        +0.525
+   spare_045_flop/D (irq_mask_frame)             +6.873        +0.311
+   u_core.u_regs.irq/D                           +5.084        +0.335
+   u_core.u_regs.spi_ack_rdata[7]/D              +3.469        +0.411
+   u_core.u_regs.spi_ack_rdata[0]/D              +3.321        +0.443
+   u_core.u_regs.spi_ack_rdata[1]/D              +2.057        +0.537
+   u_core.u_regs.u_status_gate.u_cell/GATE       +4.125        +0.441
+   shift: spare_046_flop/SCD                                   +0.103
+   shift: spare_045_flop/SCD                                   +0.132
+   shift: u_core.u_mbist.fail_addr[36]/SCD                     +0.132
+   shift: u_core.u_regs.frame_drops[7]/SCD                     +0.183
+
+An earlier session on run 24's extraction, whose settings were not kept, gave these endpoints up to 0.18 ns
+more setup slack and up to 0.04 ns more hold slack; the figures above replace it. The sign-off's slack check
+judged every endpoint at each corner and mode in runs 25 and 26, these among them.
 
 No new base cell was needed, and no path failed.
 
 Own checks
 ----------
 
-On the layout of run 24, with the revision's sources (``make frame-irq-own-checks``):
+On the layout of run 24, with the revision's sources (``make frame-irq-own-checks``); run 25 printed the same
+lines:
 
 .. code-block:: text
 
@@ -227,6 +241,12 @@ Both decks ran on copies of the filled GDS and final DEF, so that the build coul
   the kit's pad cells, so the 75 fill markers are gone, and the front-end, well, density and the other five
   extra-rule parts reported none. The maximum rule set, which took 7,447 s on run 22 and found nothing there,
   was still running, so this deck has no verdict on run 24.
+- On the GDS of run 25, the release layout (copied with its final DEF and the patched netlist to a folder of
+  their own once make had ended), the stricter antenna deck found no marker in its 31 rule groups, in 3,652 s
+  (1 hour 1 minute, 4.1 GB at most), beside the release run of run 26. The kit's extra rules:
+  the first start beside the release run was stopped at 02:50 for memory (above); the second started at 03:25,
+  alone, and was still running when this record was written, so the extra rules have no verdict on run 25
+  here.
 
 make signoff from a clean checkout (run 23)
 -------------------------------------------
@@ -260,6 +280,66 @@ chains shifted, memory BIST with the stuck cell, 98.10% gated, four-state clean 
 passed), failing only on the spectrum-only power. make ended at 21:59 with exit status 2, after 3 hours 43
 minutes.
 
+make signoff from a clean checkout (run 25)
+-------------------------------------------
+
+Run 25 is ``make signoff SIGNOFF_FLAGS="--record -j 4"`` in a fresh clone of commit edf9670 with an empty build
+folder and an empty home folder (``HOME`` a new empty folder), alone on the machine's 15 cores: no other run,
+deck or build ran beside it. It started at 00:21:14. It rebuilt the 1.1 layout to its filled GDS, passed the
+start check against the release record (``def: ... matches the record``, ``layer digest: PASS``), patched,
+filled and streamed the 1.2 GDS, found no base layer changed (``base layers: PASS``, the counts of run 24), and
+wrote the activity files and power results before its sign-off run began at about 00:56:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 16 s
+   PASS  structure    7 of 7 items passed, 43 s
+   PASS  equiv        6 of 6 items passed, 159 s
+   PASS  placement    3 of 3 items passed, 261 s
+   PASS  crossings    15 of 15 items passed, 266 s
+   PASS  frozen       7 of 7 items passed, 369 s
+   PASS  antenna      1 of 1 items passed, 442 s
+   PASS  bench        16 of 16 items passed, 645 s
+   PASS  grid         11 of 11 items passed, 693 s
+   PASS  parasitics   3 of 3 items passed, 917 s
+   PASS  electrical   28 of 28 items passed, 1114 s
+   PASS  power        5 of 5 items passed, 1136 s
+   PASS  slack        63 of 63 items passed, 1154 s
+   PASS  corners      15 of 15 items passed, 1219 s
+   PASS  exceptions   3 of 3 items passed, 1304 s
+   PASS  constrained  26 of 26 items passed, 1305 s
+   PASS  clocks       27 of 27 items passed, 1305 s
+   PASS  sdc          31 of 31 items passed, 1308 s
+   PASS  coverage     3 of 3 items passed, 1336 s
+   PASS  routing      5 of 5 items passed, 1345 s
+   PASS  ir           2 of 2 items passed, 1773 s
+   PASS  macros       27 of 27 items passed, 2656 s
+   PASS  gatesim      22 of 22 items passed, 2666 s
+   PASS  rtl          7 of 7 items passed, 2764 s
+   PASS  mutants      2 of 2 items passed, 2981 s
+   PASS  drc          3 of 3 items passed, 3234 s
+           note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+           note: not counted: 746 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
+   PASS  lvs          30 of 30 items passed, 3305 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       13 of 13 items passed, 723 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS som_chip_frame_irq: 30 passed; not applicable: lock, rebuilt, levels, record
+
+Every fault ran with what it needed, so none was in error, and the 75 fill markers of run 23 are gone. The
+mutants were caught 30 of 30 and 20 of 20 (the sign-off notes that the design's own bench alone, without the
+gate and memory checks of the extra bench, catches 100% and 90% of them). The own checks then ran and printed
+the figures of run 24 (above), failing only on the spectrum-only power (``power: FAIL spectrum_only takes
+91.0% of the busy-band power, limit 70%``). make ended at 02:12:40 with exit status 2, after 1 hour 51
+minutes. Its ``--record`` run wrote the revision's 18 rows of ``runs/signoff.csv`` (commit 79153c2): against
+the rows of run 22, wire length is 60 um longer and power 0.3 uW higher, and the five bench figures are new;
+the 1.1 rows are unchanged. The power reports of ``runs/power`` that run 25 wrote differ from the committed
+ones (run 24) only in their header line.
+
 Release run (run 24)
 --------------------
 
@@ -285,22 +365,72 @@ while DRC, LVS, mutants and the faults were running. What it had judged by then 
    PASS  slack        63 of 63 items passed, 1675 s
    PASS  corners      15 of 15 items passed, 1678 s
 
-The run was not repeated in this session, so release 1.2 has no release verdict. On the layout of run 24 the
-sign-off's DRC decks ran through the extra-rules run (below), and the faults ran alone (``--only faults``: ``PASS  faults  13 of 13 items passed, 1603 s``, the
-new ``activ_shape_moved``, ``start_differs_from_release`` and ``frame_started_clear_wins`` among them). LVS, rtl,
-gatesim, coverage, mutants, power, IR and the record comparison were judged on the layout of run 22 (run 23),
-whose cells and connections are those of run 24, and not on run 24 itself.
+That run was not repeated on the layout of run 24. Its layout files are those of run 25, which was judged by
+the release run of run 26 (below). On the layout of run 24 the faults ran alone (``--only faults``: ``PASS
+faults  13 of 13 items passed, 1603 s``).
+
+Release run (run 26)
+--------------------
+
+``signoff run signoff/som_chip_frame_irq.toml --release -j 4`` ran in a fresh clone of commit 79153c2 (which
+adds run 25's rows of ``runs/signoff.csv`` to edf9670 and changes no design, flow or layout file) on the build
+of run 25, from 02:21:06 to 03:24:07. The stricter antenna deck ran beside it from the start, and the kit's
+extra rules ran beside it from 02:21 until 02:50, when they were stopped, with 3 GB of memory left, so that the
+release run could not be stopped for memory; they were started again once it had ended (below).
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 12 s
+   PASS  structure    7 of 7 items passed, 34 s
+   PASS  equiv        6 of 6 items passed, 156 s
+   PASS  placement    3 of 3 items passed, 214 s
+   PASS  crossings    15 of 15 items passed, 218 s
+   PASS  antenna      1 of 1 items passed, 224 s
+   PASS  frozen       7 of 7 items passed, 282 s
+   PASS  grid         11 of 11 items passed, 352 s
+   PASS  parasitics   3 of 3 items passed, 661 s
+   PASS  electrical   28 of 28 items passed, 663 s
+   PASS  slack        63 of 63 items passed, 780 s
+   PASS  corners      15 of 15 items passed, 782 s
+   PASS  bench        16 of 16 items passed, 1040 s
+   PASS  constrained  26 of 26 items passed, 1047 s
+   PASS  exceptions   3 of 3 items passed, 1047 s
+   PASS  clocks       27 of 27 items passed, 1048 s
+   PASS  sdc          31 of 31 items passed, 1050 s
+   PASS  power        5 of 5 items passed, 1054 s
+   PASS  coverage     3 of 3 items passed, 1230 s
+   PASS  routing      5 of 5 items passed, 1238 s
+   PASS  ir           2 of 2 items passed, 1286 s
+   PASS  rtl          7 of 7 items passed, 1484 s
+   PASS  gatesim      22 of 22 items passed, 1762 s
+   PASS  macros       27 of 27 items passed, 1826 s
+   PASS  mutants      2 of 2 items passed, 2286 s
+   PASS  lvs          30 of 30 items passed, 2810 s
+   PASS  drc          3 of 3 items passed, 2979 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       13 of 13 items passed, 790 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS som_chip_frame_irq: 31 passed; not applicable: lock, rebuilt, levels
+
+Release 1.2 is released on its own configuration with the release bars: the frozen check, LVS and the record
+comparison against run 25's rows among them. The lock comparison is not applicable in a checkout outside the
+project's home; it passed in the project's home on the same files in run 24 and is compared in CI.
 
 Not done or open
 ----------------
 
 - Spectrum-only standard-cell power, 91.0% of busy-band against 70% (``signoff/pending``, design review case
-  20), unchanged by the revision.
-- The release run of the revision was stopped for memory at 20:28 and not repeated, so release 1.2 has no
-  release verdict, and LVS and the record comparison were not run on the layout of run 24.
-- The clean ``make signoff`` of run 23 ran on commit 0931899, before the fill fix of commit d7b557b, so the
-  layout that it built and judged is that of run 22, and its verdict is SIGNOFF FAIL on the 75 fill markers. A
-  clean run of the fixed commit was not made in this session, and none ran alone on the machine.
+  20), unchanged by the revision. The design is therefore not signed off as a whole, although the sign-off
+  command passes: the limit is one of the project's own checks.
+- Runs 25 and 26 judged the release layout with the revision's sign-off configuration, whose ``[decks]
+  extra_rules`` is false as the sign-off allows above 10,000 cells; the kit's extra rules run apart, on a copy
+  of the configuration, and had no verdict on run 25 when this record was written (above).
 - The revision's bench runs take 46 to 51 s against the 40 s that the sign-off allows for its gates and mutants
   (a note, not a failure), as the 1.1 bench does.
+- The design's own bench alone, without the gate and memory checks of the extra bench, catches 90% of the
+  control mutants (the extra bench catches the other two), as in 1.1; the release bar is 70%.
 - The SPEF of the hand-off views is nominal at both corners, as in 1.1.

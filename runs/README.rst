@@ -235,6 +235,24 @@ each run that decided something follows the table.
      - none
      - 0 main deck
      - 1.491 mm2
+   * - 25
+     - make signoff, clean checkout of edf9670 (files of d7b557b), alone
+     - SIGNOFF PASS, 30 checks, faults 13 of 13
+     - +0.148
+     - 0
+     - +0.083
+     - none
+     - 0
+     - 1.491 mm2
+   * - 26
+     - release run on run 25, clone of 79153c2; decks on run 25's GDS
+     - SIGNOFF PASS with the release bars, 31 checks
+     - +0.148
+     - 0
+     - +0.083
+     - none
+     - 0 main deck, antenna 0
+     - 1.491 mm2
 
 ``signoff.csv`` holds the figures of the last whole sign-off run, written by ``signoff run --record``.
 
@@ -250,4 +268,5 @@ Records
 - ``07_spectrum_path_power.rst``: runs 11 to 14, the two power changes, full load and the outline
 - ``08_release.rst``: runs 15 and 16, the release build from a clean checkout and the release run
 - ``09_release_1_1.rst``: runs 17 to 20, the spare cells, release 1.1 and the decks on its GDS
-- ``10_release_1_2.rst``: runs 21 to 24, the metal-only revision, its start, patch, mask list and sign-off
+- ``10_release_1_2.rst``: runs 21 to 26, the metal-only revision, its start, patch, mask list, sign-off and
+  release
