@@ -241,12 +241,24 @@ Both decks ran on copies of the filled GDS and final DEF, so that the build coul
   the kit's pad cells, so the 75 fill markers are gone, and the front-end, well, density and the other five
   extra-rule parts reported none. The maximum rule set, which took 7,447 s on run 22 and found nothing there,
   was still running, so this deck has no verdict on run 24.
-- On the GDS of run 25, the release layout (copied with its final DEF and the patched netlist to a folder of
-  their own once make had ended), the stricter antenna deck found no marker in its 31 rule groups, in 3,652 s
+- On the GDS of run 25, the release layout (copied with its final DEF to a folder of their own as soon as they
+  were written, the patched netlist once make had ended; ``cmp`` found the copy equal to the build's GDS at
+  02:21), the stricter antenna deck found no marker in its 31 rule groups, in 3,652 s
   (1 hour 1 minute, 4.1 GB at most), beside the release run of run 26. The kit's extra rules:
-  the first start beside the release run was stopped at 02:50 for memory (above); the second started at 03:25,
-  alone, and was still running when this record was written, so the extra rules have no verdict on run 25
-  here.
+  the first start beside the release run was stopped at 02:50 for memory (above); the second ran alone from
+  03:25:08 to 04:56:04 (``--only drc -j 4`` with an ``--out`` of its own) and passed, with 863 KLayout rules
+  against the 591 of the sign-off's own deck:
+
+  .. code-block:: text
+
+     PASS  drc          3 of 3 items passed, 5451 s
+             note: not counted: 746 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
+     SIGNOFF PARTIAL som_chip_frame_irq (not signed off): 1 passed; not run: lock, design, ...
+
+  The items are ``gds/wires`` (0 shapes of the database missing from the GDS), ``gds/cells`` (0 cells differ)
+  and the deck (no counted marker). The 746 ``Pad.fR`` markers lie inside the kit's pad cells, where the kit's
+  bond pad meets the 3 um lip of its I/O cell, and are not counted, as in 1.0 and 1.1; nothing in the
+  project's drawing was changed for them. Both decks therefore have a verdict on the release GDS.
 
 make signoff from a clean checkout (run 23)
 -------------------------------------------
@@ -427,8 +439,8 @@ Not done or open
   20), unchanged by the revision. The design is therefore not signed off as a whole, although the sign-off
   command passes: the limit is one of the project's own checks.
 - Runs 25 and 26 judged the release layout with the revision's sign-off configuration, whose ``[decks]
-  extra_rules`` is false as the sign-off allows above 10,000 cells; the kit's extra rules run apart, on a copy
-  of the configuration, and had no verdict on run 25 when this record was written (above).
+  extra_rules`` is false as the sign-off allows above 10,000 cells; the kit's extra rules ran apart, on a copy
+  of the configuration (passed, above), so no single run holds every deck.
 - The revision's bench runs take 46 to 51 s against the 40 s that the sign-off allows for its gates and mutants
   (a note, not a failure), as the 1.1 bench does.
 - The design's own bench alone, without the gate and memory checks of the extra bench, catches 90% of the

@@ -251,7 +251,7 @@ each run that decided something follows the table.
      - 0
      - +0.083
      - none
-     - 0 main deck, antenna 0
+     - 0, extra rules 0, antenna 0
      - 1.491 mm2
 
 ``signoff.csv`` holds the figures of the last whole sign-off run, written by ``signoff run --record``.
