@@ -401,6 +401,7 @@ module som_core #(
     .coef_ack           (coef_ack),
     .coef_rdata         (coef_rdata),
     .frame_dropped      (frame_dropped),
+    .frame_header       (fb_valid && fb_start),
     .output_idle        (output_idle),
     .record_dropped     (record_dropped),
     .pixel_dropped      (pixel_dropped),
