@@ -43,9 +43,8 @@ check {$bottom >= 0 && $top >= 0 && $bottom <= $top} \
   "signal layers [dict get $settings MIN_ROUTING_LAYER] to [dict get $settings MAX_ROUTING_LAYER] leave Metal1 to Metal5"
 lassign [dict get $settings MACRO_PLACE_HALO] halo_x halo_y
 
-foreach lef $::env(LAYOUT_LEFS) {
-  read_lef $lef
-}
+source [file dirname [info script]]/kit_views.tcl
+read_kit_views lef
 read_def $::env(CHECK_DEF)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -1,6 +1,5 @@
-foreach lef $::env(LEF_FILES) {
-  read_lef $lef
-}
+source [file dirname [info script]]/kit_views.tcl
+read_kit_views lef
 read_def $::env(DEF_IN)
 
 # physical cells carry no function, and the bond pads have no simulation model

@@ -1,5 +1,3 @@
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set project [file dirname [file dirname [file normalize [info script]]]]
 
 proc fail {message} {
@@ -27,17 +25,8 @@ if {[info exists ::env(POWER_SCOPE)]} {
 }
 
 # typical corner
-set stdcell_lib $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-foreach lef [concat $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef \
-    $platform/lef/sg13g2_io.lef $platform/lef/bondpad_70x70.lef \
-    [glob $kit/sg13g2_sram/lef/RM_IHPSG13_1P_*_c2_bm_bist.lef]] {
-  read_lef $lef
-}
-read_liberty $stdcell_lib
-read_liberty $kit/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
-foreach lib [glob $kit/sg13g2_sram/lib/RM_IHPSG13_1P_*_c2_bm_bist_typ_1p20V_25C.lib] {
-  read_liberty $lib
-}
+source [file dirname [info script]]/kit_views.tcl
+set stdcell_lib [lindex [read_kit_views both typ] 0]
 
 # corner as the standard-cell library states it
 set stream [open $stdcell_lib]

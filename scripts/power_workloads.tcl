@@ -1,19 +1,9 @@
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set project [file dirname [file dirname [file normalize [info script]]]]
 set workload $::env(POWER_WORKLOAD)
 
 # typical corner
-foreach lef [concat $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef \
-    $platform/lef/sg13g2_io.lef $platform/lef/bondpad_70x70.lef \
-    [glob $kit/sg13g2_sram/lef/RM_IHPSG13_1P_*_c2_bm_bist.lef]] {
-  read_lef $lef
-}
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-read_liberty $kit/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
-foreach lib [glob $kit/sg13g2_sram/lib/RM_IHPSG13_1P_*_c2_bm_bist_typ_1p20V_25C.lib] {
-  read_liberty $lib
-}
+source [file dirname [info script]]/kit_views.tcl
+read_kit_views both typ
 
 # layout and constraints
 read_def $::env(LAYOUT_DEF)
@@ -25,7 +15,7 @@ if {[info exists ::env(LAYOUT_SPEF)] && $::env(LAYOUT_SPEF) ne ""} {
   read_spef $::env(LAYOUT_SPEF)
   set parasitics "extracted, [file tail $::env(LAYOUT_SPEF)]"
 } else {
-  source $platform/setRC.tcl
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
   estimate_parasitics -placement
   set parasitics "estimated from placement, no SPEF given"
 }

@@ -1,6 +1,5 @@
-foreach lef $::env(LAYOUT_LEFS) {
-  read_lef $lef
-}
+source [file dirname [info script]]/kit_views.tcl
+read_kit_views lef
 read_def $::env(DEF_IN)
 set block [ord::get_db_block]
 set die [$block getDieArea]
