@@ -146,15 +146,34 @@ layout-final: $(FLOW_REPORTS)/6_timing.log
 layout-gds: $(FLOW_RESULTS)/6_filled.gds
 
 # hand-off views
-# every view is taken from the final layout of release 1.2, the patched layout of tools/eco.mk, which its filled
-# GDS stands for
-VIEW_RESULTS = $(abspath build/frame_irq/flow/results/ihp-sg13g2/som_chip/base)
+# every view is taken from the tree's own final layout, the folded design, which its filled GDS stands for
+VIEW_RESULTS = $(FLOW_RESULTS)
 VIEWS = $(abspath build/views)
 view_corners = slow fast
 view_modes = func shift mbist
 view_files = som_chip.gds som_chip.lef som_chip.v som_chip.def som_chip.scan_chains som_chip.spares \
   $(foreach corner,$(view_corners),som_chip_$(corner).lib som_chip_$(corner).spef) \
   $(foreach mode,$(view_modes),sdc/$(mode).sdc)
+
+# extraction rules of each corner, the kit's rules scaled to the spread of the kit's process specification
+view_rc = $(VIEWS)/work/rc
+.PRECIOUS: $(view_rc)/%.rules $(view_rc)/%.vias
+
+$(view_rc)/%.rules $(view_rc)/%.vias: $(flow_platform)/rcx_patterns.rules scripts/corner_rc_rules.py
+	mkdir -p $(view_rc)
+	python3 scripts/corner_rc_rules.py --rules $< --corner $* --out $(view_rc)/$*.rules --vias $(view_rc)/$*.vias
+
+# parasitics of each corner, extracted by OpenROAD from the final DEF as in the flow, since laypnr refuses this chip
+$(VIEWS)/som_chip_%.spef: $(VIEW_RESULTS)/6_filled.gds $(view_rc)/%.rules $(view_rc)/%.vias scripts/view_parasitics.tcl \
+  scripts/kit_views.tcl
+	rm -f $@ $@.tmp
+	DEF_IN=$(VIEW_RESULTS)/6_final.def RC_CORNER=$* RC_RULES=$(view_rc)/$*.rules VIA_RESISTANCE=$(view_rc)/$*.vias \
+	  SPEF_OUT=$@.tmp $(OPENROAD) -exit -no_init scripts/view_parasitics.tcl > $(view_rc)/$*.log 2>&1 \
+	  || { tail -n 20 $(view_rc)/$*.log; exit 1; }
+	grep -q 'RCX-0435.*$(view_rc)/$*.rules' $(view_rc)/$*.log \
+	  || { echo "views: the $* parasitics were not extracted with the $* rules"; exit 1; }
+	test -s $@.tmp
+	mv $@.tmp $@
 
 # Liberty of each corner
 # Each corner is written in a session of its own, because one with several gives every view the slow corner's
@@ -163,11 +182,11 @@ view_files = som_chip.gds som_chip.lef som_chip.v som_chip.def som_chip.scan_cha
 # flow's results are only read.
 view_results = $(VIEWS)/work/$*/results/ihp-sg13g2/som_chip/base
 
-$(VIEWS)/som_chip_%.lib: $(VIEW_RESULTS)/6_filled.gds
+$(VIEWS)/som_chip_%.lib: $(VIEWS)/som_chip_%.spef
 	rm -rf $(VIEWS)/work/$*
 	mkdir -p $(view_results)
 	ln -s $(VIEW_RESULTS)/6_final.odb $(view_results)/6_final.odb
-	ln -s $(VIEW_RESULTS)/6_final_$*.spef $(view_results)/6_final.spef
+	ln -s $< $(view_results)/6_final.spef
 	cp $(VIEW_RESULTS)/6_final.sdc $(VIEW_RESULTS)/clock_period.txt $(view_results)/
 	$(orfs) WORK_HOME=$(VIEWS)/work/$* CORNERS=$* do-generate_abstract
 	grep -q '^read_spef' $(VIEWS)/work/$*/logs/ihp-sg13g2/som_chip/base/generate_abstract.log \
@@ -191,24 +210,18 @@ $(VIEWS)/som_chip.def: $(VIEW_RESULTS)/6_filled.gds
 	mkdir -p $(@D)
 	cp $(VIEW_RESULTS)/6_final.def $@
 
-$(VIEWS)/som_chip_%.spef: $(VIEW_RESULTS)/6_filled.gds
-	mkdir -p $(@D)
-	cp $(VIEW_RESULTS)/6_final_$*.spef $@
-
 # constraints of each mode, under their own names, because mbist.sdc reads func.sdc from its own folder
 $(VIEWS)/sdc/%.sdc: constraints/%.sdc
 	mkdir -p $(@D)
 	cp $< $@
 
 # spare cells of the final layout, with the nets that hold their inputs
-$(VIEWS)/som_chip.spares: $(VIEWS)/som_chip.def scripts/spare_list.py eco/frame_irq/patch.tsv
-	python3 scripts/spare_list.py --def $< --lef $(flow_platform)/lef/sg13g2_stdcell.lef --patch eco/frame_irq/patch.tsv \
-	  --out $@
+$(VIEWS)/som_chip.spares: $(VIEWS)/som_chip.def scripts/spare_list.py
+	python3 scripts/spare_list.py --def $< --lef $(flow_platform)/lef/sg13g2_stdcell.lef --out $@
 
 # scan chain order of the hand-off netlist
-$(VIEWS)/som_chip.scan_chains: $(VIEWS)/som_chip.v scripts/scan_chains.py scripts/netlist_reader.py \
-  eco/frame_irq/patch.tsv
-	python3 scripts/scan_chains.py $< --patch eco/frame_irq/patch.tsv --order $@
+$(VIEWS)/som_chip.scan_chains: $(VIEWS)/som_chip.v scripts/scan_chains.py scripts/netlist_reader.py
+	python3 scripts/scan_chains.py $< --order $@
 
 layout-views: $(addprefix $(VIEWS)/,$(view_files))
 
