@@ -149,6 +149,19 @@ mode = "func"
 [decks]
 extra_rules = false
 
+# chip id
+
+# ID names the mask set, so every bench run must read the value of the specification's revision table
+[[goal]]
+figure = "bench_min_chip_id"
+min = 1397705986
+max = 1397705986
+
+[[goal]]
+figure = "bench_max_chip_id"
+min = 1397705986
+max = 1397705986
+
 # faults
 
 # a flop placed in the halo of the coefficient SRAM
@@ -245,3 +258,8 @@ patch = "tests/faults/seal_ring_without_kit.patch"
 command = "tests/faults/seal_ring.sh"
 says = "the SG13_dev cell library is not loaded"
 needs = ["build/flow/results/ihp-sg13g2/som_chip/base/6_final.def"]
+
+# a clear of frame_started that also drops the frame header of its own cycle
+[[fault]]
+patch = "tests/faults/frame_started_clear_wins.patch"
+fails = "bench"

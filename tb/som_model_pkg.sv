@@ -138,6 +138,10 @@ package som_model_pkg;
     int label_bound_row;
     int label_estimate;
 
+    // STATUS.frame_started and its IRQ_MASK enable, which only the chip reset clears
+    bit frame_started;
+    bit irq_mask_frame;
+
     // expected output
     som_frame frames[$];
     som_record records[$];
@@ -166,6 +170,8 @@ package som_model_pkg;
         floor_value[c] = 0;
         previous_label[c] = 0;
       end
+      frame_started = 1'b0;
+      irq_mask_frame = 1'b0;
       sample_count = 0;
       pending_index = 0;
       pending_valid = 1'b0;
@@ -238,6 +244,26 @@ package som_model_pkg;
       pending_valid = 1'b0;
       restart();
       row = 0;
+    endfunction
+
+    // frame interrupt
+
+    function void chip_reset();
+      frame_started = 1'b0;
+      irq_mask_frame = 1'b0;
+    endfunction
+
+    function void write_status(logic [31:0] value);
+      if (value[7])
+        frame_started = 1'b0;
+    endfunction
+
+    function void write_irq_mask(logic [31:0] value);
+      irq_mask_frame = value[7];
+    endfunction
+
+    function bit frame_irq();
+      return frame_started && irq_mask_frame;
     endfunction
 
     // channelizer
@@ -410,6 +436,10 @@ package som_model_pkg;
         frames.push_back(hold_frame);
       if (spectrum_frame != null)
         frames.push_back(spectrum_frame);
+
+      // every header sets the bit, also one that out_hold then drops
+      if (hold_frame != null || spectrum_frame != null)
+        frame_started = 1'b1;
 
       // the labeler drops a row that a restart cuts
       if (live_items == BINS)

@@ -73,6 +73,11 @@ module som_spi_host (
     transfer(nibbles, nibbles.size(), nibbles.size(), unused);
   endtask
 
+  // from the call of write to the rising edge that samples its last nibble
+  function automatic real write_lead_ns();
+    return 2 * HALF_NS * (HEADER_NIBBLES + 8);
+  endfunction
+
   task automatic write(input logic [15:0] address, input logic [31:0] value);
     logic [31:0] words[$];
     words.push_back(value);

@@ -24,7 +24,6 @@ module som_tb;
   localparam logic [15:0] REG_BIST_RESULT = 16'h0010;
   localparam logic [15:0] REG_COEF = 16'h1000;
 
-  localparam logic [31:0] CHIP_ID = 32'h534F_4D01;
   localparam int CTRL_CORE_RESET = 0;
   localparam int CTRL_ADC_RESET = 1;
   localparam int CTRL_DETECT_EN = 2;
@@ -71,6 +70,12 @@ module som_tb;
   longint     window_from_ns = 0;
   bit         capturing = 1'b0;
   logic [63:0] captured[$];
+  longint     sclk_cycle = 0;
+  logic       irq_seen = 1'b0;
+  longint     irq_rise = -1;
+  longint     irq_fall = -1;
+  logic [31:0] chip_id;
+  bit         chip_id_known = 1'b0;
 
   wire        adc_clk;
   wire [11:0] adc_data;
@@ -149,6 +154,19 @@ module som_tb;
     if (u_port.armed && $isunknown(out_irq))
       fail("out_irq unknown");
 
+  // Edges are counted by cycle. An spi_sclk edge between core edges k and k + 1 records k, and an out_irq
+  // change made at edge k is recorded as k half a cycle later.
+  always @(posedge spi_sclk)
+    sclk_cycle = cycle;
+
+  always @(negedge clk_core) begin
+    if (out_irq === 1'b1 && irq_seen !== 1'b1)
+      irq_rise = cycle;
+    if (out_irq === 1'b0 && irq_seen === 1'b1)
+      irq_fall = cycle;
+    irq_seen = out_irq;
+  end
+
   // port items into the scoreboard
 
   always @(posedge clk_core) begin
@@ -213,6 +231,10 @@ module som_tb;
 
   task automatic write_reg(logic [15:0] address, logic [31:0] value);
     u_spi.write(address, value);
+    if (address == REG_STATUS)
+      model.write_status(value);
+    if (address == REG_IRQ_MASK)
+      model.write_irq_mask(value);
   endtask
 
   task automatic read_reg(logic [15:0] address, output logic [31:0] value);
@@ -224,6 +246,38 @@ module som_tb;
     read_reg(address, value);
     if ((value & mask) !== (expected & mask))
       fail($sformatf("%s reads %08h, expected %08h under mask %08h", name, value, expected, mask));
+  endtask
+
+  // ID names the mask set, so the bench takes it from the first read and holds every later read to it
+  function automatic void check_id(logic [31:0] value, string when);
+    if (!chip_id_known) begin
+      chip_id = value;
+      chip_id_known = 1'b1;
+      $display("FIGURE chip_id %0d", value);
+      if ($isunknown(value))
+        fail($sformatf("ID %s reads %08h", when, value));
+    end else if (value !== chip_id) begin
+      fail($sformatf("ID %s reads %08h, %08h at bring-up", when, value, chip_id));
+    end
+  endfunction
+
+  task automatic expect_id(string when);
+    logic [31:0] value;
+    read_reg(REG_ID, value);
+    check_id(value, when);
+  endtask
+
+  // only while no frame header is in flight, since the model takes a frame one spectrum after the chip
+  task automatic expect_frame_bits(string when);
+    expect_reg(REG_STATUS, 32'h0000_0080, {24'd0, model.frame_started, 7'd0}, {"STATUS.frame_started ", when});
+    expect_reg(REG_IRQ_MASK, 32'h0000_0080, {24'd0, model.irq_mask_frame, 7'd0}, {"IRQ_MASK bit 7 ", when});
+  endtask
+
+  // only while the other STATUS bits enabled in IRQ_MASK are clear
+  task automatic expect_frame_irq(string when);
+    cycles(10);
+    if (out_irq !== model.frame_irq())
+      fail($sformatf("out_irq %b %s, expected %b", out_irq, when, model.frame_irq()));
   endtask
 
   task automatic set_ctrl(int bit_index, bit value);
@@ -239,6 +293,7 @@ module som_tb;
     cycles(SPI_AFTER_RESET);
     u_port.armed = 1'b1;
     ctrl = 32'h0000_0004;
+    model.chip_reset();
   endtask
 
   task automatic configure(int welch, int scale, int thresh, int up, int down, bit detect);
@@ -280,7 +335,7 @@ module som_tb;
   // while the adc clock is stopped, so the next sample is n = 0
   task automatic bring_up(int welch, int scale, int thresh, int up, int down, bit detect, bit load);
     reset_chip();
-    expect_reg(REG_ID, 32'hFFFF_FFFF, CHIP_ID, "ID");
+    expect_id("at bring-up");
     configure(welch, scale, thresh, up, down, detect);
     if (load) begin
       load_coefficients(COEF_SCALE);
@@ -489,7 +544,7 @@ module som_tb;
     gates_closed = 1'b1;
     for (int i = 0; i < 10; i++) begin
       cycles(2000);
-      expect_reg(REG_ID, 32'hFFFF_FFFF, CHIP_ID, "ID while idle");
+      expect_id("while idle");
       expect_reg(REG_STATUS, 32'h0000_003F, 0, "STATUS while idle");
       expect_reg(REG_THRESH, 32'h0000_00FF, DETECT_OFFSET, "THRESH while idle");
     end
@@ -541,6 +596,8 @@ module som_tb;
   task automatic test_port_hold();
     int drops;
     logic [31:0] value;
+    int frames_before;
+    logic [31:0] drops_before;
     bring_up(3, 'h1FF, DETECT_OFFSET, 'h100, 'h80, 1'b1, 1'b1);
     write_reg(REG_IRQ_MASK, 32'h3);
     scoreboard.allow_frame_drops = 1'b1;
@@ -559,6 +616,21 @@ module som_tb;
     // the event queue's depth
     wait (u_adc.taken >= 9950);
     out_hold = 1'b1;
+
+    // cleared after the dropped max-hold frame of row 16, then set again by the dropped frames of rows 23 and 24
+    wait (u_adc.taken >= 11000);
+    write_reg(REG_STATUS, 32'h80);
+    frames_before = frames_seen;
+    read_reg(REG_FRAME_DROPS, drops_before);
+    expect_frame_bits("cleared under out_hold");
+    wait (u_adc.taken >= 15000);
+    if (!model.frame_started)
+      fail("the model took no frame header under out_hold");
+    expect_frame_bits("after frames dropped under out_hold");
+    read_reg(REG_FRAME_DROPS, value);
+    if (frames_seen != frames_before || value[15:0] == drops_before[15:0])
+      fail($sformatf("%0d frames sent and %0d dropped while frame_started was tested under out_hold",
+                     frames_seen - frames_before, value[15:0] - drops_before[15:0]));
     wait (u_adc.taken >= 21000);
     if (out_irq !== 1'b1)
       fail("out_irq low with frame and record drops unmasked");
@@ -573,11 +645,21 @@ module som_tb;
       fail("no record dropped with the queue held full");
     expect_counters(scoreboard.frames_missing, scoreboard.records_missing, 0);
     expect_reg(REG_STATUS, 32'h0000_0007, 32'h3, "STATUS after drops");
+    expect_frame_bits("after the frames");
     write_reg(REG_STATUS, 32'h3);
     expect_reg(REG_STATUS, 32'h0000_0007, 32'h0, "STATUS after clearing");
     cycles(10);
     if (out_irq !== 1'b0)
       fail("out_irq high after the status was cleared");
+
+    // frame_started is still set, and alone reaches out_irq through its own enable
+    write_reg(REG_IRQ_MASK, 32'h7F);
+    expect_frame_irq("with frame_started set and IRQ_MASK 0x7F");
+    write_reg(REG_IRQ_MASK, 32'h80);
+    expect_frame_irq("with frame_started set and IRQ_MASK 0x80");
+    write_reg(REG_STATUS, 32'h80);
+    expect_frame_bits("after clearing");
+    expect_frame_irq("after frame_started was cleared");
   endtask
 
   task automatic test_registers();
@@ -592,14 +674,14 @@ module som_tb;
 
     // reset values
     reset_chip();
-    expect_reg(REG_ID, 32'hFFFF_FFFF, CHIP_ID, "ID");
+    expect_id("at bring-up");
     expect_reg(REG_CTRL, 32'h0000_001F, 32'h4, "CTRL");
     expect_reg(REG_WELCH, 32'h0000_000F, 3, "WELCH");
     expect_reg(REG_FFT_SCALE, 32'h0000_01FF, 'h1FF, "FFT_SCALE");
     expect_reg(REG_THRESH, 32'h0000_00FF, 16, "THRESH");
     expect_reg(REG_FLOOR_STEP, 32'hFFFF_FFFF, 32'h0010_0010, "FLOOR_STEP");
-    expect_reg(REG_STATUS, 32'h0000_007F, 0, "STATUS");
-    expect_reg(REG_IRQ_MASK, 32'h0000_007F, 0, "IRQ_MASK");
+    expect_reg(REG_STATUS, 32'h0000_00FF, 0, "STATUS");
+    expect_reg(REG_IRQ_MASK, 32'h0000_00FF, 0, "IRQ_MASK");
     for (int r = REG_FRAME_DROPS; r <= REG_ROW; r++)
       expect_reg(r, 32'hFFFF_FFFF, 0, $sformatf("register %04h", r));
 
@@ -611,7 +693,7 @@ module som_tb;
     write_reg(REG_FLOOR_STEP, 32'h1234_5678);
     expect_reg(REG_FLOOR_STEP, 32'hFFFF_FFFF, 32'h1234_5678, "FLOOR_STEP");
     write_reg(REG_IRQ_MASK, 32'hFFFF_FFFF);
-    expect_reg(REG_IRQ_MASK, 32'hFFFF_FFFF, 32'h7F, "IRQ_MASK width");
+    expect_reg(REG_IRQ_MASK, 32'hFFFF_FFFF, 32'hFF, "IRQ_MASK width");
     write_reg(REG_IRQ_MASK, 0);
     for (int n = 3; n <= 8; n++) begin
       write_reg(REG_WELCH, n);
@@ -623,7 +705,7 @@ module som_tb;
     expect_reg(REG_WELCH, 32'hFFFF_FFFF, 8, "WELCH above its range");
     write_reg(REG_WELCH, 3);
     write_reg(REG_ID, 32'h0);
-    expect_reg(REG_ID, 32'hFFFF_FFFF, CHIP_ID, "ID after a write");
+    expect_id("after a write");
     write_reg(16'h0020, 32'hDEAD_BEEF);
     expect_reg(16'h0020, 32'hFFFF_FFFF, 0, "unmapped word");
 
@@ -735,6 +817,9 @@ module som_tb;
     end
     expect_reg(REG_ROW, 32'h0000_FFFF, model.row - 1, "ROW, the row of the latest spectrum");
     expect_counters(0, 0, 0);
+    if (!model.frame_started)
+      fail("the model took no frame header in the registers run");
+    expect_frame_bits("after frames were sent");
     check_write_timing();
   endtask
 
@@ -766,9 +851,58 @@ module som_tb;
         || (item >= TIMING_ITEM + TIMING_SPAN - TIMING_LIT && item < TIMING_ITEM + TIMING_SPAN + TIMING_LIT);
   endfunction
 
+  // A STATUS write is carried out at the fourth core edge after the spi_sclk edge of its last nibble. With only
+  // IRQ_MASK bit 7 set, out_irq rises at the edge after the one that takes a frame header and falls at the edge
+  // after a clear.
+  task automatic time_frame_header(output longint header_edge);
+    longint rise;
+    longint clear_edge;
+    rise = irq_rise;
+    for (int i = 0; i < 8 * BINS && irq_rise == rise; i++)
+      @(negedge clk_core);
+    header_edge = -1;
+    if (irq_rise == rise) begin
+      fail("no frame header raised out_irq with IRQ_MASK 0x80");
+      return;
+    end
+    header_edge = irq_rise - 1;
+    write_reg(REG_STATUS, 32'h80);
+    clear_edge = sclk_cycle + 4;
+    cycles(2);
+    if (irq_fall != clear_edge + 1)
+      fail($sformatf("out_irq fell at edge %0d after a clear carried out at edge %0d", irq_fall, clear_edge));
+  endtask
+
+  // the last nibble is sampled half a core cycle after the edge four before the header
+  task automatic clear_with_header(longint header_edge);
+    real lead_ns;
+    longint lead;
+    longint clear_edge;
+    lead_ns = u_spi.write_lead_ns();
+    lead = longint'($ceil(lead_ns / period_ns)) + 1;
+    @(negedge clk_core);
+    if (cycle > header_edge - 4 - lead) begin
+      fail($sformatf("clear for the header at edge %0d started late", header_edge));
+      return;
+    end
+    while (cycle < header_edge - 4 - lead)
+      @(negedge clk_core);
+    #((header_edge - 4 - cycle) * period_ns - lead_ns);
+    write_reg(REG_STATUS, 32'h80);
+    clear_edge = sclk_cycle + 4;
+    if (clear_edge != header_edge)
+      fail($sformatf("clear carried out at edge %0d, aimed at the header at edge %0d", clear_edge, header_edge));
+    cycles(2);
+    if (irq_rise != header_edge + 1)
+      fail($sformatf("out_irq rose at edge %0d with a header and a clear at edge %0d", irq_rise, header_edge));
+    expect_reg(REG_STATUS, 32'h0000_0080, 32'h80, "STATUS.frame_started after a header in the cycle of its clear");
+  endtask
+
   task automatic check_write_timing();
     som_stimulus stimulus;
     int base;
+    longint header;
+    longint next_header;
     int rows[$];
     bit seen[int][int];
     int leading[2];
@@ -776,6 +910,8 @@ module som_tb;
 
     // four-frame tones that end with the spectrum of each timed row, on the items on both sides of each write
     write_reg(REG_THRESH, 255);
+    write_reg(REG_STATUS, 32'h80);
+    write_reg(REG_IRQ_MASK, 32'h80);
     stimulus = quiet_stimulus(32'h5EED_0017);
     stimulus.noise_amplitude = 40;
     for (int m = 0; m < BINS; m++)
@@ -801,13 +937,25 @@ module som_tb;
         write_after(base + TIMING_SPAN, 1, REG_THRESH, DETECT_OFFSET);
       end
       write_after(base + 2 * TIMING_SPAN, 0, REG_THRESH, 255);
+
+      // the headers of the first Welch period, between the two timed rows
+      if (r == 0) begin
+        time_frame_header(header);
+        time_frame_header(next_header);
+      end
     end
+
+    // the spectrum frame header one Welch period later meets a clear
+    clear_with_header(header + (1 << welch_log2) * 2 * BINS);
     wait (!u_adc.running);
     cycles(RESTART_CYCLES);
     port_quiet(1500);
     capturing = 1'b0;
     u_adc.period_ns = 20.0;
     write_reg(REG_THRESH, DETECT_OFFSET);
+    write_reg(REG_STATUS, 32'h80);
+    write_reg(REG_IRQ_MASK, 0);
+    expect_frame_bits("after the timed clear");
 
     // single pixels, in one row for each register
     foreach (captured[r]) begin
@@ -856,6 +1004,7 @@ module som_tb;
     logic [31:0] row_in_reset;
     longint bytes_before;
     bring_up(3, 'h1FF, DETECT_OFFSET, 'h100, 'h80, 1'b1, 1'b1);
+    write_reg(REG_IRQ_MASK, 32'h80);
 
     // chip reset in traffic and released inside an spi write, which is
     // ignored, then a command as early as the interface allows
@@ -883,10 +1032,11 @@ module som_tb;
     rst_n = 1'b1;
     cycles(SPI_AFTER_RESET);
     read_reg(REG_ID, value);
-    if (value !== CHIP_ID)
-      fail($sformatf("first command after the chip reset read ID %08h", value));
+    check_id(value, "in the first command after the chip reset");
     ctrl = 32'h0000_0004;
+    model.chip_reset();
     expect_reg(REG_CTRL, 32'h0000_001F, 32'h4, "CTRL after chip reset");
+    expect_frame_bits("after chip reset");
     cycles(3000);
     if (u_port.bytes != bytes_before)
       fail("port active after the chip reset without coefficients");
@@ -897,7 +1047,11 @@ module som_tb;
     set_ctrl(CTRL_COEF_LOADED, 1'b1);
     first_frame_then_segment("chip reset", 7, busy_stimulus(32'h5EED_0008));
 
-    // core reset in traffic
+    // core reset in traffic, which keeps frame_started and its enable
+    write_reg(REG_IRQ_MASK, 32'h80);
+    if (!model.frame_started)
+      fail("the model took no frame header before the core reset");
+    expect_frame_bits("before the core reset");
     u_adc.segment(busy_stimulus(32'h5EED_0009), model, 1'b0);
     u_adc.start(1 << 30);
     cycles(9000);
@@ -910,11 +1064,14 @@ module som_tb;
     cycles(2000);
     if (u_port.bytes != bytes_before)
       fail("port active during core reset");
+    expect_frame_bits("in the core reset");
+    expect_frame_irq("in the core reset");
     watch_first_frame();
     set_ctrl(CTRL_CORE_RESET, 1'b0);
     read_reg(REG_ID, value);
-    if (value !== CHIP_ID)
-      fail($sformatf("first command after the core reset read ID %08h", value));
+    check_id(value, "in the first command after the core reset");
+    expect_frame_bits("after the core reset");
+    expect_frame_irq("after the core reset");
     first_frame_then_segment("core reset", 7, busy_stimulus(32'h5EED_000A));
 
     // adc reset in traffic: the spectra around it are not live, and rows go on from the one that the
@@ -928,8 +1085,7 @@ module som_tb;
     watch_first_frame();
     set_ctrl(CTRL_ADC_RESET, 1'b0);
     read_reg(REG_ID, value);
-    if (value !== CHIP_ID)
-      fail($sformatf("first command after the adc reset read ID %08h", value));
+    check_id(value, "in the first command after the adc reset");
     first_frame_then_segment("adc reset", row_in_reset[15:0] + (1 << welch_log2),
                              busy_stimulus(32'h5EED_000C));
     expect_counters(0, 0, 0);
@@ -974,6 +1130,12 @@ module som_tb;
     wait (u_adc.taken >= 14 * BINS);
     out_hold = 1'b1;
     wait (u_adc.taken >= 16 * BINS);
+
+    // the frame interrupt, enabled alone, stays through the start and the run
+    write_reg(REG_IRQ_MASK, 32'h80);
+    cycles(10);
+    if (out_irq !== 1'b1)
+      fail("out_irq low before the memory test, with frames sent and IRQ_MASK 0x80");
     set_ctrl(CTRL_BIST_START, 1'b1);
     ctrl[CTRL_BIST_START] = 1'b0;
     ctrl[CTRL_CORE_RESET] = 1'b1;
@@ -990,6 +1152,10 @@ module som_tb;
       read_reg(REG_STATUS, value);
       polls++;
     end
+    if (out_irq !== 1'b1 || irq_fall > irq_rise)
+      fail("out_irq fell during the memory test");
+    expect_reg(REG_STATUS, 32'h0000_0080, 32'h80, "STATUS.frame_started after the memory test");
+    expect_reg(REG_IRQ_MASK, 32'h0000_00FF, 32'h80, "IRQ_MASK after the memory test");
     if (!value[3])
       fail("memory test never finished");
     if (value[4] != (failing >= 0))
