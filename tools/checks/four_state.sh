@@ -82,7 +82,7 @@ set +e
 status=$?
 set -e
 
-grep -E "^four-state:|rror" "$log" | head -n 30 || true
+grep -E "^four-state:|^FIGURE |rror" "$log" | head -n 30 || true
 if [ $status -ne 0 ] || ! grep -q "^four-state: PASS" "$log"; then
   echo "four-state: FAIL (simulator exit $status, log $log)"
   exit 1

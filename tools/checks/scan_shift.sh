@@ -45,9 +45,6 @@ kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 # netlist from the layout
 if [ -z "$netlist" ]; then
   [ -s "$def" ] || { echo "scan shift: no layout $def" >&2; exit 1; }
-  lefs=$FLOW_HOME/platforms/ihp-sg13g2/lef
-  export LEF_FILES="$lefs/sg13g2_tech.lef $lefs/sg13g2_stdcell.lef $lefs/sg13g2_io.lef $lefs/bondpad_70x70.lef
-    $(ls $kit/sg13g2_sram/lef/RM_IHPSG13_1P_*_c2_bm_bist.lef | tr '\n' ' ')"
   netlist=$work/som_chip_scan.v
   rm -f "$netlist"
   DEF_IN=$def NETLIST_OUT=$netlist openroad -exit -no_init -threads 2 scripts/def_to_verilog.tcl > $work/netlist.log 2>&1 \
