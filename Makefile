@@ -9,7 +9,7 @@ synth_dir = build/synth
 netlist = $(abspath $(synth_dir)/som_chip.v)
 config = signoff/som_chip.toml
 
-.PHONY: synth floorplan place cts route gds equiv early early-synth ci signoff signoff-inputs signoff-1.1 signoff-1.1-inputs views clean frame-irq-source check-labeler-wrap check-four-state check-four-state-netlist check-scan check-mbist check-gating clock-insertion power-workloads power-report ir-map layout-own-checks
+.PHONY: synth floorplan place cts route gds equiv early early-synth ci signoff signoff-inputs views clean check-labeler-wrap check-four-state check-four-state-netlist check-scan check-mbist check-gating clock-insertion power-workloads power-report ir-map layout-own-checks
 
 # synthesis
 synth: $(netlist)
@@ -18,23 +18,6 @@ $(netlist): $(rtl) $(PAD_LIB) constraints/func.sdc tools/synth.tcl design.json
 	rm -rf $(synth_dir)/stages
 	mkdir -p $(synth_dir)
 	$(SYNTHESIZE) $(synth_dir) $(PAD_LIB) $(rtl) 2>&1 | tee $(synth_dir)/synth.log
-
-# release 1.2 sources, the frozen RTL and testbench with the revision's patches
-frame_irq_source = build/frame_irq/src
-frame_irq_patches = eco/frame_irq/rtl.patch eco/frame_irq/bench.patch eco/frame_irq/tests.patch
-
-frame-irq-source: $(frame_irq_source)/.patched
-
-$(frame_irq_source)/.patched: $(wildcard rtl/* tb/*) tests/four_state_tb.sv $(frame_irq_patches)
-	rm -rf $(frame_irq_source)
-	mkdir -p $(frame_irq_source)
-	cp -r rtl tb $(frame_irq_source)/
-	mkdir -p $(frame_irq_source)/tests
-	cp tests/four_state_tb.sv $(frame_irq_source)/tests/
-	for patch in $(frame_irq_patches); do \
-	  patch -d $(frame_irq_source) -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; \
-	done
-	touch $@
 
 # layout stages
 floorplan: layout-floorplan
@@ -62,32 +45,22 @@ early:
 
 ci:
 	signoff run $(config) --only lock,design,bench,coverage,mutants
-	$(MAKE) frame-irq-source
-	signoff run $(frame_irq_config) --only design,bench,coverage,mutants
 	$(MAKE) check-labeler-wrap
 	$(MAKE) place layout-check
 	$(MAKE) early equiv
 
 # Every own check runs even when an earlier one or the command fails, and any failure fails the target. The
 # activity files and the power results come first, because faults of the sign-off run read them.
-# make signoff judges release 1.2, on the layout of release 1.1 rebuilt as its start, and make signoff-1.1 judges
-# release 1.1 alone.
 SIGNOFF_FLAGS ?=
 signoff_inputs = $(activity_files) $(power_results)
 
-signoff-1.1-inputs: gds
+signoff-inputs: gds
 	$(MAKE) layout-check $(signoff_inputs)
 
-signoff-1.1: signoff-1.1-inputs
-	status=0; signoff run $(config) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k layout-own-checks check-scan check-mbist check-gating check-four-state check-four-state-netlist || status=1; \
-	exit $$status
-
-signoff-inputs: gds frame-irq-inputs
-
 signoff: signoff-inputs
-	status=0; signoff run $(frame_irq_config) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k frame-irq-own-checks || status=1; \
+	status=0; signoff run $(config) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k layout-own-checks check-scan check-mbist check-gating check-four-state check-four-state-netlist \
+	  check-labeler-wrap || status=1; \
 	exit $$status
 
 # hand-off views
@@ -165,50 +138,3 @@ layout-own-checks: clock-insertion power-workloads power-report ir-map
 
 clean:
 	rm -rf build/synth build/flow $(EQUIV_DIR) build/views
-
-# release 1.2, the frame interrupt revision
-# Its layout is the patched layout of release 1.1 (tools/eco.mk). The own checks run on it with the revision's
-# sources, through the same rules as for release 1.1 with the layout, netlist and folders overridden.
-frame_irq_config = signoff/som_chip_frame_irq.toml
-frame_irq_netlist = $(abspath build/frame_irq/synth/som_chip.v)
-frame_irq_rtl = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/frame_irq/design.json"))["files"]))')
-frame_irq_checks = build/frame_irq/layoutchecks
-frame_irq_make = SOURCE_ROOT=$(frame_irq_source) $(MAKE) CHECK_DEF=$(ECO_RESULTS)/6_final.def \
-  CHECK_NETLIST=$(ECO_RESULTS)/6_final.v CHECK_SPEF=$(ECO_RESULTS)/6_final_slow.spef check_dir=$(frame_irq_checks) \
-  power_dump=build/frame_irq/power_report
-
-.PHONY: frame-irq-synth frame-irq-inputs frame-irq-own-checks frame-irq-check-scan frame-irq-check-mbist
-.PHONY: frame-irq-check-gating frame-irq-check-four-state frame-irq-check-four-state-netlist frame-irq-check-labeler-wrap
-
-frame-irq-synth: $(frame_irq_netlist)
-
-$(frame_irq_netlist): $(frame_irq_source)/.patched $(PAD_LIB) constraints/func.sdc tools/synth.tcl eco/frame_irq/design.json
-	rm -rf $(@D)/stages
-	mkdir -p $(@D)
-	$(SYNTHESIZE) $(@D) $(PAD_LIB) $(frame_irq_rtl) 2>&1 | tee $(@D)/synth.log
-
-frame-irq-inputs: eco-gds eco-base-layers $(frame_irq_netlist)
-	$(MAKE) layout-check
-	$(frame_irq_make) $(subst $(check_dir)/,$(frame_irq_checks)/,$(signoff_inputs))
-
-frame-irq-own-checks:
-	$(frame_irq_make) -k layout-own-checks frame-irq-check-scan frame-irq-check-mbist frame-irq-check-gating \
-	  frame-irq-check-four-state frame-irq-check-four-state-netlist frame-irq-check-labeler-wrap eco-base-layers
-
-frame-irq-check-scan: eco-layout
-	$(SCAN_SHIFT) --def $(ECO_RESULTS)/6_final.def --eco-patch eco/frame_irq/patch.tsv
-
-frame-irq-check-mbist: eco-layout frame-irq-source
-	tools/checks/mbist_stuck.sh $(ECO_RESULTS)/6_final.v
-
-frame-irq-check-gating: $(frame_irq_netlist)
-	python3 scripts/clock_gate_share.py $(frame_irq_netlist)
-
-frame-irq-check-four-state: frame-irq-source
-	$(FOUR_STATE)
-
-frame-irq-check-four-state-netlist: $(frame_irq_netlist)
-	$(FOUR_STATE) --netlist $(frame_irq_netlist)
-
-frame-irq-check-labeler-wrap: frame-irq-source
-	tools/checks/labeler_wrap.sh

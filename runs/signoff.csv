@@ -17,21 +17,3 @@ som_chip,setup_slack_ns,0.147828
 som_chip,synth_cells,65897
 som_chip,timed_endpoints,92141
 som_chip,wire_length_um,4.386e+06
-som_chip_frame_irq,bench_cycles,82497
-som_chip_frame_irq,bench_labels_peak,64
-som_chip_frame_irq,bench_spectrum_cycles,1024
-som_chip_frame_irq,bench_window_from_ns,345357
-som_chip_frame_irq,bench_window_to_ns,714511
-som_chip_frame_irq,cell_area_um2,1.49106e+06
-som_chip_frame_irq,core_area_um2,4.15242e+06
-som_chip_frame_irq,die_area_um2,7.557e+06
-som_chip_frame_irq,excepted_endpoints,1136
-som_chip_frame_irq,exceptions,16
-som_chip_frame_irq,hold_slack_ns,0.083178
-som_chip_frame_irq,max_delays_ns,33.39
-som_chip_frame_irq,period_ns,8.695
-som_chip_frame_irq,power_mw,40.8845
-som_chip_frame_irq,setup_slack_ns,0.147828
-som_chip_frame_irq,synth_cells,65699
-som_chip_frame_irq,timed_endpoints,92161
-som_chip_frame_irq,wire_length_um,4.39082e+06

@@ -263,3 +263,21 @@ needs = ["build/flow/results/ihp-sg13g2/som_chip/base/6_final.def"]
 [[fault]]
 patch = "tests/faults/frame_started_clear_wins.patch"
 fails = "bench"
+
+# The metal-change stage compares a rebuilt start with its release's record and a patched GDS with the start.
+# Both comparisons are tried here on the tree's own layout: a record written from it, then one Metal2 shape
+# moved by 0.5 um.
+[[fault]]
+name = "layout_differs_from_record"
+build = "mkdir -p build/faults_record && python3 scripts/layer_digest.py build/flow/results/ihp-sg13g2/som_chip/base/6_filled.gds --def build/flow/results/ihp-sg13g2/som_chip/base/6_final.def --all-layers --source 'the layout of this build' --output build/faults_record/layout.digest && TMPDIR=$(mktemp -d) klayout -b -r tests/faults/move_shape.py -rd gds=build/flow/results/ihp-sg13g2/som_chip/base/6_filled.gds -rd layer=10/0 -rd dx=0.5"
+command = "python3 scripts/layer_digest.py build/flow/results/ihp-sg13g2/som_chip/base/6_filled.gds --def build/flow/results/ihp-sg13g2/som_chip/base/6_final.def --check build/faults_record/layout.digest"
+says = "layer digest: FAIL Metal2"
+needs = ["build/flow/results/ihp-sg13g2/som_chip/base/6_filled.gds", "build/flow/results/ihp-sg13g2/som_chip/base/6_final.def"]
+
+# one Activ shape moved by 0.5 um, which the base-layer XOR against an unmoved copy must report
+[[fault]]
+name = "activ_shape_moved"
+build = "mkdir -p build/faults_xor && cp build/flow/results/ihp-sg13g2/som_chip/base/6_filled.gds build/faults_xor/reference.gds && TMPDIR=$(mktemp -d) klayout -b -r tests/faults/move_shape.py -rd gds=build/flow/results/ihp-sg13g2/som_chip/base/6_filled.gds -rd layer=1/0 -rd dx=0.5"
+command = "TMPDIR=$(mktemp -d) klayout -b -r scripts/base_layer_xor.py -rd gds=build/flow/results/ihp-sg13g2/som_chip/base/6_filled.gds -rd reference=build/faults_xor/reference.gds -rd threads=4"
+says = "base layers: FAIL"
+needs = ["build/flow/results/ihp-sg13g2/som_chip/base/6_filled.gds"]

@@ -1,6 +1,5 @@
-foreach lef $::env(LAYOUT_LEFS) {
-  read_lef $lef
-}
+source [file dirname [file dirname [file normalize [info script]]]]/scripts/kit_views.tcl
+read_kit_views lef
 read_def $::env(START_DEF)
 set block [ord::get_db_block]
 
@@ -114,9 +113,8 @@ foreach fill [$block getFills] {
 }
 puts "hold: $fills fill shapes held as obstructions"
 
-# route the patch nets
-# Metal2 and Metal3 take the patch without a violation, so no new wiring reaches Metal4 or Metal5.
-set_routing_layers -signal Metal2-Metal3
+# route the patch nets on the revision's layers
+set_routing_layers -signal $::env(ROUTE_LAYERS)
 global_route -verbose
 set_thread_count $::env(THREADS)
 detailed_route -output_drc $::env(ROUTE_DRC_REPORT) -verbose 1

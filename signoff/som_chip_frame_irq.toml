@@ -1,286 +1,0 @@
-include = "signoff/som_chip.limits.toml"
-name = "som_chip_frame_irq"
-design = "eco/frame_irq/design.json"
-
-[files]
-synth = "build/frame_irq/synth/som_chip.v"
-def = "build/frame_irq/flow/results/ihp-sg13g2/som_chip/base/6_final.def"
-gds = "build/frame_irq/flow/results/ihp-sg13g2/som_chip/base/6_filled.gds"
-
-# metal-only revision on the base layers of release 1.1
-[frozen]
-start = "build/flow/results/ihp-sg13g2/som_chip/base/6_final.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["spare_045_flop", "spare_046_flop"]
-reason = "the frame interrupt is made in metal from spare cells of release 1.1; the two spare flip-flops that become STATUS and IRQ_MASK bit 7 are the clock tree's only new sinks, on the leaf nets of their registers' clock gates"
-
-# A metal-only change adds, removes, moves and resizes no cell. The patch changes the connections of 49 nets: 19
-# new ones, 7 that hand a load over to a spare cell, 14 that gain a spare cell's pin, and 9 spare tie nets that
-# give up inputs. No other net may be rerouted.
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 49
-
-# The full run reads the layout's DEF with the platform's LEF alone, so the pad and bond pad views are added to
-# the kit's list here.
-[platform]
-lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
-
-# the clock gate and memory enable checks, bound to the RTL only, run apart from the main bench
-[[extra_bench]]
-top = "som_tb"
-files = ["build/frame_irq/src/tb/som_stim_pkg.sv", "build/frame_irq/src/tb/som_model_pkg.sv", "build/frame_irq/src/tb/som_check_pkg.sv", "build/frame_irq/src/tb/som_spi_host.sv", "build/frame_irq/src/tb/som_adc_driver.sv", "build/frame_irq/src/tb/som_port_monitor.sv", "build/frame_irq/src/tb/som_tb.sv", "build/frame_irq/src/tb/som_gate_check.sv"]
-plusargs = ["+test=spectrum_only +gate_checks=2 +memory_checks=12", "+test=idle +gate_checks=2 +memory_checks=12"]
-
-# modes
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc = ["constraints/mbist.sdc"]
-
-# pad views at each corner
-
-[[corner]]
-name = "slow_1p08V_125C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
-
-[[corner]]
-name = "typ_1p20V_25C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
-
-[[corner]]
-name = "fast_1p32V_m40C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
-
-# memories
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-
-# crossings
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-modes = ["func", "mbist"]
-reason = "the pad reset is asserted at once and released through reset_sync in clk_core and clk_adc"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_core.u_regs.adc_reset_request"]
-modes = ["func", "mbist"]
-reason = "the ADC reset request of the register file and the idle pulse, asserted at once and released through reset_sync in clk_adc"
-
-[[crossing]]
-scheme = "other"
-from = ["u_core.u_chip_reset_sync.stage2", "u_core.cs_seen_high"]
-modes = ["func", "mbist"]
-reason = "resets of the SPI domain, released only while spi_sclk is stopped, before the first edge of a frame"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["out_hold"]
-reason = "the host's hold request, an outside pin"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["spi_cs_n"]
-modes = ["func", "mbist"]
-reason = "the SPI select, which the core watches before it lets the SPI domain leave reset"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core.u_fifo.wr_gray*", "u_core.u_fifo.rd_gray*"]
-reason = "Gray pointers of the sample FIFO, one bit changing at a time"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_core.u_fifo.g_entry*"]
-reason = "sample FIFO words, read only behind a synchronized write pointer"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core.u_spi.req_toggle*", "u_core.u_regs.spi_ack_toggle*"]
-reason = "request and acknowledge toggles between the SPI target and the register file"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_core.u_spi.req_write*", "u_core.u_spi.req_addr*", "u_core.u_spi.req_wdata*", "u_core.u_regs.spi_ack_rdata*"]
-reason = "words held stable from their toggle until the other side acknowledges"
-
-# scan
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-stage = "layout"
-reason = "scan flops and chains are added after the floorplan, and the chain ends reach the out_data pads only while test_mode is high"
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lock-up latches where a scan chain passes from one clock domain or edge to the next; transparent while their clock is low, so shift holds across the change"
-
-# pads
-
-[[timing.macro_pin]]
-name = ["u_pad_out_*/pad", "u_pad_spi_io_*/pad"]
-reason = "the board loads of 10 pF, and 8 pF on spi_io, lie above the pads' Liberty limits but within their delay tables"
-
-[[timing.offset]]
-name = ["u_core.u_capture.fall_data*"]
-reason = "Q is captured on the falling edge of adc_clk, and the input pad passes a falling edge about 1.2 ns later than a rising one at the slow corner, so these registers are clocked that much after the rising-edge capture registers; both halves of the bus are timed from the adc_clk pin by the port budget"
-
-# power
-
-[power]
-workload = "test=busy_band"
-mode = "func"
-
-# The extra rules run on one core for over an hour on a die of this size; a release of over 10,000 cells leaves
-# them out too.
-[decks]
-extra_rules = false
-
-# faults
-
-# a delay cell in place of a clock trunk buffer
-[[fault]]
-name = "delay_cell_in_clock_trunk"
-build = "python3 tests/faults/resize_cell.py build/frame_irq/flow/results/ihp-sg13g2/som_chip/base/6_final.def 'clock_trunk_3*' sg13g2_dlygate4sd3_1"
-command = "LAYOUT_DEF=build/frame_irq/flow/results/ihp-sg13g2/som_chip/base/6_final.def LAYOUT_SPEF=build/frame_irq/flow/results/ihp-sg13g2/som_chip/base/6_final_slow.spef openroad -threads 1 -exit -no_init scripts/clock_insertion.tcl"
-says = "clock insertion: FAIL insertion delay over the limit"
-needs = ["build/frame_irq/flow/results/ihp-sg13g2/som_chip/base/6_final.def", "build/frame_irq/flow/results/ihp-sg13g2/som_chip/base/6_final_slow.spef"]
-
-# the FFT's unit clock gate replaced by a buffer
-[[fault]]
-name = "fft_clock_gate_bypassed"
-build = "python3 tests/faults/bypass_clock_gate.py build/frame_irq/synth/som_chip.v u_core.u_gate_fft.u_cell"
-command = "python3 scripts/clock_gate_share.py build/frame_irq/synth/som_chip.v"
-says = "(target 92%)\nclock gating: FAIL"
-needs = ["build/frame_irq/synth/som_chip.v"]
-
-# The idle run takes the busy-band activity, as if the ADC clock had kept running. Only the idle ratio is judged,
-# because the spectrum-only ratio fails without the fault.
-[[fault]]
-name = "idle_activity_of_busy_band"
-build = "cp build/frame_irq/layoutchecks/activity/busy_band.saif build/frame_irq/layoutchecks/activity/idle.saif"
-command = "LAYOUT_DEF=build/frame_irq/flow/results/ihp-sg13g2/som_chip/base/6_final.def LAYOUT_SPEF=build/frame_irq/flow/results/ihp-sg13g2/som_chip/base/6_final_slow.spef POWER_WORKLOAD=idle POWER_ACTIVITY=build/frame_irq/layoutchecks/activity/idle.saif POWER_RESULT=build/frame_irq/layoutchecks/power_idle.txt openroad -threads 1 -exit -no_init scripts/power_workloads.tcl && python3 scripts/power_workloads.py build/frame_irq/layoutchecks --workloads idle"
-says = "power: FAIL idle takes"
-needs = ["build/frame_irq/flow/results/ihp-sg13g2/som_chip/base/6_final.def", "build/frame_irq/flow/results/ihp-sg13g2/som_chip/base/6_final_slow.spef", "build/frame_irq/layoutchecks/activity/idle.saif", "build/frame_irq/layoutchecks/activity/busy_band.saif", "build/frame_irq/layoutchecks/power_busy_band.txt"]
-
-# full-load activity read with a tenth of its time unit, so ten times the toggle rate
-[[fault]]
-name = "full_load_activity_tenfold"
-build = "sed -i 's/^(TIMESCALE 1 ps)$/(TIMESCALE 100 fs)/' build/frame_irq/layoutchecks/activity/busy_band.saif && grep -qx '(TIMESCALE 100 fs)' build/frame_irq/layoutchecks/activity/busy_band.saif"
-command = "LAYOUT_DEF=build/frame_irq/flow/results/ihp-sg13g2/som_chip/base/6_final.def LAYOUT_SPEF=build/frame_irq/flow/results/ihp-sg13g2/som_chip/base/6_final_slow.spef POWER_ACTIVITY=build/frame_irq/layoutchecks/activity/busy_band.saif POWER_RESULT=build/frame_irq/layoutchecks/ir_power.txt QT_QPA_PLATFORM=offscreen openroad -threads 1 -exit -no_init scripts/ir_map.tcl"
-says = "drop over the limit"
-needs = ["build/frame_irq/flow/results/ihp-sg13g2/som_chip/base/6_final.def", "build/frame_irq/flow/results/ihp-sg13g2/som_chip/base/6_final_slow.spef", "build/frame_irq/layoutchecks/activity/busy_band.saif"]
-
-# One scan flop's SCE is moved from the scan_en tree to a tie-low net. The bench prints each wrong bit at the
-# chain's output as "out_data V, expected V".
-[[fault]]
-name = "scan_enable_tied_low"
-build = "python3 tests/faults/reconnect_pin.py build/frame_irq/flow/results/ihp-sg13g2/som_chip/base/6_final.def 'u_core.arith_phase$_DFF_PN0_' SCE u_core.u_channelizer.u_hist0.u_macro_1 L_LO"
-command = "tools/checks/scan_shift.sh --def build/frame_irq/flow/results/ihp-sg13g2/som_chip/base/6_final.def --eco-patch eco/frame_irq/patch.tsv"
-says = ", expected "
-needs = ["build/frame_irq/flow/results/ihp-sg13g2/som_chip/base/6_final.def"]
-
-# the output port's frame byte counter without reset, in the RTL and in the netlist
-[[fault]]
-patch = "tests/faults/four_state_unreset_frame_counter.patch"
-build = "make frame-irq-source"
-command = "SOURCE_ROOT=build/frame_irq/src tools/checks/four_state.sh"
-says = "samples had an unknown control output"
-
-[[fault]]
-name = "netlist_frame_counter_unreset"
-build = "python3 tests/faults/unreset_flops.py build/frame_irq/synth/som_chip.v 'u_core.u_output.frame_left*'"
-command = "SOURCE_ROOT=build/frame_irq/src tools/checks/four_state.sh --netlist build/frame_irq/synth/som_chip.v"
-says = "samples had an unknown control output"
-needs = ["build/frame_irq/synth/som_chip.v"]
-
-# The merged layout lacks the seal ring. The fill runs on one tile at the core's corner, because the whole die
-# takes 9 minutes of one core.
-[[fault]]
-name = "merged_layout_without_seal_ring"
-build = "TMPDIR=$(mktemp -d) klayout -zz -r tests/faults/drop_cell.py -rd gds=build/frame_irq/flow/results/ihp-sg13g2/som_chip/base/6_final.gds -rd cell=sealring_top"
-command = "mkdir -p build/faults_fill && PDK=ihp-sg13g2 KLAYOUT_PATH=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout TMPDIR=$(mktemp -d) klayout -n sg13g2 -zz -r flow/metal_fill.py -rd input=build/frame_irq/flow/results/ihp-sg13g2/som_chip/base/6_final.gds -rd output=build/faults_fill/6_filled.gds -rd threads=1 -rd window='378 378 756 756'"
-says = "no seal ring (EdgeSeal 39/0) in the layout"
-needs = ["build/frame_irq/flow/results/ihp-sg13g2/som_chip/base/6_final.gds"]
-
-# a Metal1 no-fill marker over the whole tile
-[[fault]]
-name = "metal1_fill_blocked"
-build = "TMPDIR=$(mktemp -d) klayout -zz -r tests/faults/add_box.py -rd gds=build/frame_irq/flow/results/ihp-sg13g2/som_chip/base/6_final.gds -rd layer=8/23 -rd box='378 378 756 756'"
-command = "mkdir -p build/faults_fill && PDK=ihp-sg13g2 KLAYOUT_PATH=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout TMPDIR=$(mktemp -d) klayout -n sg13g2 -zz -r flow/metal_fill.py -rd input=build/frame_irq/flow/results/ihp-sg13g2/som_chip/base/6_final.gds -rd output=build/faults_fill/6_filled.gds -rd threads=1 -rd window='378 378 756 756'"
-says = "no Metal1 fill placed"
-needs = ["build/frame_irq/flow/results/ihp-sg13g2/som_chip/base/6_final.gds"]
-
-# the seal ring step with KLayout pointed above the kit's setup
-[[fault]]
-patch = "tests/faults/seal_ring_without_kit.patch"
-command = "tests/faults/seal_ring.sh"
-says = "the SG13_dev cell library is not loaded"
-needs = ["build/flow/results/ihp-sg13g2/som_chip/base/6_final.def"]
-
-# one Activ shape of the revision's filled GDS moved by 0.5 um, which the base-layer comparison with the start
-# must report
-[[fault]]
-name = "activ_shape_moved"
-build = "TMPDIR=$(mktemp -d) klayout -b -r tests/faults/move_shape.py -rd gds=build/frame_irq/flow/results/ihp-sg13g2/som_chip/base/6_filled.gds -rd layer=1/0 -rd dx=0.5"
-command = "TMPDIR=$(mktemp -d) klayout -b -r scripts/base_layer_xor.py -rd gds=build/frame_irq/flow/results/ihp-sg13g2/som_chip/base/6_filled.gds -rd reference=build/flow/results/ihp-sg13g2/som_chip/base/6_filled.gds -rd threads=4"
-says = "base layers: FAIL"
-needs = ["build/frame_irq/flow/results/ihp-sg13g2/som_chip/base/6_filled.gds", "build/flow/results/ihp-sg13g2/som_chip/base/6_filled.gds"]
-
-# one GatPoly shape of the rebuilt start moved, which the comparison with the release record must report
-[[fault]]
-name = "start_differs_from_release"
-build = "TMPDIR=$(mktemp -d) klayout -b -r tests/faults/move_shape.py -rd gds=build/flow/results/ihp-sg13g2/som_chip/base/6_filled.gds -rd layer=5/0 -rd dx=0.5"
-command = "python3 scripts/layer_digest.py build/flow/results/ihp-sg13g2/som_chip/base/6_filled.gds --def build/flow/results/ihp-sg13g2/som_chip/base/6_final.def --check eco/frame_irq/release_1_1.digest"
-says = "layer digest: FAIL"
-needs = ["build/flow/results/ihp-sg13g2/som_chip/base/6_filled.gds", "build/flow/results/ihp-sg13g2/som_chip/base/6_final.def"]
-
-# a clear of frame_started that also drops the frame header of its own cycle, a mutant of the new logic
-[[fault]]
-name = "frame_started_clear_wins"
-build = "make frame-irq-source && tests/faults/frame_started_clear_wins.sh"
-fails = "bench"
