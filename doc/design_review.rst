@@ -235,3 +235,65 @@ the requirements, the design of release 1.1 and the sign-off command's rules for
      - Every net outside the patch keeps its wiring, held as special wiring while the patch nets are routed,
        and the count of rerouted nets is bounded by the nets of the patch.
      - the rerouted nets among the frozen figures, the layer list of the XOR, hold at the fast corner
+
+Revision 2.0 base
+=================
+
+The plan of the revision 2.0 base, which folds release 1.2 into the design, lays it out fresh and measures its
+power, was reviewed in the same way against the requirements, the files of release 1.2 and the sign-off
+command's rules for the lock. Cases 26 to 30 were fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 26
+     - The bench's model follows the rounding of the FFT bit for bit. A multiply by the twiddle (0, -32767) at
+       k = 128 done as a swap gives 20,000 where the model gives 19,999, the error reaches a step of the log
+       code in a busy-band run, and the bench of revision 2.0, a locked copy of this one, fails. A radix-2^2
+       stage order fails in the same way.
+     - high
+     - Revision 2.0 keeps every output bit-exact with release 1.2. The power baseline marks each candidate
+       change as keeping every output or not, and only the first kind is in 2.0.
+     - the locked bench on every run of 2.0; the candidate table of the power baseline (run record 12)
+   * - 27
+     - With the expected ``ID`` in the bench, a 2.0 that keeps 0x534F4D02 in both the RTL and the bench passes
+       every run, and a host cannot tell 2.0 silicon from 1.2.
+     - high
+     - ``ID`` names the mask set, and each revision's value is in the revision table of the specification. The
+       bench holds no value: it prints ``FIGURE chip_id N`` and checks that every later read agrees. Goals of
+       the sign-off configuration pin ``bench_min_chip_id`` and ``bench_max_chip_id`` to the revision's value,
+       a target of the revision and not of the locked limits.
+     - the goals on the chip_id figures in every sign-off run (run 28), seen to fail with the ``ID`` of
+       release 1.1 (run record 11)
+   * - 28
+     - Silicon exists only as release 1.2. After the fold the tree's layout is a fresh one whose base layers
+       were never made, the patch data of 1.2 has left the tree, no record identifies the 1.2 layout, and the
+       tree's spare list shows spares 045 and 046 as free although 1.2 uses them.
+     - high
+     - The record of the 1.2 layout (full hash of the final DEF, digest of every layer of the filled GDS) is
+       kept in the tree. A metal fix of 1.2 is made on a branch from its release commit, starting from the 1.2
+       layout checked against that record, and the tree's views say that they are the baseline's, not those
+       of silicon.
+     - the 1.2 record, checked against the layout of run 25 and seen to fail on a moved Metal3 shape; the
+       metal-change procedure of the integration notes
+   * - 29
+     - A release commit rebuilt with newer synthesis, layout or kit versions gives a different layout. Nothing
+       flags it for releases 1.0 and 1.1, and it stops release 1.2 at its start check.
+     - medium
+     - The README's release table gives the tool, flow and kit versions of each release, and a rebuild is
+       judged against the release's record where one exists.
+     - the release table of the README; the record check of 1.1 and 1.2
+   * - 30
+     - Runs outside the sign-off configuration (memory BIST with a stuck cell, the power activity runs, the
+       extra bench) would fail on, default or skip an ``ID`` argument, and the lock would freeze whichever
+       behaviour was chosen.
+     - low
+     - No argument. The bench reads and reports ``ID`` and checks that it does not change, the configuration's
+       goal judges the value, and the four-state bench follows the same rule.
+     - the memory BIST, power activity and four-state runs of the fold (run 28)

@@ -341,26 +341,6 @@ them.
 Register map
 ============
 
-Release 1.2 is a metal revision of release 1.1 that adds a frame interrupt. The two releases differ only in the
-fields below, and everything else in this document applies to both.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 30 50
-
-   * - Field
-     - Release 1.1
-     - Release 1.2
-   * - ``ID``
-     - 0x534F4D01
-     - 0x534F4D02
-   * - ``STATUS`` [7]
-     - reads 0, writes ignored
-     - ``frame_started``, R/W1C (0)
-   * - ``IRQ_MASK`` [7]
-     - reads 0, writes ignored
-     - enable of ``frame_started`` (0)
-
 Registers are 32 bits wide. Bits not listed read 0 and ignore writes, unmapped addresses read 0 and ignore
 writes, and the reset value is set by the chip reset.
 
@@ -375,7 +355,7 @@ writes, and the reset value is set by the chip reset.
    * - 0x0000
      - ``ID``
      - RO
-     - the release, as in the table above
+     - [31:0] the mask set, 0x534F4D02
    * - 0x0001
      - ``CTRL``
      - RW
@@ -400,11 +380,11 @@ writes, and the reset value is set by the chip reset.
      - ``STATUS``
      - R/W1C
      - [0] frame_dropped, [1] record_dropped, [2] pixel_dropped, [3] bist_done, [4] bist_fail,
-       [5] access_refused, [6] event_pending (read only), [7] frame_started (release 1.2) (0)
+       [5] access_refused, [6] event_pending (read only), [7] frame_started (0)
    * - 0x0007
      - ``IRQ_MASK``
      - RW
-     - [7:0] one enable for each ``STATUS`` bit, bit 7 in release 1.2 (0)
+     - [7:0] one enable for each ``STATUS`` bit (0)
    * - 0x0008
      - ``FRAME_DROPS``
      - RO
@@ -451,9 +431,37 @@ bits as they are, except ``event_pending``, which follows the queue.
 
 A coefficient branch is written as a pair. The write of the low word is staged in one register shared by all
 branches, and the write of the high word commits that register and the high word to its branch at once. A
-high-word write therefore commits the low word last staged for any branch. While the core reset is asserted, a coefficient access is refused.
-A refused write is dropped, a refused read returns 0, and ``STATUS.access_refused`` is set. The other registers
-are accessible in a core reset. While ``CTRL.coef_loaded`` is 0, no spectrum is valid.
+high-word write therefore commits the low word last staged for any branch. While the core reset is asserted, a
+coefficient access is refused. A refused write is dropped, a refused read returns 0, and
+``STATUS.access_refused`` is set. The other registers are accessible in a core reset. While
+``CTRL.coef_loaded`` is 0, no spectrum is valid.
+
+``ID`` names the mask set, and its value for each release is given in the revision table of the specification.
+A host reads it after the chip reset to find which register map applies.
+
+Releases 1.0 and 1.1
+--------------------
+
+Releases 1.0 and 1.1 have the same function and read the same ``ID``. They lack the frame interrupt of release
+1.2, which this document describes, and differ from it only in the fields below. Everything else in this
+document applies to all three releases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Field
+     - Releases 1.0 and 1.1
+     - Release 1.2
+   * - ``ID``
+     - 0x534F4D01
+     - 0x534F4D02
+   * - ``STATUS`` [7]
+     - reads 0, writes ignored
+     - ``frame_started``, R/W1C (0)
+   * - ``IRQ_MASK`` [7]
+     - reads 0, writes ignored
+     - enable of ``frame_started`` (0)
 
 Resets at the ports
 ===================

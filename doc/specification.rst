@@ -22,8 +22,9 @@ The labeler is sized by the parameter ``OPEN_LABELS`` of ``som_core``. The plan 
 planned 33,000, so ``OPEN_LABELS`` is 64, the accepted value nearest that size (63,644 cells).
 
 Ports, the SPI protocol, the register map and the output formats are specified in the Interface document, and
-board-level use in the Integration notes. This document describes release 1.2, a metal revision of release 1.1,
-and the Releases section gives what differs between them.
+board-level use in the Integration notes. This document describes the design of the release 1.2 function, with
+the frame interrupt in the register file. The Revisions section lists the released mask sets and how the
+silicon of each was made.
 
 Pipeline
 ========
@@ -521,9 +522,10 @@ own, so the estimate is low. Each further 0.1 mm2 of cells widens the core by ab
 columns and the pad sides below fit any outline from 2.03 mm upwards, so only the outline follows the
 synthesized area.
 
-The outline is taken from the synthesized netlist at ``OPEN_LABELS`` 64. After the scan flip-flop swap, the
-shared tie cells and the spare cells, the standard cells take 1.32 mm2 and, with the macros, fill a core of
-2,038 by 2,037 um to 53.0%. The die is 2.749 mm square, with the core 355 um inside its edge.
+The floorplan sizes the core from the cells and macros of the synthesized netlist at ``OPEN_LABELS`` 64, after
+the scan flip-flop swap, the shared tie cells and the spare cells, at the 53% starting utilization, and places
+it 355 um inside the die edge. In release 1.1 the standard cells took 1.32 mm2 and, with the macros, filled a
+core of 2,038 by 2,037 um to 53.0%, in a die 2.749 mm square.
 
 Pads
 ----
@@ -638,9 +640,9 @@ the flip-flop's clock stays low and its reset asserted and it draws no clock pow
      - the held inputs, up to eight on each
 
 A cluster takes 172 um2 with its tie cells, and the hundred take 17,237 um2, 1.3% of the 1.32 mm2 of standard
-cells at the floorplan and 1.2% of those of the routed layout, within the usual 1 to 2%. The count follows the
-reach that a change needs. A cluster of nine cells makes a typical fix of a gate or two and a register bit,
-and a hundred of them put one near every part of the logic.
+cells at the floorplan and 1.2% of those of the routed layout of release 1.1, within the usual 1 to 2%. The
+count follows the reach that a change needs. A cluster of nine cells makes a typical fix of a gate or two and a
+register bit, and a hundred of them put one near every part of the logic.
 
 The clusters are spread over an 8 by 8 grid of the core, bins of about 255 um. Every bin whose logic covers at
 least 0.5% of it gets one, and the rest follow the logic area, so that the dense logic of the FFT stages, the
@@ -648,16 +650,18 @@ channelizer and the label table gets two or three a bin. Within a bin the cluste
 logic, and where logic lies more than 250 um from every cluster, such as in the channels between the macro
 columns, the cluster that stands closest to another one moves there. The places are taken from the first
 global placement. The spares are then fixed, so that the main placement, the clock tree and the repair steps
-place around them, and they are marked do-not-touch, so that buffer removal and repair leave them alone. In
-release 1.1 no scan chain takes the spare flip-flops, and the clock gating figure is taken on the synthesized
-netlist, which has no spares. The core is sized with them at the same 53% starting utilization.
+place around them, and they are marked do-not-touch, so that buffer removal and repair leave them alone. No
+scan chain takes an unused spare flip-flop, and the clock gating figure is taken on the synthesized netlist,
+which has no spares. The core is sized with them at the same 53% starting utilization.
 
-Release 1.2 takes two flip-flops and 17 gates from the clusters ``spare_044``, ``spare_045``, ``spare_046`` and
-``spare_076``: 3 AOI21, 3 inverters, 3 strong inverters, 3 multiplexers, 2 NAND2, 2 XOR2 and 1 NOR2. The header
-strobe is made in ``spare_076``, 44 um from the framer, and the rest in the three clusters around the register
-file.
-Every spare keeps its name, and the patch data records what each one became. The other clusters, and the cells
-left unused in the ones taken, stay as they are for later revisions.
+In the layout of this design all 100 clusters are unused, because the frame interrupt is built from ordinary
+cells of the register file. The silicon of release 1.2 uses 19 spares of the clusters ``spare_044``,
+``spare_045``, ``spare_046`` and ``spare_076``. They are two flip-flops, ``spare_045_flop`` for bit 7 of
+``IRQ_MASK`` and ``spare_046_flop`` for ``STATUS.frame_started``, and 17 gates (3 AOI21, 3 inverters, 3 strong
+inverters, 3 multiplexers, 2 NAND2, 2 XOR2 and 1 NOR2). The header strobe is made in ``spare_076``, 44 um from
+the framer, and the rest in the three clusters around the register file. Every spare kept its name, and the
+patch table at the release commit records what each one became. A metal fix of release 1.2 silicon leaves
+these 19 alone and takes its spares from the other cells, as the Integration notes describe.
 
 Clock distribution
 ------------------
@@ -778,49 +782,68 @@ The self-checking testbench has at most twelve runs, 40 s of simulation in all. 
 The throughput run prints ``FIGURE spectrum_cycles N``, the core cycles from one spectrum start to the next,
 which must be at most 1,024.
 
-Releases
-========
+The testbench does not hold the value of ``ID``. Every run reads it at bring-up, prints it in decimal as
+``FIGURE chip_id N`` and fails if a later read returns another value, and the four-state bench does the same.
+Goals of the sign-off configuration on ``bench_min_chip_id`` and ``bench_max_chip_id`` hold the figure to the
+value of the revision table (1,397,705,986 for 0x534F4D02), so the expected value belongs to the revision and
+not to the testbench.
 
-Release 1.1 is the layout with the spare cells of the floorplan. Release 1.2 is made from its routed database in
-the metal layers alone and adds a frame interrupt. ``ID`` reads a new value, and bit 7 of ``STATUS`` and of
-``IRQ_MASK``, which read 0 in release 1.1, become ``frame_started`` and its interrupt enable. The register map
-of the Interface document gives these fields for both releases, and nothing else in the behaviour changes.
+Revisions
+=========
+
+``ID`` names the mask set, so a host can tell the silicon of one release from another. The table below has a
+row for every release, and every later revision adds its own. The revision under work takes its ``ID`` from
+this table, and the sign-off judges the value that the testbench reads, as the Verification section gives.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 30 50
+   :widths: 10 14 50 26
 
-   * - Item
-     - Release 1.1
-     - Release 1.2
-   * - RTL and testbench
-     - the frozen files
-     - a copy of the frozen files with the patches of ``eco/frame_irq`` applied by make
-   * - netlist
-     - synthesized from the RTL
-     - the patched RTL, synthesized only as the reference of the equivalence check
-   * - layout
-     - the flow from synthesis to the filled GDS
-     - the final database of release 1.1, with spare cells wired into the register file in the metal layers
-   * - base layers
-     - drawn by the flow
-     - those of release 1.1
-   * - sign-off configuration
-     - ``som_chip``
-     - ``som_chip_frame_irq``, with the same limits, a ``[frozen]`` table and targets of its own
+   * - Release
+     - ``ID``
+     - What changed
+     - Layers changed
+   * - 1.0
+     - 0x534F4D01
+     - first release
+     - all layers
+   * - 1.1
+     - 0x534F4D01
+     - 100 spare cell clusters added to the floorplan, the die grown from 2,741 to 2,749 um square, the
+       function unchanged
+     - all layers
+   * - 1.2
+     - 0x534F4D02
+     - the frame interrupt (``STATUS.frame_started`` and its enable in ``IRQ_MASK`` bit 7) made from 19 spare
+       cells, and the new ``ID``
+     - Via1 to Metal5 only, on the base layers of 1.1
 
-The base layers are every layer below Metal1 (wells, implants, Activ, GatPoly and Cont) with their fill. The new
-logic takes two spare flip-flops (``sg13g2_sdfrbp_1``) and the spare gates that the floorplan section lists,
-wired to nets that the netlist of release 1.1 already has. The flip-flops are clocked by the ``STATUS`` and
-``IRQ_MASK`` clock gates of the register file and reset by the chip reset, as given in the control section, and
-they join the two shortest scan chains. Every net outside the patch keeps its wiring, because it is held as
-special wiring while the patch nets are routed.
+Releases 1.0 and 1.1 read the same value, because release 1.1 changed the floorplan but no function, so a host
+cannot tell them apart. From release 1.2 on, each mask set has a value of its own.
 
-The revision is signed off with its own configuration. Its frozen check starts from the final DEF of release
-1.1, keeps the base layers, ports, pins, pin order and outline, and lists as exceptions only what the check
-reports (the two new clock sinks). The targets of the revision are no cell added, removed, moved or resized, and
-no more nets rerouted than the patch has. Before the patch, the rebuilt database of release 1.1 is compared with
-the recorded hash of its final DEF and the digest of each base layer of its filled GDS. After the patch, the
-filled GDS of release 1.2 is compared with the rebuilt GDS of release 1.1 by an XOR of every layer, in which no
-base layer may differ. The layers that differ are the mask list of the revision, which the Integration notes
-give.
+Release 1.2
+-----------
+
+Release 1.2 was made from the routed database of release 1.1 in the metal layers alone. Two spare flip-flops
+and 17 spare gates, listed in the floorplan section, were wired to nets that the netlist of release 1.1 already
+had. The flip-flops are clocked by the ``STATUS`` and ``IRQ_MASK`` clock gates of the register file and reset by
+the chip reset, and they joined the two shortest scan chains. The 49 nets whose pins changed were routed again
+on Metal2 and Metal3 while every other net was held in place as special wiring. The base layers, which are
+every layer below Metal1 (wells, implants, Activ, GatPoly and Cont) with their fill, are therefore those of
+release 1.1, and so are Metal1 and the top metals. The Integration notes give the mask list.
+
+The release was judged by a sign-off configuration of its own with the same limits. Its frozen check started
+from the final DEF of release 1.1 and allowed no cell added, removed, moved or resized and no more nets
+rerouted than the patch has, and an XOR of the filled GDS against that of release 1.1 showed no base layer
+changed. The patch, its patch table and that configuration are kept at the release commit, 79153c2.
+
+This design
+-----------
+
+The design in this tree carries the release 1.2 function in its RTL. ``frame_started`` and ``irq_mask_frame``
+are ordinary flip-flops of the register file, as the control section gives, and ``ID`` reads 0x534F4D02. Its
+layout is drawn afresh on all layers from the RTL, on the floorplan, pad ring, power grid and clock plan of
+release 1.1, with all 100 spare clusters unused and eight balanced scan chains. That layout is not a release,
+and its masks were never made. Its cells, wiring and chains differ from those of release 1.2 silicon although
+the function is the same, so its views serve no fix of that silicon. A revision released from this design
+adds its row to the table above with a new ``ID``.

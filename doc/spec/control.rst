@@ -125,7 +125,7 @@ The drop counters count the pulses of their unit and stop at 0xFFFF. They, ``STA
 cleared only by the chip reset. ``STATUS.bist_done`` and ``STATUS.bist_fail`` are set in the cycle in which the
 BIST run ends, and ``out_irq`` follows a ``STATUS`` change after one cycle.
 
-In release 1.2 ``STATUS.frame_started`` is set at the end of each cycle in which ``fb_valid`` and ``fb_start``
+``STATUS.frame_started`` is set at the end of each cycle in which ``fb_valid`` and ``fb_start``
 are both high, which is when the output port takes the type byte of a frame. This header term does not depend
 on ``hold_sync``, so a frame that ``out_hold`` drops sets the bit too. The bit and bit 7 of ``IRQ_MASK`` are
 flip-flops of their own, clocked by the ``STATUS`` and ``IRQ_MASK`` gates and reset by ``chip_rst_n`` like the
