@@ -9,7 +9,7 @@ synth_dir = build/synth
 netlist = $(abspath $(synth_dir)/som_chip.v)
 config = signoff/som_chip.toml
 
-.PHONY: synth floorplan place cts route gds equiv early early-synth ci signoff signoff-inputs views clean check-labeler-wrap check-four-state check-four-state-netlist check-scan check-mbist check-gating clock-insertion power-workloads power-report ir-map layout-own-checks
+.PHONY: synth floorplan place cts route gds equiv early early-synth ci signoff signoff-inputs views clean check-labeler-wrap check-four-state check-four-state-netlist check-scan check-mbist check-gating clock-insertion power-workloads power-report power-baseline ir-map layout-own-checks
 
 # synthesis
 synth: $(netlist)
@@ -128,6 +128,25 @@ POWER_RUN ?= make power-report
 
 power-report: $(foreach workload,$(workloads),$(power_dump)/$(workload).facts.tsv)
 	python3 scripts/power_report.py --dump $(power_dump) --out runs/power --run "$(POWER_RUN)" $(workloads)
+
+# standard-cell power by cause and the candidate changes of the next revision, written to runs/power/baseline.rst
+baseline_dump = build/power_baseline
+
+$(baseline_dump)/%.facts.tsv: $(check_dir)/activity/%.saif $(CHECK_DEF)
+	$(check_layout) BASELINE_STEP=activity POWER_WORKLOAD=$* POWER_ACTIVITY=$< BASELINE_DUMP_DIR=$(baseline_dump) \
+	  $(OPENROAD) -threads 1 -exit -no_init scripts/power_baseline.tcl
+
+# placement and slow-corner slacks, once for the layout
+$(baseline_dump)/layout.facts.tsv: $(CHECK_DEF)
+	$(check_layout) BASELINE_STEP=layout BASELINE_DUMP_DIR=$(baseline_dump) \
+	  $(OPENROAD) -threads 1 -exit -no_init scripts/power_baseline.tcl
+
+POWER_BASELINE_RUN ?= make power-baseline
+
+power-baseline: $(foreach workload,$(workloads),$(power_dump)/$(workload).facts.tsv \
+    $(baseline_dump)/$(workload).facts.tsv) $(baseline_dump)/layout.facts.tsv
+	python3 scripts/power_baseline.py --power-dump $(power_dump) --dump $(baseline_dump) \
+	  --out runs/power/baseline.rst --run "$(POWER_BASELINE_RUN)" $(workloads)
 
 # the maps are captioned only in a session with the GUI, which the script ends itself
 ir-map: $(check_dir)/activity/busy_band.saif
