@@ -265,19 +265,19 @@ patch = "tests/faults/frame_started_clear_wins.patch"
 fails = "bench"
 
 # The metal-change stage compares a rebuilt start with its release's record and a patched GDS with the start.
-# Both comparisons are tried here on the tree's own layout: a record written from it, then one Metal2 shape
-# moved by 0.5 um.
+# Both comparisons are tried here on the tree's own layout, against a record or a copy taken from it before one
+# shape is moved by 0.5 um. The command takes that reference itself where the build step has not, so that it
+# passes on a clean copy.
 [[fault]]
 name = "layout_differs_from_record"
 build = "mkdir -p build/faults_record && python3 scripts/layer_digest.py build/flow/results/ihp-sg13g2/som_chip/base/6_filled.gds --def build/flow/results/ihp-sg13g2/som_chip/base/6_final.def --all-layers --source 'the layout of this build' --output build/faults_record/layout.digest && TMPDIR=$(mktemp -d) klayout -b -r tests/faults/move_shape.py -rd gds=build/flow/results/ihp-sg13g2/som_chip/base/6_filled.gds -rd layer=10/0 -rd dx=0.5"
-command = "python3 scripts/layer_digest.py build/flow/results/ihp-sg13g2/som_chip/base/6_filled.gds --def build/flow/results/ihp-sg13g2/som_chip/base/6_final.def --check build/faults_record/layout.digest"
+command = "mkdir -p build/faults_record && { test -s build/faults_record/layout.digest || python3 scripts/layer_digest.py build/flow/results/ihp-sg13g2/som_chip/base/6_filled.gds --def build/flow/results/ihp-sg13g2/som_chip/base/6_final.def --all-layers --source 'the layout of this build' --output build/faults_record/layout.digest; } && python3 scripts/layer_digest.py build/flow/results/ihp-sg13g2/som_chip/base/6_filled.gds --def build/flow/results/ihp-sg13g2/som_chip/base/6_final.def --check build/faults_record/layout.digest"
 says = "layer digest: FAIL Metal2"
 needs = ["build/flow/results/ihp-sg13g2/som_chip/base/6_filled.gds", "build/flow/results/ihp-sg13g2/som_chip/base/6_final.def"]
 
-# one Activ shape moved by 0.5 um, which the base-layer XOR against an unmoved copy must report
 [[fault]]
 name = "activ_shape_moved"
 build = "mkdir -p build/faults_xor && cp build/flow/results/ihp-sg13g2/som_chip/base/6_filled.gds build/faults_xor/reference.gds && TMPDIR=$(mktemp -d) klayout -b -r tests/faults/move_shape.py -rd gds=build/flow/results/ihp-sg13g2/som_chip/base/6_filled.gds -rd layer=1/0 -rd dx=0.5"
-command = "TMPDIR=$(mktemp -d) klayout -b -r scripts/base_layer_xor.py -rd gds=build/flow/results/ihp-sg13g2/som_chip/base/6_filled.gds -rd reference=build/faults_xor/reference.gds -rd threads=4"
-says = "base layers: FAIL"
+command = "mkdir -p build/faults_xor && { test -s build/faults_xor/reference.gds || cp build/flow/results/ihp-sg13g2/som_chip/base/6_filled.gds build/faults_xor/reference.gds; } && TMPDIR=$(mktemp -d) klayout -b -r scripts/base_layer_xor.py -rd gds=build/flow/results/ihp-sg13g2/som_chip/base/6_filled.gds -rd reference=build/faults_xor/reference.gds -rd threads=4"
+says = "base layers: FAIL Activ"
 needs = ["build/flow/results/ihp-sg13g2/som_chip/base/6_filled.gds"]
