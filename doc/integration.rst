@@ -169,80 +169,58 @@ The host should discard a frame shorter than 515 bytes, which only a core reset 
 Scan
 ====
 
-Full scan uses eight chains of 1,462 or 1,463 flip-flops, 11,702 in all. Chain n is loaded through ``adc_data[n]``
-and unloaded through ``out_data[n]``, so scan adds no pads, and ``clk_core`` is the scan clock at 25 MHz. The
-order below is that of the pad map.
+Full scan uses eight chains, balanced to within one flip-flop. Chain n is loaded through ``adc_data[n]`` and
+unloaded through ``out_data[n]``, so scan adds no pads, and ``clk_core`` is the scan clock at 25 MHz. The order
+below is that of the pad map.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 24 24 14 14 14
+   :widths: 16 42 42
 
    * - Chain
      - Scan input (west order)
      - Scan output (east order)
-     - Flip-flops
-     - Lock-up latches
-     - Shift cycles
    * - 0
      - ``adc_data[0]`` (1)
      - ``out_data[0]`` (5)
-     - 1,463
-     - 1
-     - 1,462
    * - 1
      - ``adc_data[1]`` (2)
      - ``out_data[1]`` (6)
-     - 1,463
-     - 1
-     - 1,462
    * - 2
      - ``adc_data[2]`` (3)
      - ``out_data[2]`` (7)
-     - 1,463
-     - 1
-     - 1,462
    * - 3
      - ``adc_data[3]`` (4)
      - ``out_data[3]`` (8)
-     - 1,463
-     - 1
-     - 1,462
    * - 4
      - ``adc_data[4]`` (5)
      - ``out_data[4]`` (12)
-     - 1,463
-     - 1
-     - 1,462
    * - 5
      - ``adc_data[5]`` (6)
      - ``out_data[5]`` (13)
-     - 1,463
-     - 1
-     - 1,462
    * - 6
      - ``adc_data[6]`` (12)
      - ``out_data[6]`` (14)
-     - 1,462
-     - 1
-     - 1,461
    * - 7
      - ``adc_data[7]`` (13)
      - ``out_data[7]`` (15)
-     - 1,462
-     - 4
-     - 1,461
 
 Each chain starts with flip-flops that capture on the falling edge of ``adc_clk`` and shift on the falling edge
 of ``clk_core`` in test mode. A lock-up latch, open while ``clk_core`` is low, stands wherever a chain passes
 from the flip-flops of one functional clock to those of another. The head of each chain takes the first bit at
 the falling edge of the cycle in which it is applied, so a chain shifts through in one cycle fewer than it has
-flip-flops. No chain inverts. The figures are those of the routed layout of release 1.1, and the scan chain
-file gives them for the netlist that is handed over. Release 1.2 lengthens two chains, as given under Releases.
+flip-flops. No chain inverts.
+
+In the layout of this design every chain holds 1,463 flip-flops, 11,704 in all, with 11 lock-up latches (one
+in each of chains 0 to 6 and four in chain 7), and shifts through in 1,462 cycles.
+
+The scan chain file handed over with the views gives the length and shift cycles of each chain. The chains of
+release 1.2 silicon differ from those of this design and are given under Releases.
 
 #. Set ``test_mode`` high and keep it high for the whole test. All clock roots are then ``clk_core``, and
    ``rst_n`` drives the resets directly, so ``adc_clk`` and ``spi_sclk`` are not needed.
 #. Hold ``rst_n`` high, except in patterns that test the reset paths.
-#. Shift with ``scan_en`` high for the shift cycles of the table, and capture with ``scan_en`` low. ``scan_en``
+#. Shift with ``scan_en`` high for the shift cycles of the chain, and capture with ``scan_en`` low. ``scan_en``
    opens every clock gate while it is high.
 
 In test mode every input other than ``clk_core`` and ``test_mode``, ``scan_en`` included, must settle within
@@ -273,42 +251,13 @@ whether it inverts. One line follows for each element, from the scan input to th
    * - cell
      - the kit cell
 
-Metal-only changes
-==================
-
-The core holds 100 clusters of spare cells for a functional fix after the base layers are made. Each cluster
-has a two-input NAND and NOR, inverters of two strengths, a buffer, a two-input multiplexer, an AND-OR-invert,
-an XOR and a scan flip-flop with reset, whose inputs are held low through three tie cells of the cluster and
-whose outputs are open. The flip-flop's clock is held low and its reset asserted. The specification's floorplan
-section gives the kinds, the count and the spread. ``som_chip.spares``, handed over with the layout views, lists
-every spare with its cell, the lower left corner of its place in um, its orientation and the tie nets that
-hold its inputs.
-
-A change is made on the routed database of the release, as follows:
-
-#. Take the spares of the cluster nearest the logic to be changed from ``som_chip.spares``.
-#. Disconnect each spare input that the change uses from its tie net and connect it to the new driver. The
-   cell's output goes to the new loads. A spare keeps its name, and the patch data records what it became. A
-   spare flip-flop takes the functional reset of its domain on ``RESET_B`` and a leaf net of that domain's
-   clock tree on ``CLK``. It shifts in no chain while ``SCE`` stays on its tie net, and it joins a chain when
-   ``SCE`` is connected to ``scan_en`` and ``SCD`` to the element before it.
-#. Remove the wires of every net whose pins changed and route them again incrementally, with every other net
-   held as special wiring so that the router leaves it in place. Then extract the parasitics.
-#. Run the whole sign-off with the revision's own configuration. Its ``[frozen]`` table starts from the final
-   DEF of the release and keeps ``base_layers``, which proves that cells, places and fill are unchanged.
-#. Compare the filled GDS with the rebuilt GDS of the release by an XOR of every layer. No layer below Metal1
-   may differ, and the layers that differ are the mask list of the revision.
-
-A tie cell whose loads are all taken stays in place with an open output, because removing it would change
-the base layers. A new register on a clock leaf adds a sink to that branch, so hold and skew must be judged
-again at the fast corner.
-
 Releases
 ========
 
-Release 1.2 is a metal revision of release 1.1 that adds a frame interrupt. Both have the same pads, board
-loads, timing and bring-up. A host tells them apart by reading ``ID`` after the chip reset, which gives the
-release as listed in the register map of the Interface document.
+The released mask sets are listed in the revision table of the specification. All have the same pads, board
+loads, timing and bring-up. A host tells them apart by reading ``ID`` after the chip reset. 0x534F4D01 is
+release 1.0 or 1.1, which have the same function, and 0x534F4D02 is release 1.2, whose function this design
+carries.
 
 .. list-table::
    :header-rows: 1
@@ -316,7 +265,7 @@ release as listed in the register map of the Interface document.
 
    * - Release
      - What the host can rely on
-   * - 1.1
+   * - 1.0, 1.1
      - Bit 7 of ``STATUS`` and of ``IRQ_MASK`` reads 0, and writes to it are ignored. The host follows the
        frames on the output port alone.
    * - 1.2
@@ -325,13 +274,17 @@ release as listed in the register map of the Interface document.
        bits keep their values through a core reset and a BIST start, so the interrupt set up before a BIST run
        is still in place after it.
 
-Host software that sets bit 7 of ``IRQ_MASK`` also runs on release 1.1, where it gets no frame interrupt, so it
-reads ``ID`` before it relies on one. The spectrum frame and the max-hold frame of a Welch period
-start about one spectrum apart (10.24 us at 50 MS/s). A host that clears ``frame_started`` after each interrupt
-must do so within that time to be interrupted for both frames.
+Host software that sets bit 7 of ``IRQ_MASK`` also runs on releases 1.0 and 1.1, where it gets no frame
+interrupt, so it reads ``ID`` before it relies on one. The spectrum frame and the max-hold frame of a Welch
+period start about one spectrum apart (10.24 us at 50 MS/s). A host that clears ``frame_started`` after each
+interrupt must do so within that time to be interrupted for both frames.
 
-In release 1.2 the two new flip-flops join the two shortest scan chains of release 1.1. The other chains are
-unchanged.
+Scan chains of release 1.2
+--------------------------
+
+Release 1.2 silicon keeps the chains of release 1.1, and its two new flip-flops, both spares, join the two
+shortest of them, chains 6 and 7. A tester of release 1.2 silicon uses the table below and the scan chain file
+of the release 1.2 views, not those of this design.
 
 .. list-table::
    :header-rows: 1
@@ -341,21 +294,28 @@ unchanged.
      - Flip-flops
      - Lock-up latches
      - Shift cycles
+   * - 0 to 5
+     - 1,463 each
+     - 1 each
+     - 1,462
    * - 6
-     - 1,463
+     - 1,463 (1,462 in release 1.1)
      - 1
      - 1,462
    * - 7
-     - 1,463
+     - 1,463 (1,462 in release 1.1)
      - 4
      - 1,462
 
 ``irq_mask_frame`` (``spare_045_flop``) follows ``u_core.u_mbist.fail_addr[106]`` in chain 6, and
-``frame_started`` (``spare_046_flop``) follows ``u_core.u_regs.pixel_drops[3]`` in chain 7. Every chain then has
-1,463 flip-flops.
+``frame_started`` (``spare_046_flop``) follows ``u_core.u_regs.pixel_drops[3]`` in chain 7. Every chain of
+release 1.2 therefore has 1,463 flip-flops, 11,704 in all.
 
-The base layers of release 1.2 are those of release 1.1, and only metal and via masks are made again. The
-XOR of its filled GDS with the rebuilt GDS of release 1.1 gives the mask list below.
+Mask list of release 1.2
+------------------------
+
+The base layers of release 1.2 are those of release 1.1, and only metal and via masks were made again. The XOR
+of its filled GDS with the GDS of release 1.1 gives the mask list below.
 
 .. list-table::
    :header-rows: 1
@@ -390,13 +350,171 @@ XOR of its filled GDS with the rebuilt GDS of release 1.1 gives the mask list be
      - 93
 
 Metal1, the top metals and their vias, and every base layer are unchanged. The new wiring lies on Metal2 and
-Metal3 alone. Via3 to Metal5 change only where the old wiring of a patch net is taken out: every net whose pins
-change is routed again as a whole, and ten of them, three of which hand a load over to a spare cell, had
+Metal3 alone. Via3 to Metal5 change only where the old wiring of a patch net is taken out, because every net
+whose pins change is routed again as a whole. Ten of them, three of which hand a load over to a spare cell, had
 wiring on Metal4 or Metal5 in release 1.1.
 
-The hand-off views of release 1.2 (GDS, LEF, Liberty, netlist, SPEF, SDC, the scan chain file and the spare list)
-are made from the patched layout. In its ``som_chip.spares`` every spare that the revision uses is marked with
-what it became, and the others keep their tie nets for later revisions.
+Hand-off views
+==============
+
+``make views`` writes the hand-off views of the layout in this tree: the filled GDS, the abstract LEF, a
+Liberty model of each corner, the routed netlist and DEF with their parasitics, the constraints of the three
+modes, the scan chain file and the spare list. They are the views of the folded baseline, a fresh layout on
+all layers that has never been made as silicon, so they describe no chip that exists. Their spare list shows
+all 900 spares unused, ``spare_045_flop`` and ``spare_046_flop`` among them, although release 1.2 silicon uses
+them.
+
+``som_chip_slow.spef`` holds the maximum resistance and capacitance of the routed layout and
+``som_chip_fast.spef`` the minimum, and each corner's Liberty model is written from its own SPEF. Both are
+extracted by OpenROAD from the final DEF with the kit's extraction rules for OpenROAD, the same rules that the
+flow uses, scaled layer by layer to the minimum and maximum figures of the SG13G2 Process Specification
+(Rev. 1.2). The kit's rules are at the process specification's target values. Their Metal2 resistance at the minimum
+width of 0.2 um is 0.44 Ohm/um, which is 88 mOhm/sq. ``scripts/corner_rc_rules.py`` writes the scaled rules
+and the via resistances of each corner into the build folder when the views are built, and
+``scripts/view_parasitics.tcl`` extracts with them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 22 14 14
+
+   * - Figure of the process specification
+     - Layers
+     - Min, target, max
+     - Slow
+     - Fast
+   * - snake sheet resistance at minimum width (section 2.13)
+     - Metal1
+     - 90, 115, 145 mOhm/sq
+     - x1.261
+     - x0.783
+   * -
+     - Metal2 to Metal5
+     - 70, 88, 110 mOhm/sq
+     - x1.250
+     - x0.795
+   * -
+     - TopMetal1
+     - 14, 18, 22 mOhm/sq
+     - x1.222
+     - x0.778
+   * -
+     - TopMetal2
+     - 7.5, 11, 14.5 mOhm/sq
+     - x1.318
+     - x0.682
+   * - area capacitance (section 2.17)
+     - Metal1 to Metal5
+     - 54, 68, 82 aF/um2
+     - x1.206
+     - x0.794
+   * -
+     - TopMetal1, TopMetal2
+     - 10, 13, 16 aF/um2
+     - x1.231
+     - x0.769
+   * - via resistance (section 2.14)
+     - Via1 to Via4
+     - 5, 9, 20 Ohm
+     - 20 Ohm
+     - 5 Ohm
+   * -
+     - TopVia1
+     - 1, 2.2, 4 Ohm
+     - 4 Ohm
+     - 1 Ohm
+   * -
+     - TopVia2
+     - 0.5, 1.1, 2.2 Ohm
+     - 2.2 Ohm
+     - 0.5 Ohm
+
+Section 2.13 is "Resistances, Line Width Deltas, Temperature Coefficients", section 2.14 "Contact & Via
+Resistances" and section 2.17 "Parasitic Capacitances". The wire resistance takes the spread of the snake
+structures rather than that of the wide sheet-resistance structures, because the rules describe wires of
+minimum width and the snake figures include the spread of the line width. The process specification gives area
+capacitances only and no spread for the coupling between wires of one layer, so every capacitance of a layer,
+to ground and to its neighbours, takes the widest spread of the area capacitances that involve the layer.
+Metal1 thus takes the spread of Metal1 to Metal2 and not the narrower ones to the substrate (31, 37, 43
+aF/um2) or to active area (49, 59, 69 aF/um2), and TopMetal1 takes that of TopMetal2 and not that of TopMetal1
+to Metal5 (36, 42.5, 49 aF/um2). The extractor takes via resistance from the technology LEF and not from its
+rules. The LEF holds the process specification's maximum, so the slow corner keeps it and the fast corner sets every
+cut layer and fixed via to the minimum.
+
+The flow extracts the routed layout with the kit's rules unscaled and the LEF's via resistance. Both of its
+corners are extracted alike and differ by their libraries alone. The hold round on the routed database, the
+flow's final timing report and the project's own checks of clock insertion, power and IR drop read that
+nominal extraction, so the layout is closed and checked on nominal wiring. The sign-off extracts each corner
+itself, the slow corner with maximum and the fast corner with minimum resistance and capacitance, from the
+flow's rules at about 11% from nominal and with the LEF's via resistance at every corner. The slack figures of
+the sign-off are those that the specification's limits are judged by. The spread of the views is wider, so a
+timing model built from them is slower than the sign-off at the slow corner and faster at the fast corner. It
+bounds the sign-off's corners and does not reproduce their figures.
+
+Via resistance is most of the resistance of this layout, so the total resistance of a corner follows its via
+figures more than its wire factors. The figures of the views of this layout are in run record 11.
+
+The views of release 1.2 are built by ``make views`` in a clean clone of its release commit, 79153c2. That build
+rebuilds the layout of release 1.1, checks it against the record of release 1.1, patches it and writes the views
+from the patched layout. In its ``som_chip.spares`` every spare that release 1.2 uses is marked with the pins it
+rewired and what it became, and the others keep their tie nets.
+
+Metal-only changes
+==================
+
+The core holds 100 clusters of spare cells for a functional fix after the base layers are made. Each cluster
+has a two-input NAND and NOR, inverters of two strengths, a buffer, a two-input multiplexer, an AND-OR-invert,
+an XOR and a scan flip-flop with reset, whose inputs are held low through three tie cells of the cluster and
+whose outputs are open. The flip-flop's clock is held low and its reset asserted. The specification's floorplan
+section gives the kinds, the count and the spread. ``som_chip.spares``, handed over with the layout views, lists
+every spare with its cell, the lower left corner of its place in um, its orientation and the tie nets that
+hold its inputs.
+
+Release 1.2 is the only silicon, so a metal fix is made on the layout of release 1.2 and never on the layout
+of this tree, whose masks were never made. The fix is made on a branch from the release 1.2 commit,
+79153c2, as follows:
+
+#. Build the layout of release 1.2 on the branch. ``make eco-gds`` rebuilds the release 1.1 layout, checks it
+   against the record of release 1.1, applies the patch of release 1.2 and fills its GDS.
+#. Check the final DEF and filled GDS of that build against the record of release 1.2,
+   ``eco/release_1_2.digest``, with ``scripts/layer_digest.py --check``. The record holds the full sha256 of
+   the final DEF and a digest of every layer of the filled GDS. It is kept in this tree with the record of
+   release 1.1, ``eco/release_1_1.digest``, and the branch takes both and the digest script from here. A
+   mismatch means that the tools, flow or kit differ from those that built the release, and the fix does not
+   go on from that build.
+#. Take the spares of the cluster nearest the logic to be changed from the release 1.2 ``som_chip.spares``,
+   leaving the 19 that release 1.2 uses. These are
+   ``spare_045_flop`` and ``spare_046_flop`` and the 17 gates ``spare_044_aoi21``, ``spare_044_inv``,
+   ``spare_044_inv4``, ``spare_044_mux2``, ``spare_045_aoi21``, ``spare_045_inv``, ``spare_045_mux2``,
+   ``spare_045_xor2``, ``spare_046_aoi21``, ``spare_046_inv``, ``spare_046_inv4``, ``spare_046_mux2``,
+   ``spare_046_nand2``, ``spare_046_nor2``, ``spare_046_xor2``, ``spare_076_inv4`` and ``spare_076_nand2``.
+   The patch table of release 1.2 (``eco/frame_irq/patch.tsv`` at the release commit) lists them with their
+   pins.
+#. Disconnect each spare input that the change uses from its tie net and connect it to the new driver. The
+   cell's output goes to the new loads. A spare keeps its name, and the patch table records what it became. A
+   spare flip-flop takes the functional reset of its domain on ``RESET_B`` and a leaf net of that domain's
+   clock tree on ``CLK``. It shifts in no chain while ``SCE`` stays on its tie net, and it joins a chain when
+   ``SCE`` is connected to ``scan_en`` and ``SCD`` to the element before it.
+#. Remove the wires of every net whose pins changed and route them again incrementally, with every other net,
+   the 49 nets of the release 1.2 patch among them, held as special wiring so that the router leaves it in
+   place. Then extract the parasitics.
+#. Run the whole sign-off with the revision's own configuration. Its ``[frozen]`` table starts from the final
+   DEF of release 1.2 and keeps ``base_layers``, which proves that cells, places and fill are unchanged.
+#. Compare the filled GDS with the checked GDS of release 1.2 by an XOR of every layer. No layer below Metal1
+   may differ, and the layers that differ are the mask list of the revision.
+#. Give the revision a new ``ID``, add its row to the revision table of the specification, and write its own
+   record with the digest script.
+
+The metal-change stage of the Makefile (start check, patch routing with every other net held, splice,
+base-layer XOR and the report of the patched paths) is kept in this tree for such a revision, and the branch
+takes it from here. It takes the revision's patch table and start record as the make variables ``ECO_PATCH``
+and ``ECO_START_RECORD``, the layers of the new wiring as ``ECO_ROUTE_LAYERS``, the endpoints of the slack
+report as ``ECO_ENDPOINTS``, and the folder of the layout it starts from as ``ECO_START_RESULTS``. For a fix of
+release 1.2 that folder is the patched layout of step 1, ``build/frame_irq/flow/results/ihp-sg13g2/som_chip/base``
+on the branch.
+
+A tie cell whose loads are all taken stays in place with an open output, because removing it would change
+the base layers. A new register on a clock leaf adds a sink to that branch, so hold and skew must be judged
+again at the fast corner.
 
 Open items
 ==========
@@ -410,6 +528,6 @@ Open items
      - Limit
      - Note
    * - spectrum-only standard-cell power
-     - 91.0% of full load (run 18)
+     - 91.3% of full load on the tree's layout (run 29), 91.0% on release 1.2 (run 25)
      - 70% of full load
      - design review, case 20
