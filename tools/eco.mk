@@ -2,20 +2,21 @@
 # A revision supplies its patch table, the record of the release it starts from, the layers its patch nets are
 # routed on and the endpoints whose slack it reports, for example
 #   make eco-gds ECO_PATCH=eco/fix/patch.tsv ECO_START_RECORD=eco/release_1_2.digest ECO_ROUTE_LAYERS=Metal2-Metal3
-# on a branch whose tree builds the released layout. ECO_START_RESULTS names the folder of that layout when it is
-# not the flow's own, such as the patched layout of an earlier metal revision.
+# on a branch whose tree builds the released layout. ECO_START_WORK names the flow folder of that layout when it
+# is not the flow's own, such as that of the patched layout of an earlier metal revision.
 ECO_DIR = eco
 ECO_PATCH ?=
 ECO_START_RECORD ?=
 ECO_ROUTE_LAYERS ?= Metal2-Metal3
 ECO_ENDPOINTS ?=
-ECO_START_RESULTS ?= $(FLOW_RESULTS)
+ECO_START_WORK ?= $(FLOW_WORK)
+ECO_START_RESULTS = $(ECO_START_WORK)/results/ihp-sg13g2/som_chip/base
 ECO_WORK = $(abspath build/eco/flow)
 ECO_RESULTS = $(ECO_WORK)/results/ihp-sg13g2/som_chip/base
 ECO_REPORTS = $(ECO_WORK)/reports/ihp-sg13g2/som_chip/base
 ECO_STAMPS = $(ECO_WORK)/stamps
 ECO_PATCH_WORK = $(ECO_WORK)/patch
-eco_orfs = $(orfs) WORK_HOME=$(ECO_WORK)
+eco_orfs = $(orfs) WORK_HOME=$(ECO_WORK) SEAL_RING_FILE=$(ECO_START_WORK)/sealring.gds
 
 define eco_inputs
 	test -n "$(ECO_PATCH)" -a -s "$(ECO_PATCH)" || { echo "eco: ECO_PATCH names no patch table"; exit 1; }
