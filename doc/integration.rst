@@ -508,9 +508,8 @@ The metal-change stage of the Makefile (start check, patch routing with every ot
 base-layer XOR and the report of the patched paths) is kept in this tree for such a revision, and the branch
 takes it from here. It takes the revision's patch table and start record as the make variables ``ECO_PATCH``
 and ``ECO_START_RECORD``, the layers of the new wiring as ``ECO_ROUTE_LAYERS``, the endpoints of the slack
-report as ``ECO_ENDPOINTS``, and the folder of the layout it starts from as ``ECO_START_RESULTS``. For a fix of
-release 1.2 that folder is the patched layout of step 1, ``build/frame_irq/flow/results/ihp-sg13g2/som_chip/base``
-on the branch.
+report as ``ECO_ENDPOINTS``, and the flow folder of the layout it starts from as ``ECO_START_WORK``. For a fix of
+release 1.2 that folder is that of the patched layout of step 1, ``build/frame_irq/flow`` on the branch.
 
 A tie cell whose loads are all taken stays in place with an open output, because removing it would change
 the base layers. A new register on a clock leaf adds a sink to that branch, so hold and skew must be judged
