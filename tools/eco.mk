@@ -27,7 +27,7 @@ endef
 define eco_stamp
 	$(eco_inputs)
 	mkdir -p $(ECO_STAMPS)
-	{ echo '$(flow_tool_version) $(FLOW_THREADS) $(ECO_ROUTE_LAYERS)'; cat $(filter-out FORCE,$^) $(ECO_PATCH) \
+	{ echo '$(flow_tool_version) $(FLOW_THREADS) $(ECO_ROUTE_LAYERS) $(ECO_START_WORK)'; cat $(filter-out FORCE,$^) $(ECO_PATCH) \
 	  $(ECO_START_RECORD); } | sha256sum > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
