@@ -253,6 +253,33 @@ each run that decided something follows the table.
      - none
      - 0, extra rules 0, antenna 0
      - 1.491 mm2
+   * - 27
+     - folded design of fbd6d24, first layout, slack and electrical
+     - filled GDS, sign-off subset
+     - +0.011
+     - 0
+     - +0.084
+     - none
+     - n/a
+     - 1.493 mm2
+   * - 28
+     - make signoff, clean clone of 8b0e050, alone
+     - SIGNOFF FAIL, two faults in error
+     - +0.011
+     - 0
+     - +0.084
+     - none
+     - 0
+     - 1.493 mm2
+   * - 29
+     - make signoff, clean clone of 96e38c7, alone
+     - SIGNOFF PASS, 29 checks, faults 15 of 15
+     - +0.011
+     - 0
+     - +0.084
+     - none
+     - 0
+     - 1.493 mm2
 
 ``signoff.csv`` holds the figures of the last whole sign-off run, written by ``signoff run --record``.
 
@@ -270,3 +297,6 @@ Records
 - ``09_release_1_1.rst``: runs 17 to 20, the spare cells, release 1.1 and the decks on its GDS
 - ``10_release_1_2.rst``: runs 21 to 26, the metal-only revision, its start, patch, mask list, sign-off and
   release
+- ``11_revision_2_0_base.rst``: runs 27 to 29, the fold of release 1.2, its proof, the record of the 1.2 layout
+  and the fresh layout's sign-off
+- ``12_power_baseline.rst``: the full-load power of run 29 by cause and the candidate changes of revision 2.0
