@@ -27,12 +27,13 @@ endef
 define eco_stamp
 	$(eco_inputs)
 	mkdir -p $(ECO_STAMPS)
-	{ echo '$(flow_tool_version) $(FLOW_THREADS) $(ECO_ROUTE_LAYERS) $(ECO_START_WORK)'; cat $(filter-out FORCE,$^) $(ECO_PATCH) \
-	  $(ECO_START_RECORD); } | sha256sum > $@.new
+	{ echo '$(flow_tool_version) $(FLOW_THREADS) $(ECO_ROUTE_LAYERS) $(ECO_START_WORK)'; \
+	  cat $(filter-out FORCE,$^) $(ECO_PATCH) $(ECO_START_RECORD); } | sha256sum > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-$(ECO_STAMPS)/start: $(STAMPS)/gds scripts/layer_digest.py scripts/base_layers.py FORCE
+# the start is the final DEF of the start's flow folder, so another folder's layout does not hang on the tree's
+$(ECO_STAMPS)/start: $(ECO_START_RESULTS)/6_final.def scripts/layer_digest.py scripts/base_layers.py FORCE
 	$(eco_stamp)
 $(ECO_STAMPS)/patch: $(ECO_STAMPS)/start $(addprefix $(ECO_DIR)/,patch_route.tcl splice_routes.py final_database.tcl) \
   scripts/kit_views.tcl FORCE
