@@ -256,8 +256,9 @@ Releases
 
 The released mask sets are listed in the revision table of the specification. All have the same pads, board
 loads, timing and bring-up. A host tells them apart by reading ``ID`` after the chip reset. 0x534F4D01 is
-release 1.0 or 1.1, which have the same function, and 0x534F4D02 is release 1.2, whose function this design
-carries.
+release 1.0 or 1.1, which have the same function, 0x534F4D02 is release 1.2 and 0x534F4D03 is release 2.0.
+Releases 1.2 and 2.0 have the same function and the same cycle at every output pin, so the value of ``ID`` is
+the only difference a host can see.
 
 .. list-table::
    :header-rows: 1

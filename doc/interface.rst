@@ -355,7 +355,7 @@ writes, and the reset value is set by the chip reset.
    * - 0x0000
      - ``ID``
      - RO
-     - [31:0] the mask set, 0x534F4D02
+     - [31:0] the mask set, 0x534F4D03
    * - 0x0001
      - ``CTRL``
      - RW
@@ -443,8 +443,9 @@ Releases 1.0 and 1.1
 --------------------
 
 Releases 1.0 and 1.1 have the same function and read the same ``ID``. They lack the frame interrupt of release
-1.2, which this document describes, and differ from it only in the fields below. Everything else in this
-document applies to all three releases.
+1.2, which this document describes, and differ from it only in the fields below. Release 2.0 reads ``ID``
+0x534F4D03 and is otherwise release 1.2 at every register and pin, cycle for cycle. Everything else in this
+document applies to all four releases.
 
 .. list-table::
    :header-rows: 1

@@ -785,7 +785,7 @@ which must be at most 1,024.
 The testbench does not hold the value of ``ID``. Every run reads it at bring-up, prints it in decimal as
 ``FIGURE chip_id N`` and fails if a later read returns another value, and the four-state bench does the same.
 Goals of the sign-off configuration on ``bench_min_chip_id`` and ``bench_max_chip_id`` hold the figure to the
-value of the revision table (1,397,705,986 for 0x534F4D02), so the expected value belongs to the revision and
+value of the revision table (1,397,705,987 for 0x534F4D03), so the expected value belongs to the revision and
 not to the testbench.
 
 Revisions
@@ -817,6 +817,11 @@ this table, and the sign-off judges the value that the testbench reads, as the V
      - the frame interrupt (``STATUS.frame_started`` and its enable in ``IRQ_MASK`` bit 7) made from 19 spare
        cells, and the new ``ID``
      - Via1 to Metal5 only, on the base layers of 1.1
+   * - 2.0
+     - 0x534F4D03
+     - full-load power recovery: clock gates on the datapath, labeler and rarely loaded banks, held write buses
+       and operand selects, every output cycle for cycle that of 1.2, and the new ``ID``
+     - all layers
 
 Releases 1.0 and 1.1 read the same value, because release 1.1 changed the floorplan but no function, so a host
 cannot tell them apart. From release 1.2 on, each mask set has a value of its own.
@@ -841,9 +846,9 @@ This design
 -----------
 
 The design in this tree carries the release 1.2 function in its RTL. ``frame_started`` and ``irq_mask_frame``
-are ordinary flip-flops of the register file, as the control section gives, and ``ID`` reads 0x534F4D02. Its
+are ordinary flip-flops of the register file, as the control section gives, and ``ID`` reads 0x534F4D03. Its
 layout is drawn afresh on all layers from the RTL, on the floorplan, pad ring, power grid and clock plan of
-release 1.1, with all 100 spare clusters unused and eight balanced scan chains. That layout is not a release,
-and its masks were never made. Its cells, wiring and chains differ from those of release 1.2 silicon although
+release 1.1, with all 100 spare clusters unused and eight balanced scan chains. It is the design of release
+2.0, which has not been released. Its cells, wiring and chains differ from those of release 1.2 silicon although
 the function is the same, so its views serve no fix of that silicon. A revision released from this design
 adds its row to the table above with a new ``ID``.

@@ -154,13 +154,13 @@ extra_rules = false
 # ID names the mask set, so every bench run must read the value of the specification's revision table
 [[goal]]
 figure = "bench_min_chip_id"
-min = 1397705986
-max = 1397705986
+min = 1397705987
+max = 1397705987
 
 [[goal]]
 figure = "bench_max_chip_id"
-min = 1397705986
-max = 1397705986
+min = 1397705987
+max = 1397705987
 
 # faults
 
