@@ -56,6 +56,7 @@ module som_core #(
   logic        clk_events;
   logic        clk_output;
   logic        clk_mbist;
+  logic        gate_test;
 
   logic        capture_valid;
   logic [11:0] capture_i;
@@ -263,6 +264,10 @@ module som_core #(
     .d     (out_hold),
     .q     (hold_sync)
   );
+
+  // Bank gates inside the units are held open in scan shift and during memory BIST, so that shift clocks every
+  // flop and the test reads and compares as in release 1.2.
+  assign gate_test = scan_en || enable_mbist;
 
   // unit clock gates
   clock_gate u_gate_channelizer (
