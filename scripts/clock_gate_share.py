@@ -62,6 +62,7 @@ def main():
         clock = FunctionalClock(graph)
         flops = [name for name, (cell, _) in graph.netlist.instances.items() if is_flop(cell)]
         ungated = [flop for flop in flops if not clock.gated(graph.pin_net(flop, "CLK"))]
+        gates = [name for name, (cell, _) in graph.netlist.instances.items() if is_clock_gate(cell)]
     except (NetlistError, OSError) as error:
         print(f"clock gating: FAIL, {error}")
         return 1
@@ -75,6 +76,13 @@ def main():
     print(f"{'module':<28} {'ungated':>8} {'flops':>7}")
     for module, count in sorted(by_module.items(), key=lambda item: (-item[1], item[0])):
         print(f"{module:<28} {count:>8} {totals[module]:>7}")
+
+    # gate count by unit, as the specification's clock gating table lists them
+    gates_by_module = collections.Counter(module_prefix(gate, arguments.depth) for gate in gates)
+    print(f"{'module':<28} {'gates':>8} {'flops':>7}")
+    for module, count in sorted(gates_by_module.items()):
+        print(f"{module:<28} {count:>8} {totals[module]:>7}")
+    print(f"clock gates: {len(gates)}")
     print(f"clock gating: {len(flops) - len(ungated)} of {len(flops)} flops gated, {share:.2f}% "
           f"(target {arguments.target:.0f}%)")
     if share < arguments.target:
