@@ -140,8 +140,12 @@ reason = "Q is captured on the falling edge of adc_clk, and the input pad passes
 
 # power
 
+# The window is the bench's measurement window, as the project's power script takes it, because the whole run
+# starts with the bring-up at near-idle power.
 [power]
 workload = "test=busy_band"
+from_ns = "window_from_ns"
+to_ns = "window_to_ns"
 mode = "func"
 
 # The extra rules run on one core for over an hour on a die of this size; a release of over 10,000 cells leaves
@@ -161,6 +165,14 @@ max = 1397705987
 figure = "bench_max_chip_id"
 min = 1397705987
 max = 1397705987
+
+# full-load power
+# Release 2.0 takes full-load standard-cell power to 85% of the revision 2.0 base at most. The base's figure is
+# 48.690 mW, from a sign-off power run with this window on the base layout (run record 13).
+[[goal]]
+figure = "stdcell_power_mw"
+value = "power_mw - macro_power_mw - pad_power_mw"
+max = 41.386
 
 # faults
 
