@@ -9,7 +9,7 @@ synth_dir = build/synth
 netlist = $(abspath $(synth_dir)/som_chip.v)
 config = signoff/som_chip.toml
 
-.PHONY: synth floorplan place cts route gds equiv early early-synth ci signoff signoff-inputs views clean check-labeler-wrap check-four-state check-four-state-netlist check-scan check-mbist check-gating clock-insertion power-workloads power-report power-baseline ir-map layout-own-checks
+.PHONY: synth floorplan place cts route gds equiv early early-synth ci signoff signoff-inputs views clean check-labeler-wrap check-four-state check-four-state-netlist check-scan check-mbist check-gating trace-compare clock-insertion power-workloads power-report power-baseline ir-map layout-own-checks
 
 # synthesis
 synth: $(netlist)
@@ -46,6 +46,7 @@ early:
 ci:
 	signoff run $(config) --only lock,design,bench,coverage,mutants
 	$(MAKE) check-labeler-wrap
+	$(MAKE) trace-compare
 	$(MAKE) place layout-check
 	$(MAKE) early equiv
 
@@ -86,6 +87,13 @@ check-mbist: layout-gds
 
 check-gating: $(netlist)
 	python3 scripts/clock_gate_share.py $(netlist)
+
+# every output pin against the revision 2.0 base, in each bench run and the directed cases
+# TRACE_PATCH names a patch that is applied to a copy of the tree first
+TRACE_PATCH ?=
+
+trace-compare:
+	tools/checks/port_trace.sh $(if $(TRACE_PATCH),--patch $(TRACE_PATCH))
 
 # own layout checks on the routed layout
 OPENROAD ?= openroad
