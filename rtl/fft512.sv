@@ -4,6 +4,7 @@ module fft512 (
   input  logic        phase,
   input  logic        restart,
   input  logic        scan_en,
+  input  logic        gate_test,
   input  logic [8:0]  scale,
   input  logic        ch_valid,
   input  logic [15:0] ch_i,
@@ -64,13 +65,19 @@ module fft512 (
   logic [8:0]  output_position;
   logic [8:0]  position_used;
   logic        frame_live;
+  logic        input_clk;
 
   // input register
-  always_ff @(posedge clk) begin
-    if (ch_valid) begin
-      link_re[1] <= ch_i;
-      link_im[1] <= ch_q;
-    end
+  clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (ch_valid),
+    .test_enable (gate_test),
+    .gclk        (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    link_re[1] <= ch_i;
+    link_im[1] <= ch_q;
   end
 
   // the frame position follows the branch, and only the last item of a frame carries its liveness
@@ -88,6 +95,7 @@ module fft512 (
     .clk           (clk),
     .rst_n         (rst_n),
     .restart       (restart),
+    .gate_test     (gate_test),
     .scale         (scale[0]),
     .in_valid      (link_valid[1]),
     .in_token      (link_token[1]),
@@ -118,6 +126,7 @@ module fft512 (
     .clk           (clk),
     .rst_n         (rst_n),
     .restart       (restart),
+    .gate_test     (gate_test),
     .scale         (scale[1]),
     .in_valid      (link_valid[2]),
     .in_token      (link_token[2]),
@@ -148,6 +157,7 @@ module fft512 (
     .clk           (clk),
     .rst_n         (rst_n),
     .restart       (restart),
+    .gate_test     (gate_test),
     .scale         (scale[2]),
     .in_valid      (link_valid[3]),
     .in_token      (link_token[3]),
@@ -178,6 +188,7 @@ module fft512 (
       .rst_n         (rst_n),
       .restart       (restart),
       .scan_en       (scan_en),
+      .gate_test     (gate_test),
       .scale         (scale[s-1]),
       .in_valid      (link_valid[s]),
       .in_token      (link_token[s]),
@@ -201,6 +212,7 @@ module fft512 (
         .clk           (clk),
         .rst_n         (rst_n),
         .restart       (restart),
+        .gate_test     (gate_test),
         .phase         (phase),
         .index_load    (stage_advance[s]),
         .twiddle_index (stage_index[s]),
@@ -220,6 +232,7 @@ module fft512 (
         .clk           (clk),
         .rst_n         (rst_n),
         .restart       (restart),
+        .gate_test     (gate_test),
         .phase         (phase),
         .index_load    (stage_advance[s]),
         .twiddle_index (stage_index[s]),

@@ -5,6 +5,7 @@ module fft_stage_flops #(
   input  logic               rst_n,
   input  logic               restart,
   input  logic               scan_en,
+  input  logic               gate_test,
   input  logic               scale,
   input  logic               in_valid,
   input  logic               in_token,
@@ -34,6 +35,7 @@ module fft_stage_flops #(
   logic signed [15:0]       result_im;
   logic signed [15:0]       feedback_re;
   logic signed [15:0]       feedback_im;
+  logic                     advance_clk;
 
   // frame position
   assign arriving = in_token ? '0 : position;
@@ -138,11 +140,16 @@ module fft_stage_flops #(
     .feedback_im (feedback_im)
   );
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      out_re <= result_re;
-      out_im <= result_im;
-    end
+  clock_gate u_advance_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (gate_test),
+    .gclk        (advance_clk)
+  );
+
+  always_ff @(posedge advance_clk) begin
+    out_re <= result_re;
+    out_im <= result_im;
   end
 
 endmodule

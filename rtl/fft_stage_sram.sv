@@ -7,6 +7,7 @@ module fft_stage_sram #(
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 restart,
+  input  logic                 gate_test,
   input  logic                 scale,
   input  logic                 in_valid,
   input  logic                 in_token,
@@ -47,6 +48,7 @@ module fft_stage_sram #(
   logic signed [15:0]       feedback_im;
   logic [ADDR_BITS-1:0]     read_address;
   logic [ADDR_BITS-1:0]     write_address;
+  logic                     advance_clk;
 
   // frame position
   assign arriving = in_token ? '0 : position;
@@ -91,27 +93,70 @@ module fft_stage_sram #(
     delayed_word <= mem_dout;
   end
 
+  // butterfly banks
+  clock_gate u_advance_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (gate_test),
+    .gclk        (advance_clk)
+  );
+
   if (PACKED) begin : g_packed
+    logic        high_load;
+    logic        low_load;
+    logic        high_clk;
+    logic        low_clk;
+    logic [31:0] write_high;
+    logic [31:0] write_low;
+
     assign delayed = current[0] ? delayed_word[63:32] : delayed_word[31:0];
     assign read = advance & current[0];
     assign read_address = position[ADDR_BITS:1];
     assign write_address = current[ADDR_BITS:1];
 
-    always_ff @(posedge clk) begin
-      if (advance && current[0])
-        write_data[63:32] <= {feedback_im, feedback_re};
-      if (advance && !current[0])
-        write_data[31:0] <= {feedback_im, feedback_re};
+    // The half loads are registered from the arriving position, so that each gate's enable is a register output
+    // in the butterfly cycle.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        high_load <= 1'b0;
+        low_load <= 1'b0;
+      end else begin
+        high_load <= in_valid && arriving[0];
+        low_load <= in_valid && !arriving[0];
+      end
     end
+
+    clock_gate u_high_gate (
+      .clk         (clk),
+      .enable      (high_load),
+      .test_enable (gate_test),
+      .gclk        (high_clk)
+    );
+
+    clock_gate u_low_gate (
+      .clk         (clk),
+      .enable      (low_load),
+      .test_enable (gate_test),
+      .gclk        (low_clk)
+    );
+
+    always_ff @(posedge high_clk) begin
+      write_high <= {feedback_im, feedback_re};
+    end
+
+    always_ff @(posedge low_clk) begin
+      write_low <= {feedback_im, feedback_re};
+    end
+
+    assign write_data = {write_high, write_low};
   end else begin : g_single
     assign delayed = delayed_word[31:0];
     assign read = advance;
     assign read_address = position[ADDR_BITS-1:0];
     assign write_address = current[ADDR_BITS-1:0];
 
-    always_ff @(posedge clk) begin
-      if (advance)
-        write_data <= WORD_BITS'({feedback_im, feedback_re});
+    always_ff @(posedge advance_clk) begin
+      write_data <= WORD_BITS'({feedback_im, feedback_re});
     end
   end
 
@@ -128,11 +173,9 @@ module fft_stage_sram #(
     .feedback_im (feedback_im)
   );
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      out_re <= result_re;
-      out_im <= result_im;
-    end
+  always_ff @(posedge advance_clk) begin
+    out_re <= result_re;
+    out_im <= result_im;
   end
 
   // reads fall in phase 1 and writes in phase 0, so they never share a cycle

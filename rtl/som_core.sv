@@ -500,6 +500,7 @@ module som_core #(
     .clk        (clk_fft),
     .rst_n      (core_rst_n),
     .scan_en    (scan_en),
+    .gate_test  (gate_test),
     .phase      (arith_phase),
     .restart    (dp_restart),
     .scale      (fft_scale),

@@ -2,6 +2,7 @@ module twiddle_fixed (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               restart,
+  input  logic               gate_test,
   input  logic               phase,
   input  logic               index_load,
   input  logic [7:0]         twiddle_index,
@@ -35,10 +36,21 @@ module twiddle_fixed (
   logic               second;
   logic               token_q;
   logic               tag_q;
+  logic               product_load;
+  logic               factor_clk;
+  logic               product_clk;
+  logic               real_clk;
+  logic               imaginary_clk;
 
-  always_ff @(posedge clk) begin
-    if (index_load)
-      quadrant <= twiddle_index[7:6];
+  clock_gate u_factor_gate (
+    .clk         (clk),
+    .enable      (index_load),
+    .test_enable (gate_test),
+    .gclk        (factor_clk)
+  );
+
+  always_ff @(posedge factor_clk) begin
+    quadrant <= twiddle_index[7:6];
   end
 
   // one product a cycle, real part in phase 0
@@ -62,7 +74,15 @@ module twiddle_fixed (
   assign axis_operand = quadrant == 2'd2 ? operand : 18'sd0;
   assign diagonal_operand = quadrant[0] ? operand : 18'sd0;
 
-  always_ff @(posedge clk) begin
+  // the product is clocked only in the two cycles whose results are rounded
+  clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (product_load),
+    .test_enable (gate_test),
+    .gclk        (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
     if (quadrant == 2'd0)
       product <= 35'(operand) <<< 15;
     else if (quadrant == 2'd2)
@@ -87,6 +107,7 @@ module twiddle_fixed (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       second <= 1'b0;
+      product_load <= 1'b0;
       out_valid <= 1'b0;
       token_q <= 1'b0;
       tag_q <= 1'b0;
@@ -94,6 +115,7 @@ module twiddle_fixed (
       out_tag <= 1'b0;
     end else begin
       second <= in_valid;
+      product_load <= index_load || in_valid;
       out_valid <= second;
       if (in_valid)
         token_q <= in_token;
@@ -110,11 +132,27 @@ module twiddle_fixed (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (second)
-      out_re <= saturated;
-    if (out_valid)
-      out_im <= saturated;
+  // the real part leaves one cycle before the imaginary part
+  clock_gate u_real_gate (
+    .clk         (clk),
+    .enable      (second),
+    .test_enable (gate_test),
+    .gclk        (real_clk)
+  );
+
+  clock_gate u_imaginary_gate (
+    .clk         (clk),
+    .enable      (out_valid),
+    .test_enable (gate_test),
+    .gclk        (imaginary_clk)
+  );
+
+  always_ff @(posedge real_clk) begin
+    out_re <= saturated;
+  end
+
+  always_ff @(posedge imaginary_clk) begin
+    out_im <= saturated;
   end
 
 endmodule

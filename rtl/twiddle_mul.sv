@@ -2,6 +2,7 @@ module twiddle_mul (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               restart,
+  input  logic               gate_test,
   input  logic               phase,
   input  logic               index_load,
   input  logic [7:0]         twiddle_index,
@@ -34,6 +35,11 @@ module twiddle_mul (
   logic               second;
   logic               token_q;
   logic               tag_q;
+  logic               product_load;
+  logic               factor_clk;
+  logic               product_clk;
+  logic               real_clk;
+  logic               imaginary_clk;
 
   // factor lookup in the butterfly cycle
   twiddle_rom u_rom (
@@ -42,13 +48,18 @@ module twiddle_mul (
     .w_im  (rom_im)
   );
 
+  clock_gate u_factor_gate (
+    .clk         (clk),
+    .enable      (index_load),
+    .test_enable (gate_test),
+    .gclk        (factor_clk)
+  );
+
   // an identity sample loads zero factors, so that neither product switches
-  always_ff @(posedge clk) begin
-    if (index_load) begin
-      factor_re <= twiddle_index == 8'd0 ? 16'sd0 : rom_re;
-      factor_im <= twiddle_index == 8'd0 ? 16'sd0 : rom_im;
-      identity <= twiddle_index == 8'd0;
-    end
+  always_ff @(posedge factor_clk) begin
+    factor_re <= twiddle_index == 8'd0 ? 16'sd0 : rom_re;
+    factor_im <= twiddle_index == 8'd0 ? 16'sd0 : rom_im;
+    identity <= twiddle_index == 8'd0;
   end
 
   // real part in phase 0, imaginary part in phase 1
@@ -59,8 +70,16 @@ module twiddle_mul (
   assign multiplicand_a = identity ? 16'sd0 : operand_a;
   assign multiplicand_b = identity ? 16'sd0 : operand_b;
 
+  // products are clocked only in the two cycles whose results are rounded
+  clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (product_load),
+    .test_enable (gate_test),
+    .gclk        (product_clk)
+  );
+
   // index 0 passes the sample unchanged, which the rounded 32767 factor would not
-  always_ff @(posedge clk) begin
+  always_ff @(posedge product_clk) begin
     product_a <= identity ? 32'(operand_a) <<< 15 : multiplicand_a * factor_re;
     product_b <= identity ? 32'sd0 : multiplicand_b * factor_im;
   end
@@ -81,6 +100,7 @@ module twiddle_mul (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       second <= 1'b0;
+      product_load <= 1'b0;
       out_valid <= 1'b0;
       token_q <= 1'b0;
       tag_q <= 1'b0;
@@ -88,6 +108,7 @@ module twiddle_mul (
       out_tag <= 1'b0;
     end else begin
       second <= in_valid;
+      product_load <= index_load || in_valid;
       out_valid <= second;
       if (in_valid)
         token_q <= in_token;
@@ -104,11 +125,27 @@ module twiddle_mul (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (second)
-      out_re <= saturated;
-    if (out_valid)
-      out_im <= saturated;
+  // the real part leaves one cycle before the imaginary part
+  clock_gate u_real_gate (
+    .clk         (clk),
+    .enable      (second),
+    .test_enable (gate_test),
+    .gclk        (real_clk)
+  );
+
+  clock_gate u_imaginary_gate (
+    .clk         (clk),
+    .enable      (out_valid),
+    .test_enable (gate_test),
+    .gclk        (imaginary_clk)
+  );
+
+  always_ff @(posedge real_clk) begin
+    out_re <= saturated;
+  end
+
+  always_ff @(posedge imaginary_clk) begin
+    out_im <= saturated;
   end
 
 endmodule

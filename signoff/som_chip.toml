@@ -200,10 +200,11 @@ command = "LAYOUT_DEF=build/flow/results/ihp-sg13g2/som_chip/base/6_final.def LA
 says = "clock insertion: FAIL insertion delay over the limit"
 needs = ["build/flow/results/ihp-sg13g2/som_chip/base/6_final.def", "build/flow/results/ihp-sg13g2/som_chip/base/6_final_slow.spef"]
 
-# the FFT's unit clock gate replaced by a buffer
+# Every clock gate of the FFT is replaced by a buffer, its unit gate and the bank and word gates below it, because
+# the bank gates alone keep the share above the target.
 [[fault]]
 name = "fft_clock_gate_bypassed"
-build = "python3 tests/faults/bypass_clock_gate.py build/synth/som_chip.v u_core.u_gate_fft.u_cell"
+build = "python3 tests/faults/bypass_clock_gate.py build/synth/som_chip.v u_core.u_gate_fft.u_cell 'u_core.u_fft.*'"
 command = "python3 scripts/clock_gate_share.py build/synth/som_chip.v"
 says = "(target 92%)\nclock gating: FAIL"
 needs = ["build/synth/som_chip.v"]
