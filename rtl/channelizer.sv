@@ -27,7 +27,8 @@ module channelizer (
   output logic [31:0] bist_dout0,
   output logic [31:0] bist_dout1,
   output logic [31:0] bist_dout2,
-  output logic [63:0] bist_dout3
+  output logic [63:0] bist_dout3,
+  input  logic        gate_test
 );
 
   logic [8:0]         branch;
@@ -49,6 +50,17 @@ module channelizer (
   logic [8:0]         branch1;
   logic [8:0]         branch2;
   logic [8:0]         branch4;
+  logic               product_load;
+  logic               pair_load;
+  logic               clk_stage1;
+  logic               clk_stage2;
+  logic               clk_stage4;
+  logic               clk_out_i;
+  logic               clk_out_q;
+  logic               clk_product;
+  logic               clk_pair;
+  logic               clk_request;
+  logic               clk_staged;
 
   logic [31:0]        history0_dout;
   logic [31:0]        history1_dout;
@@ -123,10 +135,8 @@ module channelizer (
       live2 <= 1'b0;
       live4 <= 1'b0;
       ch_live <= 1'b0;
-      branch1 <= 9'd0;
-      branch2 <= 9'd0;
-      branch4 <= 9'd0;
-      ch_branch <= 9'd0;
+      product_load <= 1'b0;
+      pair_load <= 1'b0;
     end else begin
       valid1 <= smp_valid;
       valid2 <= valid1;
@@ -134,14 +144,8 @@ module channelizer (
       valid4 <= valid3;
       valid5 <= valid4;
       ch_valid <= valid5;
-      if (smp_valid)
-        branch1 <= sample_branch;
-      if (valid1)
-        branch2 <= branch1;
-      if (valid3)
-        branch4 <= branch2;
-      if (valid5)
-        ch_branch <= branch4;
+      product_load <= valid1 || valid2;
+      pair_load <= valid2 || valid3;
       if (restart) begin
         live1 <= 1'b0;
         live2 <= 1'b0;
@@ -160,11 +164,55 @@ module channelizer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (smp_valid)
-      sample1 <= {smp_q, smp_i};
-    if (valid1)
-      sample2 <= sample1;
+  // stage banks
+  clock_gate u_gate_stage1 (
+    .clk         (clk),
+    .enable      (smp_valid),
+    .test_enable (gate_test),
+    .gclk        (clk_stage1)
+  );
+
+  clock_gate u_gate_stage2 (
+    .clk         (clk),
+    .enable      (valid1),
+    .test_enable (gate_test),
+    .gclk        (clk_stage2)
+  );
+
+  clock_gate u_gate_stage4 (
+    .clk         (clk),
+    .enable      (valid3),
+    .test_enable (gate_test),
+    .gclk        (clk_stage4)
+  );
+
+  always_ff @(posedge clk_stage1 or negedge rst_n) begin
+    if (!rst_n)
+      branch1 <= 9'd0;
+    else
+      branch1 <= sample_branch;
+  end
+
+  always_ff @(posedge clk_stage2 or negedge rst_n) begin
+    if (!rst_n)
+      branch2 <= 9'd0;
+    else
+      branch2 <= branch1;
+  end
+
+  always_ff @(posedge clk_stage4 or negedge rst_n) begin
+    if (!rst_n)
+      branch4 <= 9'd0;
+    else
+      branch4 <= branch2;
+  end
+
+  always_ff @(posedge clk_stage1) begin
+    sample1 <= {smp_q, smp_i};
+  end
+
+  always_ff @(posedge clk_stage2) begin
+    sample2 <= sample1;
   end
 
   // history read in phase 0, written back one tap older in the next phase 1
@@ -267,16 +315,31 @@ module channelizer (
   assign operand[2] = arith_phase ? tap2[23:12] : tap2[11:0];
   assign operand[3] = arith_phase ? tap3[23:12] : tap3[11:0];
 
+  // products load in the I and Q cycles of a sample and the pair sums one cycle later, on gates of their own
+  clock_gate u_gate_product (
+    .clk         (clk),
+    .enable      (product_load),
+    .test_enable (gate_test),
+    .gclk        (clk_product)
+  );
+
+  clock_gate u_gate_pair (
+    .clk         (clk),
+    .enable      (pair_load),
+    .test_enable (gate_test),
+    .gclk        (clk_pair)
+  );
+
   for (genvar t = 0; t < 4; t++) begin : g_tap
     assign weight[t] = coefficients[16*t +: 16];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clk_product) begin
       product[t] <= operand[t] * weight[t];
     end
   end
 
   // sum, round and saturate
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_pair) begin
     pair_low <= 29'(product[0]) + 29'(product[1]) + 29'sd1024;
     pair_high <= 29'(product[2]) + 29'(product[3]);
   end
@@ -293,39 +356,85 @@ module channelizer (
       filtered = shifted[15:0];
   end
 
-  always_ff @(posedge clk) begin
-    if (valid4)
-      ch_i <= filtered;
-    if (valid5)
-      ch_q <= filtered;
+  clock_gate u_gate_out_i (
+    .clk         (clk),
+    .enable      (valid4),
+    .test_enable (gate_test),
+    .gclk        (clk_out_i)
+  );
+
+  clock_gate u_gate_out_q (
+    .clk         (clk),
+    .enable      (valid5),
+    .test_enable (gate_test),
+    .gclk        (clk_out_q)
+  );
+
+  always_ff @(posedge clk_out_i) begin
+    ch_i <= filtered;
+  end
+
+  always_ff @(posedge clk_out_q) begin
+    ch_q <= filtered;
+  end
+
+  always_ff @(posedge clk_out_q or negedge rst_n) begin
+    if (!rst_n)
+      ch_branch <= 9'd0;
+    else
+      ch_branch <= branch4;
   end
 
   // SPI coefficient port
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_pending <= 1'b0;
-      request_write <= 1'b0;
-      request_addr <= 10'd0;
       read_wait <= 1'b0;
       read_ack <= 1'b0;
       write_ack <= 1'b0;
     end else begin
-      if (coef_req) begin
+      if (coef_req)
         request_pending <= 1'b1;
-        request_write <= coef_write;
-        request_addr <= coef_addr;
-      end else if (serve) begin
+      else if (serve)
         request_pending <= 1'b0;
-      end
       read_wait <= spi_read;
       read_ack <= read_wait;
       write_ack <= serve & request_write;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (coef_req)
-      request_data <= coef_wdata;
+  // request staging
+  clock_gate u_gate_request (
+    .clk         (clk),
+    .enable      (coef_req),
+    .test_enable (gate_test),
+    .gclk        (clk_request)
+  );
+
+  always_ff @(posedge clk_request or negedge rst_n) begin
+    if (!rst_n) begin
+      request_write <= 1'b0;
+      request_addr <= 10'd0;
+    end else begin
+      request_write <= coef_write;
+      request_addr <= coef_addr;
+    end
+  end
+
+  always_ff @(posedge clk_request) begin
+    request_data <= coef_wdata;
+  end
+
+  // The low half loads in the serving phase 1 only, so its gate opens for the whole pending request and the
+  // load keeps its own condition.
+  clock_gate u_gate_staged (
+    .clk         (clk),
+    .enable      (request_pending),
+    .test_enable (gate_test),
+    .gclk        (clk_staged)
+  );
+
+  always_ff @(posedge clk_staged) begin
     if (serve && request_write && !request_addr[0])
       staged_low <= request_data;
   end

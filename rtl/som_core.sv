@@ -108,6 +108,7 @@ module som_core #(
   logic [8:0]  pwr_index;
   logic        pwr_live;
   logic        pwr_last;
+  logic        pwr_next;
   logic        det_valid;
   logic        det_bit;
   logic [8:0]  det_index;
@@ -493,7 +494,8 @@ module som_core #(
     .bist_dout0 (dout_hist0),
     .bist_dout1 (dout_hist1),
     .bist_dout2 (dout_hist2),
-    .bist_dout3 (dout_coef)
+    .bist_dout3 (dout_coef),
+    .gate_test  (gate_test)
   );
 
   fft512 u_fft (
@@ -540,7 +542,9 @@ module som_core #(
     .pwr_code  (pwr_code),
     .pwr_index (pwr_index),
     .pwr_live  (pwr_live),
-    .pwr_last  (pwr_last)
+    .pwr_last  (pwr_last),
+    .pwr_next  (pwr_next),
+    .gate_test (gate_test)
   );
 
   spectral_update u_spectral (
@@ -560,6 +564,7 @@ module som_core #(
     .pwr_index  (pwr_index),
     .pwr_live   (pwr_live),
     .pwr_last   (pwr_last),
+    .pwr_next   (pwr_next),
     .det_valid  (det_valid),
     .det_bit    (det_bit),
     .det_index  (det_index),
@@ -577,7 +582,8 @@ module som_core #(
     .bist_data  (bist_data),
     .bist_dout0 (dout_welch),
     .bist_dout1 (dout_maxhold),
-    .bist_dout2 (dout_floor)
+    .bist_dout2 (dout_floor),
+    .gate_test  (gate_test)
   );
 
   labeler #(

@@ -15,6 +15,7 @@ module spectral_update (
   input  logic [8:0]  pwr_index,
   input  logic        pwr_live,
   input  logic        pwr_last,
+  input  logic        pwr_next,
   output logic        det_valid,
   output logic        det_bit,
   output logic [8:0]  det_index,
@@ -32,7 +33,8 @@ module spectral_update (
   input  logic        bist_data,
   output logic [31:0] bist_dout0,
   output logic [15:0] bist_dout1,
-  output logic [31:0] bist_dout2
+  output logic [31:0] bist_dout2,
+  input  logic        gate_test
 );
 
   // spectrum and period state
@@ -59,6 +61,9 @@ module spectral_update (
   logic spectrum_end;
   logic spectrum_done;
   logic period_first;
+  logic padding_next;
+  logic item_due;
+  logic clk_item;
 
   assign period_first = (period_index == 8'd0);
   assign accept = pwr_valid && pwr_live && !resync && !restart && !padding;
@@ -69,6 +74,17 @@ module spectral_update (
   assign spectrum_end = accept && pwr_last;
   assign spectrum_done = take && item_last;
 
+  // a spectrum cut by a restart is completed with empty items, so that the labeler always gets whole rows and
+  // the output port whole frames
+  always_comb begin
+    if (spectrum_done)
+      padding_next = 1'b0;
+    else if (restart && in_spectrum)
+      padding_next = 1'b1;
+    else
+      padding_next = padding;
+  end
+
   // after a restart, live items are refused until an item that is not live has passed, which drops the tail of
   // a frame cut by the restart because the channelizer holds its live flag low for 1,536 samples
   always_ff @(posedge clk or negedge rst_n) begin
@@ -76,7 +92,7 @@ module spectral_update (
       resync <= 1'b1;
       in_spectrum <= 1'b0;
       padding <= 1'b0;
-      item_count <= '0;
+      item_due <= 1'b0;
     end else begin
       if (restart) begin
         resync <= 1'b1;
@@ -90,19 +106,28 @@ module spectral_update (
         in_spectrum <= 1'b0;
       end
 
-      // a spectrum cut by a restart is completed with empty items, so that the labeler always gets whole rows
-      // and the output port whole frames
-      if (spectrum_done) begin
-        padding <= 1'b0;
-      end else if (restart && in_spectrum) begin
-        padding <= 1'b1;
-      end
+      padding <= padding_next;
+      item_due <= pwr_next || padding_next;
+    end
+  end
 
-      if (spectrum_start) begin
-        item_count <= 9'd1;
-      end else if (take) begin
-        item_count <= item_count + 9'd1;
-      end
+  // item banks
+  // The restart that refuses an item has no register one cycle ahead in this unit, so the gate opens on every
+  // cycle that can take an item and the banks keep their take condition.
+  clock_gate u_gate_item (
+    .clk         (clk),
+    .enable      (item_due),
+    .test_enable (gate_test),
+    .gclk        (clk_item)
+  );
+
+  always_ff @(posedge clk_item or negedge rst_n) begin
+    if (!rst_n) begin
+      item_count <= '0;
+    end else if (spectrum_start) begin
+      item_count <= 9'd1;
+    end else if (take) begin
+      item_count <= item_count + 9'd1;
     end
   end
 
@@ -154,6 +179,13 @@ module spectral_update (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s1_valid <= 1'b0;
+    end else if (!phase) begin
+      s1_valid <= take;
+    end
+  end
+
+  always_ff @(posedge clk_item or negedge rst_n) begin
+    if (!rst_n) begin
       s1_pad <= 1'b0;
       s1_start <= 1'b0;
       s1_last <= 1'b0;
@@ -161,21 +193,18 @@ module spectral_update (
       s1_period_first <= 1'b0;
       s1_welch_frame <= 1'b0;
       s1_maxhold_frame <= 1'b0;
-    end else if (!phase) begin
-      s1_valid <= take;
-      if (take) begin
-        s1_pad <= pad_take;
-        s1_start <= spectrum_start;
-        s1_last <= item_last;
-        s1_first <= first_spectrum;
-        s1_period_first <= period_first;
-        s1_welch_frame <= pad_take ? pad_welch_frame : period_last;
-        s1_maxhold_frame <= pad_take ? pad_maxhold_frame : maxhold_due;
-      end
+    end else if (take) begin
+      s1_pad <= pad_take;
+      s1_start <= spectrum_start;
+      s1_last <= item_last;
+      s1_first <= first_spectrum;
+      s1_period_first <= period_first;
+      s1_welch_frame <= pad_take ? pad_welch_frame : period_last;
+      s1_maxhold_frame <= pad_take ? pad_maxhold_frame : maxhold_due;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_item) begin
     if (take) begin
       s1_power_high <= pwr_value[30:7];
       s1_code <= pwr_code;
@@ -257,17 +286,41 @@ module spectral_update (
   logic [31:0] read_welch_data;
   logic [7:0]  read_maxhold_data;
   logic [15:0] read_floor_data;
+  logic        clk_welch_read;
+  logic        clk_maxhold_read;
+  logic        clk_floor_read;
 
-  always_ff @(posedge clk) begin
-    if (read_welch_pending) begin
-      read_welch_data <= welch_dout;
-    end
-    if (read_maxhold_pending) begin
-      read_maxhold_data <= maxhold_dout[7:0];
-    end
-    if (read_floor_pending) begin
-      read_floor_data <= floor_dout[15:0];
-    end
+  clock_gate u_gate_welch_read (
+    .clk         (clk),
+    .enable      (read_welch_pending),
+    .test_enable (gate_test),
+    .gclk        (clk_welch_read)
+  );
+
+  clock_gate u_gate_maxhold_read (
+    .clk         (clk),
+    .enable      (read_maxhold_pending),
+    .test_enable (gate_test),
+    .gclk        (clk_maxhold_read)
+  );
+
+  clock_gate u_gate_floor_read (
+    .clk         (clk),
+    .enable      (read_floor_pending),
+    .test_enable (gate_test),
+    .gclk        (clk_floor_read)
+  );
+
+  always_ff @(posedge clk_welch_read) begin
+    read_welch_data <= welch_dout;
+  end
+
+  always_ff @(posedge clk_maxhold_read) begin
+    read_maxhold_data <= maxhold_dout[7:0];
+  end
+
+  always_ff @(posedge clk_floor_read) begin
+    read_floor_data <= floor_dout[15:0];
   end
 
   // update
@@ -304,54 +357,85 @@ module spectral_update (
   logic       s2_maxhold_frame;
   logic [7:0] s2_peak;
   logic [3:0] s2_log2;
+  logic       s2_load;
+  logic       det_load;
+  logic       clk_stage2;
+  logic       clk_detect;
 
+  // An item stays in stage 1 for the two cycles of its slot, so the stage 2 load of the phase 0 cycle is known
+  // from s1_valid in the phase 1 cycle before it, and the detection load follows one cycle later.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s2_valid <= 1'b0;
+      s2_load <= 1'b0;
+      det_load <= 1'b0;
+    end else begin
+      if (!phase)
+        s2_valid <= s1_valid;
+      s2_load <= phase && s1_valid;
+      det_load <= s2_load;
+    end
+  end
+
+  clock_gate u_gate_stage2 (
+    .clk         (clk),
+    .enable      (s2_load),
+    .test_enable (gate_test),
+    .gclk        (clk_stage2)
+  );
+
+  always_ff @(posedge clk_stage2 or negedge rst_n) begin
+    if (!rst_n) begin
       s2_pad <= 1'b0;
       s2_start <= 1'b0;
       s2_last <= 1'b0;
       s2_detected <= 1'b0;
       s2_welch_frame <= 1'b0;
       s2_maxhold_frame <= 1'b0;
-    end else if (!phase) begin
-      s2_valid <= s1_valid;
-      if (s1_valid) begin
-        s2_pad <= s1_pad;
-        s2_start <= s1_start;
-        s2_last <= s1_last;
-        s2_detected <= detected;
-        s2_welch_frame <= s1_welch_frame;
-        s2_maxhold_frame <= s1_maxhold_frame;
-      end
+    end else begin
+      s2_pad <= s1_pad;
+      s2_start <= s1_start;
+      s2_last <= s1_last;
+      s2_detected <= detected;
+      s2_welch_frame <= s1_welch_frame;
+      s2_maxhold_frame <= s1_maxhold_frame;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!phase && s1_valid) begin
-      s2_index <= s1_index;
-      s2_welch <= welch_next;
-      s2_maxhold <= maxhold_next;
-      s2_floor <= floor_next;
-      s2_peak <= read_maxhold_data;
-      s2_log2 <= s1_log2;
-    end
+  always_ff @(posedge clk_stage2) begin
+    s2_index <= s1_index;
+    s2_welch <= welch_next;
+    s2_maxhold <= maxhold_next;
+    s2_floor <= floor_next;
+    s2_peak <= read_maxhold_data;
+    s2_log2 <= s1_log2;
   end
 
   // detection output
+  clock_gate u_gate_detect (
+    .clk         (clk),
+    .enable      (det_load),
+    .test_enable (gate_test),
+    .gclk        (clk_detect)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       det_valid <= 1'b0;
+    end else begin
+      det_valid <= phase && s2_valid;
+    end
+  end
+
+  always_ff @(posedge clk_detect or negedge rst_n) begin
+    if (!rst_n) begin
       det_bit <= 1'b0;
       det_last <= 1'b0;
       det_index <= '0;
     end else begin
-      det_valid <= phase && s2_valid;
-      if (phase && s2_valid) begin
-        det_bit <= s2_detected;
-        det_last <= s2_last;
-        det_index <= s2_index;
-      end
+      det_bit <= s2_detected;
+      det_last <= s2_last;
+      det_index <= s2_index;
     end
   end
 
