@@ -2,6 +2,7 @@ module event_queue (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        gate_test,
 
   input  logic        ev_valid,
   input  logic [63:0] ev_record,
@@ -33,6 +34,7 @@ module event_queue (
   logic        read_now;
   logic        read_pending;
   logic        head_clk;
+  logic        count_clk;
   logic [63:0] memory_dout;
 
   // admission
@@ -40,17 +42,10 @@ module event_queue (
   assign popped = rec_valid && rec_pop;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      level <= 9'd0;
+    if (!rst_n)
       record_dropped <= 1'b0;
-    end else begin
+    else
       record_dropped <= ev_valid && level[8];
-
-      if (accept && !popped)
-        level <= level + 9'd1;
-      else if (popped && !accept)
-        level <= level - 9'd1;
-    end
   end
 
   // write buffer
@@ -71,14 +66,38 @@ module event_queue (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pending <= 1'b0;
-      write_pointer <= 8'd0;
-      read_pointer <= 8'd0;
-      stored <= 9'd0;
       read_pending <= 1'b0;
       rec_valid <= 1'b0;
     end else begin
       write_pending <= accept;
       read_pending <= read_now;
+
+      if (read_pending)
+        rec_valid <= 1'b1;
+      else if (popped)
+        rec_valid <= 1'b0;
+    end
+  end
+
+  // level, pointers and count
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (accept || popped || write_pending || read_now),
+    .test_enable (gate_test),
+    .gclk        (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      level <= 9'd0;
+      write_pointer <= 8'd0;
+      read_pointer <= 8'd0;
+      stored <= 9'd0;
+    end else begin
+      if (accept && !popped)
+        level <= level + 9'd1;
+      else if (popped && !accept)
+        level <= level - 9'd1;
 
       if (write_pending)
         write_pointer <= write_pointer + 8'd1;
@@ -90,11 +109,6 @@ module event_queue (
         stored <= stored + 9'd1;
       else if (read_now)
         stored <= stored - 9'd1;
-
-      if (read_pending)
-        rec_valid <= 1'b1;
-      else if (popped)
-        rec_valid <= 1'b0;
     end
   end
 

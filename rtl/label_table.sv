@@ -5,6 +5,7 @@ module label_table #(
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  scan_en,
+  input  logic                  gate_test,
 
   input  logic                  find_join,
   input  logic                  find_merge,
@@ -49,6 +50,7 @@ module label_table #(
   logic                  free_found_next;
   logic [LABEL_BITS-1:0] free_index_next;
   logic                  sweep_frees;
+  logic                  used_clk;
 
   // find hop
   assign root_a  = parent[find_a];
@@ -125,12 +127,19 @@ module label_table #(
   // occupancy
   assign sweep_frees = sweep && unseen[sweep_index];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_used_gate (
+    .clk         (clk),
+    .enable      (find_allocated != sweep_frees),
+    .test_enable (gate_test),
+    .gclk        (used_clk)
+  );
+
+  always_ff @(posedge used_clk or negedge rst_n) begin
     if (!rst_n)
       labels_used <= 8'd0;
-    else if (find_allocated && !sweep_frees)
+    else if (find_allocated)
       labels_used <= labels_used + 8'd1;
-    else if (sweep_frees && !find_allocated)
+    else
       labels_used <= labels_used - 8'd1;
   end
 

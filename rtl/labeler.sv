@@ -4,6 +4,7 @@ module labeler #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        gate_test,
   input  logic        phase,
   input  logic        restart,
   input  logic        detect_en,
@@ -42,6 +43,7 @@ module labeler #(
   logic                  row_start;
   logic                  row_take;
   logic                  row_end;
+  logic                  number_clk;
 
   logic                  detect_seen;
   logic                  detect_rise;
@@ -61,6 +63,8 @@ module labeler #(
   logic                  reader_free;
   logic                  reader_take_row;
   logic                  reader_take_flush;
+  logic                  reader_take;
+  logic                  reader_clk;
   logic                  reader_pixel;
 
   logic                  prev_read;
@@ -72,6 +76,8 @@ module labeler #(
   logic [LABEL_BITS:0]   window_left;
   logic [LABEL_BITS:0]   window_up;
 
+  logic                  fetch_clk;
+  logic                  window_clk;
   logic                  s1_valid;
   logic [8:0]            s1_position;
   logic                  s1_pixel;
@@ -114,6 +120,7 @@ module labeler #(
   logic                  find_allocated;
   logic                  find_dropped;
 
+  logic                  find_clk;
   logic                  f_valid;
   logic [8:0]            f_position;
   logic [15:0]           f_row;
@@ -131,6 +138,8 @@ module labeler #(
   logic [47:0]           read_b_stats;
   logic [15:0]           row_after;
 
+  logic                  result_due;
+  logic                  result_clk;
   logic                  r_valid;
   logic [LABEL_BITS-1:0] r_root;
   logic [8:0]            r_position;
@@ -161,6 +170,7 @@ module labeler #(
   logic                  merge_write;
   logic                  wrap_close;
 
+  logic                  sweep_clk;
   logic                  sweep_active;
   logic [LABEL_BITS-1:0] sweep_index;
   logic [15:0]           sweep_row;
@@ -228,9 +238,15 @@ module labeler #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (row_end)
-      row_number[fill_half] <= det_row;
+  clock_gate u_number_gate (
+    .clk         (clk),
+    .enable      (row_end),
+    .test_enable (gate_test),
+    .gclk        (number_clk)
+  );
+
+  always_ff @(posedge number_clk) begin
+    row_number[fill_half] <= det_row;
   end
 
   // row scheduling
@@ -239,22 +255,16 @@ module labeler #(
   assign reader_take_row   = phase && reader_free && row_pending[scan_next];
   assign reader_take_flush = phase && reader_free && !row_pending[scan_next] && flush_pending;
 
+  assign reader_take       = reader_take_row || reader_take_flush;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       detect_seen <= 1'b1;
       detect_mask <= 1'b0;
       flush_pending <= 1'b0;
       row_pending <= 2'b00;
-      scan_next <= 1'b0;
-      last_marked <= 1'b0;
-      last_row <= 16'hffff;
       reader_active <= 1'b0;
       reader_position <= 9'd0;
-      reader_half <= 1'b0;
-      reader_row <= 16'd0;
-      reader_parity <= 1'b0;
-      reader_marked <= 1'b0;
-      reader_live <= 1'b0;
     end else begin
       detect_seen <= detect_en;
 
@@ -271,33 +281,55 @@ module labeler #(
       if (row_end)
         row_pending[fill_half] <= 1'b1;
 
-      if (reader_take_row) begin
+      if (reader_take_row)
         row_pending[scan_next] <= 1'b0;
-        scan_next <= !scan_next;
-        last_marked <= row_marked[scan_next];
-        last_row <= row_number[scan_next];
+
+      if (reader_take) begin
         reader_active <= 1'b1;
         reader_position <= 9'd0;
-        reader_half <= scan_next;
-        reader_row <= row_number[scan_next];
-        reader_parity <= !reader_parity;
-        reader_marked <= row_marked[scan_next];
-        reader_live <= last_marked && !detect_mask && !detect_rise;
-      end else if (reader_take_flush) begin
-        last_marked <= 1'b0;
-        last_row <= last_row + 16'd1;
-        reader_active <= 1'b1;
-        reader_position <= 9'd0;
-        reader_row <= last_row + 16'd1;
-        reader_parity <= !reader_parity;
-        reader_marked <= 1'b0;
-        reader_live <= 1'b0;
       end else if (phase && reader_active) begin
         if (reader_free)
           reader_active <= 1'b0;
         else
           reader_position <= reader_position + 9'd1;
       end
+    end
+  end
+
+  // row and flush fields
+  clock_gate u_reader_gate (
+    .clk         (clk),
+    .enable      (reader_take),
+    .test_enable (gate_test),
+    .gclk        (reader_clk)
+  );
+
+  always_ff @(posedge reader_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_next <= 1'b0;
+      last_marked <= 1'b0;
+      last_row <= 16'hffff;
+      reader_half <= 1'b0;
+      reader_row <= 16'd0;
+      reader_parity <= 1'b0;
+      reader_marked <= 1'b0;
+      reader_live <= 1'b0;
+    end else if (reader_take_row) begin
+      scan_next <= !scan_next;
+      last_marked <= row_marked[scan_next];
+      last_row <= row_number[scan_next];
+      reader_half <= scan_next;
+      reader_row <= row_number[scan_next];
+      reader_parity <= !reader_parity;
+      reader_marked <= row_marked[scan_next];
+      reader_live <= last_marked && !detect_mask && !detect_rise;
+    end else begin
+      last_marked <= 1'b0;
+      last_row <= last_row + 16'd1;
+      reader_row <= last_row + 16'd1;
+      reader_parity <= !reader_parity;
+      reader_marked <= 1'b0;
+      reader_live <= 1'b0;
     end
   end
 
@@ -344,37 +376,50 @@ module labeler #(
   end
 
   // fetch stages and neighbour window
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the fetch and decode stages load in every phase 1 cycle
+  clock_gate u_fetch_gate (
+    .clk         (clk),
+    .enable      (phase),
+    .test_enable (gate_test),
+    .gclk        (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk or negedge rst_n) begin
     if (!rst_n) begin
       s1_valid <= 1'b0;
       s2_valid <= 1'b0;
-    end else if (phase) begin
+    end else begin
       s1_valid <= reader_active;
       s2_valid <= s1_valid;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (phase) begin
-      s1_position <= reader_position;
-      s1_pixel <= reader_pixel;
-      s1_row <= reader_row;
-      s1_parity <= reader_parity;
-      s1_marked <= reader_marked;
-      s1_live <= reader_live;
+  always_ff @(posedge fetch_clk) begin
+    s1_position <= reader_position;
+    s1_pixel <= reader_pixel;
+    s1_row <= reader_row;
+    s1_parity <= reader_parity;
+    s1_marked <= reader_marked;
+    s1_live <= reader_live;
 
-      s2_position <= s1_position;
-      s2_pixel <= s1_pixel;
-      s2_row <= s1_row;
-      s2_parity <= s1_parity;
-      s2_marked <= s1_marked;
-      s2_live <= s1_live;
-    end
+    s2_position <= s1_position;
+    s2_pixel <= s1_pixel;
+    s2_row <= s1_row;
+    s2_parity <= s1_parity;
+    s2_marked <= s1_marked;
+    s2_live <= s1_live;
+  end
 
-    if (phase && s1_valid) begin
-      window_up <= prev_q;
-      window_left <= window_up;
-    end
+  clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (phase && s1_valid),
+    .test_enable (gate_test),
+    .gclk        (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
+    window_up <= prev_q;
+    window_left <= window_up;
   end
 
   // neighbour decode
@@ -383,46 +428,44 @@ module labeler #(
   assign up_right_ok = s2_live && (s2_position != 9'd511) && prev_q[LABEL_BITS];
   assign left_ok     = (s2_position != 9'd0) && f_labeled;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge fetch_clk or negedge rst_n) begin
     if (!rst_n)
       dec_valid <= 1'b0;
-    else if (phase)
+    else
       dec_valid <= s2_valid;
   end
 
-  always_ff @(posedge clk) begin
-    if (phase) begin
-      dec_position <= s2_position;
-      dec_pixel <= s2_pixel;
-      dec_row <= s2_row;
-      dec_parity <= s2_parity;
-      dec_marked <= s2_marked;
-      dec_join <= 1'b1;
-      dec_merge <= 1'b0;
-      dec_new <= 1'b0;
-      dec_b <= prev_q[LABEL_BITS-1:0];
+  always_ff @(posedge fetch_clk) begin
+    dec_position <= s2_position;
+    dec_pixel <= s2_pixel;
+    dec_row <= s2_row;
+    dec_parity <= s2_parity;
+    dec_marked <= s2_marked;
+    dec_join <= 1'b1;
+    dec_merge <= 1'b0;
+    dec_new <= 1'b0;
+    dec_b <= prev_q[LABEL_BITS-1:0];
 
-      if (up_ok) begin
-        dec_a <= window_up[LABEL_BITS-1:0];
-      end else if (up_right_ok && left_ok) begin
-        dec_join <= 1'b0;
-        dec_merge <= 1'b1;
-        dec_a <= f_root;
-      end else if (up_right_ok && up_left_ok) begin
-        dec_join <= 1'b0;
-        dec_merge <= 1'b1;
-        dec_a <= window_left[LABEL_BITS-1:0];
-      end else if (up_right_ok) begin
-        dec_a <= prev_q[LABEL_BITS-1:0];
-      end else if (left_ok) begin
-        dec_a <= f_root;
-      end else if (up_left_ok) begin
-        dec_a <= window_left[LABEL_BITS-1:0];
-      end else begin
-        dec_join <= 1'b0;
-        dec_new <= 1'b1;
-        dec_a <= f_root;
-      end
+    if (up_ok) begin
+      dec_a <= window_up[LABEL_BITS-1:0];
+    end else if (up_right_ok && left_ok) begin
+      dec_join <= 1'b0;
+      dec_merge <= 1'b1;
+      dec_a <= f_root;
+    end else if (up_right_ok && up_left_ok) begin
+      dec_join <= 1'b0;
+      dec_merge <= 1'b1;
+      dec_a <= window_left[LABEL_BITS-1:0];
+    end else if (up_right_ok) begin
+      dec_a <= prev_q[LABEL_BITS-1:0];
+    end else if (left_ok) begin
+      dec_a <= f_root;
+    end else if (up_left_ok) begin
+      dec_a <= window_left[LABEL_BITS-1:0];
+    end else begin
+      dec_join <= 1'b0;
+      dec_new <= 1'b1;
+      dec_a <= f_root;
     end
   end
 
@@ -439,6 +482,7 @@ module labeler #(
     .clk               (clk),
     .rst_n             (rst_n),
     .scan_en           (scan_en),
+    .gate_test         (gate_test),
     .find_join         (find_join),
     .find_merge        (find_merge),
     .find_new          (find_new),
@@ -464,60 +508,78 @@ module labeler #(
     .labels_used       (labels_used)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the find stage loads in every phase 0 cycle
+  clock_gate u_find_gate (
+    .clk         (clk),
+    .enable      (!phase),
+    .test_enable (gate_test),
+    .gclk        (find_clk)
+  );
+
+  always_ff @(posedge find_clk or negedge rst_n) begin
     if (!rst_n) begin
       f_valid <= 1'b0;
       f_labeled <= 1'b0;
       f_join <= 1'b0;
       f_merge <= 1'b0;
       f_new <= 1'b0;
-      pixel_dropped <= 1'b0;
-    end else if (!phase) begin
+    end else begin
       f_valid <= dec_valid;
       f_labeled <= find_join || find_merge || find_allocated;
       f_join <= find_join || (find_merge && !find_merged);
       f_merge <= find_merged;
       f_new <= find_allocated;
-      pixel_dropped <= find_dropped;
-    end else begin
-      pixel_dropped <= 1'b0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!phase) begin
-      f_position <= dec_position;
-      f_row <= dec_row;
-      f_marked <= dec_marked;
-      f_root <= find_root;
-      f_victim <= find_victim;
-    end
+  always_ff @(posedge find_clk) begin
+    f_position <= dec_position;
+    f_row <= dec_row;
+    f_marked <= dec_marked;
+    f_root <= find_root;
+    f_victim <= find_victim;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      pixel_dropped <= 1'b0;
+    else
+      pixel_dropped <= !phase && find_dropped;
   end
 
   // statistics read
   assign row_after = f_row + 16'd1;
+
+  assign result_due = f_valid && (f_join || f_merge || f_new);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       r_valid <= 1'b0;
       r_wrap <= 1'b0;
     end else if (phase) begin
-      r_valid <= f_valid && (f_join || f_merge || f_new);
+      r_valid <= result_due;
       r_wrap <= (f_join || f_merge) && (read_a_stats[47:32] == row_after)
              || f_merge && (read_b_stats[47:32] == row_after);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (phase) begin
-      r_root <= f_root;
-      r_position <= f_position;
-      r_row <= f_row;
-      r_merge <= f_merge;
-      r_new <= f_new;
-      r_root_stats <= read_a_stats;
-      r_victim_stats <= read_b_stats;
-    end
+  // The result fields load only for a pixel that makes a result, because every reader of them (the statistics
+  // write and the wrap record) waits for r_valid.
+  clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (phase && result_due),
+    .test_enable (gate_test),
+    .gclk        (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    r_root <= f_root;
+    r_position <= f_position;
+    r_row <= f_row;
+    r_merge <= f_merge;
+    r_new <= f_new;
+    r_root_stats <= read_a_stats;
+    r_victim_stats <= read_b_stats;
   end
 
   // statistics merge
@@ -570,7 +632,14 @@ module labeler #(
   assign sweep_close = sweep_go && read_a_closable;
   assign sweep_begin = !phase && dec_valid && (dec_position == 9'd511);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_sweep_gate (
+    .clk         (clk),
+    .enable      (sweep_begin || sweep_go),
+    .test_enable (gate_test),
+    .gclk        (sweep_clk)
+  );
+
+  always_ff @(posedge sweep_clk or negedge rst_n) begin
     if (!rst_n) begin
       sweep_active <= 1'b0;
       sweep_index <= '0;
@@ -581,7 +650,7 @@ module labeler #(
       sweep_index <= '0;
       sweep_row <= dec_row;
       sweep_parity <= dec_parity;
-    end else if (sweep_go) begin
+    end else begin
       if (sweep_index == LABEL_BITS'(OPEN_LABELS - 1))
         sweep_active <= 1'b0;
       else

@@ -275,6 +275,7 @@ module labeler_wrap_tb;
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (1'b0),
+    .gate_test     (1'b0),
     .phase         (phase),
     .restart       (1'b0),
     .detect_en     (1'b1),
