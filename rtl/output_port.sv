@@ -3,6 +3,7 @@ module output_port (
   input  logic        clk_half,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        gate_test,
   input  logic        phase,
   input  logic        hold_sync,
   input  logic        fb_valid,
@@ -48,6 +49,7 @@ module output_port (
   logic [4:0] fill;
   logic [7:0] storage [DEPTH];
   logic       fifo_read;
+  logic       fifo_clk;
 
   for (genvar i = 0; i < DEPTH; i++) begin : entry
     logic       entry_clk;
@@ -67,17 +69,20 @@ module output_port (
     assign storage[i] = value;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_fifo_gate (
+    .clk         (clk),
+    .enable      (fifo_write || fifo_read),
+    .test_enable (gate_test),
+    .gclk        (fifo_clk)
+  );
+
+  always_ff @(posedge fifo_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
-      read_pointer <= '0;
       fill <= '0;
     end else begin
       if (fifo_write) begin
         write_pointer <= write_pointer + 4'd1;
-      end
-      if (fifo_read) begin
-        read_pointer <= read_pointer + 4'd1;
       end
       fill <= fill + {4'd0, fifo_write} - {4'd0, fifo_read};
     end
@@ -114,32 +119,53 @@ module output_port (
   logic       port_valid;
   logic       port_frame;
   logic [7:0] port_data;
+  logic       port_clk;
+  logic       frame_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      frame_left <= '0;
-      record_left <= '0;
       rec_pop <= 1'b0;
       port_valid <= 1'b0;
       port_frame <= 1'b0;
-      port_data <= '0;
     end else begin
       rec_pop <= phase && start_record;
       if (phase) begin
         port_valid <= send;
         port_frame <= start_record || (send_frame && frame_left == 10'd0);
-        if (send) begin
-          port_data <= send_data;
-        end
-        if (send_frame) begin
-          frame_left <= (frame_left == 10'd0) ? FRAME_TAIL : frame_left - 10'd1;
-        end
-        if (start_record) begin
-          record_left <= 4'd8;
-        end else if (send_record) begin
-          record_left <= record_left - 4'd1;
-        end
       end
+    end
+  end
+
+  clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (phase && send),
+    .test_enable (gate_test),
+    .gclk        (port_clk)
+  );
+
+  always_ff @(posedge port_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_data <= '0;
+    end else begin
+      port_data <= send_data;
+    end
+  end
+
+  // frame count and fifo read pointer
+  clock_gate u_frame_gate (
+    .clk         (clk),
+    .enable      (fifo_read),
+    .test_enable (gate_test),
+    .gclk        (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_left <= '0;
+      read_pointer <= '0;
+    end else begin
+      frame_left <= (frame_left == 10'd0) ? FRAME_TAIL : frame_left - 10'd1;
+      read_pointer <= read_pointer + 4'd1;
     end
   end
 
@@ -162,6 +188,16 @@ module output_port (
       record_bytes <= rec_data;
     end else begin
       record_bytes <= {8'd0, record_bytes[63:8]};
+    end
+  end
+
+  always_ff @(posedge record_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_left <= '0;
+    end else if (start_record) begin
+      record_left <= 4'd8;
+    end else begin
+      record_left <= record_left - 4'd1;
     end
   end
 

@@ -641,6 +641,7 @@ module som_core #(
     .clk_half      (clk_half),
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
+    .gate_test     (gate_test),
     .phase         (phase),
     .hold_sync     (hold_sync),
     .fb_valid      (fb_valid),
