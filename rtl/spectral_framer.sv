@@ -1,6 +1,7 @@
 module spectral_framer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        gate_test,
   input  logic        phase,
   input  logic        item_valid,
   input  logic        item_pad,
@@ -35,6 +36,8 @@ module spectral_framer (
   logic [7:0]  lane_byte [1:2];
   logic [2:0]  delay_valid;
   logic [7:0]  delay_byte [3];
+  logic        value_clk;
+  logic        lane_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -70,21 +73,38 @@ module spectral_framer (
   assign normalized = average_power << (5'd30 - exponent);
   assign welch_code = (lane_value == '0) ? 8'd0 : {exponent, normalized[29:27]};
 
-  always_ff @(posedge clk) begin
-    if (phase) begin
-      if (item_pad) begin
-        lane_value <= '0;
-      end else if (welch_frame) begin
-        lane_value <= welch_average;
-      end else begin
-        lane_value <= {16'd0, peak};
-      end
-      lane_byte[1] <= lane_maxhold[0] ? lane_value[7:0] : welch_code;
-      lane_byte[2] <= lane_byte[1];
-      delay_byte[0] <= lane_byte[2];
-      delay_byte[1] <= delay_byte[0];
-      delay_byte[2] <= delay_byte[1];
+  // A lane byte is read only under the valid bit that travels beside it, so the lane loads only while a byte of
+  // a frame is on its way.
+  clock_gate u_value_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (gate_test),
+    .gclk        (value_clk)
+  );
+
+  always_ff @(posedge value_clk) begin
+    if (item_pad) begin
+      lane_value <= '0;
+    end else if (welch_frame) begin
+      lane_value <= welch_average;
+    end else begin
+      lane_value <= {16'd0, peak};
     end
+  end
+
+  clock_gate u_lane_gate (
+    .clk         (clk),
+    .enable      (phase && (lane_valid != 3'd0 || delay_valid[1:0] != 2'd0)),
+    .test_enable (gate_test),
+    .gclk        (lane_clk)
+  );
+
+  always_ff @(posedge lane_clk) begin
+    lane_byte[1] <= lane_maxhold[0] ? lane_value[7:0] : welch_code;
+    lane_byte[2] <= lane_byte[1];
+    delay_byte[0] <= lane_byte[2];
+    delay_byte[1] <= delay_byte[0];
+    delay_byte[2] <= delay_byte[1];
   end
 
   // header and output

@@ -511,6 +511,7 @@ module spectral_update (
   spectral_framer u_framer (
     .clk           (clk),
     .rst_n         (rst_n),
+    .gate_test     (gate_test),
     .phase         (phase),
     .item_valid    (s2_valid),
     .item_pad      (s2_pad),
