@@ -80,12 +80,26 @@ module fft_stage_flops #(
     logic [$clog2(LENGTH)-1:0] pointer;
     logic [LENGTH-1:0]         word_clk;
     logic [31:0]               line [LENGTH];
+    logic [31:0]               write_word;
+    logic [31:0]               group_word [LENGTH / 4];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n)
         pointer <= '0;
       else if (advance)
         pointer <= pointer + 1'b1;
+    end
+
+    assign write_word = {feedback_im, feedback_re};
+
+    // Only the group of four words that the pointer is in sees the write bus, so that the data inputs of the other
+    // words stand still.
+    if (LENGTH > 4) begin : g_held
+      for (genvar g = 0; g < LENGTH / 4; g++) begin : g_group
+        assign group_word[g] = write_word & {32{pointer[$clog2(LENGTH)-1:2] == g}};
+      end
+    end else begin : g_open
+      assign group_word[0] = write_word;
     end
 
     for (genvar w = 0; w < LENGTH; w++) begin : g_word
@@ -100,7 +114,7 @@ module fft_stage_flops #(
       );
 
       always_ff @(posedge word_clk[w]) begin
-        word <= {feedback_im, feedback_re};
+        word <= group_word[w / 4];
       end
 
       assign line[w] = word;

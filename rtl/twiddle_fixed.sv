@@ -37,6 +37,7 @@ module twiddle_fixed (
   logic               token_q;
   logic               tag_q;
   logic               product_load;
+  logic               operand_select;
   logic               factor_clk;
   logic               product_clk;
   logic               real_clk;
@@ -53,12 +54,13 @@ module twiddle_fixed (
     quadrant <= twiddle_index[7:6];
   end
 
-  // one product a cycle, real part in phase 0
+  // One product a cycle, real part in phase 0. The operand select takes the next phase only in the two cycles
+  // before the product loads, so that the operand stands still in slots without a sample.
   assign total = 18'(in_re) + 18'(in_im);
   assign difference = 18'(in_im) - 18'(in_re);
 
   always_comb begin
-    case ({phase, quadrant})
+    case ({operand_select, quadrant})
       3'b0_01: operand = total;
       3'b0_10: operand = 18'(in_im);
       3'b0_11: operand = difference;
@@ -108,6 +110,7 @@ module twiddle_fixed (
     if (!rst_n) begin
       second <= 1'b0;
       product_load <= 1'b0;
+      operand_select <= 1'b0;
       out_valid <= 1'b0;
       token_q <= 1'b0;
       tag_q <= 1'b0;
@@ -116,6 +119,8 @@ module twiddle_fixed (
     end else begin
       second <= in_valid;
       product_load <= index_load || in_valid;
+      if (index_load || in_valid)
+        operand_select <= !phase;
       out_valid <= second;
       if (in_valid)
         token_q <= in_token;

@@ -29,6 +29,8 @@ module twiddle_mul (
   logic signed [15:0] multiplicand_b;
   logic signed [31:0] product_a;
   logic signed [31:0] product_b;
+  logic               product_b_zero;
+  logic signed [31:0] product_b_used;
   logic signed [32:0] combined;
   logic signed [17:0] rounded;
   logic signed [15:0] saturated;
@@ -36,8 +38,11 @@ module twiddle_mul (
   logic               token_q;
   logic               tag_q;
   logic               product_load;
+  logic               product_b_load;
+  logic               operand_select;
   logic               factor_clk;
   logic               product_clk;
+  logic               product_b_clk;
   logic               real_clk;
   logic               imaginary_clk;
 
@@ -62,9 +67,12 @@ module twiddle_mul (
     identity <= twiddle_index == 8'd0;
   end
 
-  // real part in phase 0, imaginary part in phase 1
-  assign operand_a = phase ? in_im : in_re;
-  assign operand_b = phase ? in_re : in_im;
+  // Real part in phase 0, imaginary part in phase 1. The operand select is a register that takes the next phase
+  // only in the two cycles before the products load, so that the operands stand still in slots without a sample.
+  // Its next phase is the inverted phase, which holds because the datapath clock never stops with a sample in
+  // the twiddle stages.
+  assign operand_a = operand_select ? in_im : in_re;
+  assign operand_b = operand_select ? in_re : in_im;
 
   // identity samples also hold the multiplier inputs at zero
   assign multiplicand_a = identity ? 16'sd0 : operand_a;
@@ -81,11 +89,27 @@ module twiddle_mul (
   // index 0 passes the sample unchanged, which the rounded 32767 factor would not
   always_ff @(posedge product_clk) begin
     product_a <= identity ? 32'(operand_a) <<< 15 : multiplicand_a * factor_re;
-    product_b <= identity ? 32'sd0 : multiplicand_b * factor_im;
+    product_b_zero <= identity;
   end
 
+  // An identity sample leaves product_b as it was and adds zero in its place. The zero flag is loaded with the
+  // products, because identity already belongs to the next sample when back-to-back samples round their
+  // imaginary part.
+  clock_gate u_product_b_gate (
+    .clk         (clk),
+    .enable      (product_b_load),
+    .test_enable (gate_test),
+    .gclk        (product_b_clk)
+  );
+
+  always_ff @(posedge product_b_clk) begin
+    product_b <= multiplicand_b * factor_im;
+  end
+
+  assign product_b_used = product_b_zero ? 32'sd0 : product_b;
+
   // round and saturate
-  assign combined = phase ? 33'(product_a) - 33'(product_b) : 33'(product_a) + 33'(product_b);
+  assign combined = phase ? 33'(product_a) - 33'(product_b_used) : 33'(product_a) + 33'(product_b_used);
   assign rounded = 18'((combined + 33'sd16384) >>> 15);
 
   always_comb begin
@@ -101,6 +125,8 @@ module twiddle_mul (
     if (!rst_n) begin
       second <= 1'b0;
       product_load <= 1'b0;
+      product_b_load <= 1'b0;
+      operand_select <= 1'b0;
       out_valid <= 1'b0;
       token_q <= 1'b0;
       tag_q <= 1'b0;
@@ -109,6 +135,9 @@ module twiddle_mul (
     end else begin
       second <= in_valid;
       product_load <= index_load || in_valid;
+      product_b_load <= (index_load && twiddle_index != 8'd0) || (in_valid && !identity);
+      if (index_load || in_valid)
+        operand_select <= !phase;
       out_valid <= second;
       if (in_valid)
         token_q <= in_token;
