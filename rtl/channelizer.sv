@@ -2,7 +2,6 @@ module channelizer (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        phase,
-  input  logic        arith_phase,
   input  logic        restart,
   input  logic        smp_valid,
   input  logic [11:0] smp_i,
@@ -52,6 +51,7 @@ module channelizer (
   logic [8:0]         branch4;
   logic               product_load;
   logic               pair_load;
+  logic               operand_phase;
   logic               clk_stage1;
   logic               clk_stage2;
   logic               clk_stage4;
@@ -137,6 +137,7 @@ module channelizer (
       ch_live <= 1'b0;
       product_load <= 1'b0;
       pair_load <= 1'b0;
+      operand_phase <= 1'b0;
     end else begin
       valid1 <= smp_valid;
       valid2 <= valid1;
@@ -146,6 +147,7 @@ module channelizer (
       ch_valid <= valid5;
       product_load <= valid1 || valid2;
       pair_load <= valid2 || valid3;
+      operand_phase <= valid2;
       if (restart) begin
         live1 <= 1'b0;
         live2 <= 1'b0;
@@ -307,13 +309,16 @@ module channelizer (
     coef_hold <= coef_word;
   end
 
-  // I products in phase 0, Q products in phase 1
+  // I products in the valid2 cycle, Q products in the valid3 cycle
+  // The operand select is high in the valid3 cycle alone, so it stays low through slots without a sample and
+  // the multiplier inputs do not move there. It is a register of its own because the select starts the longest
+  // paths into the products.
   // an SPI read in the phase 1 after a sample read replaces coef_word, so the Q products take coef_hold
-  assign coefficients = arith_phase ? coef_hold : coef_word;
-  assign operand[0] = arith_phase ? sample2[23:12] : sample2[11:0];
-  assign operand[1] = arith_phase ? tap1[23:12] : tap1[11:0];
-  assign operand[2] = arith_phase ? tap2[23:12] : tap2[11:0];
-  assign operand[3] = arith_phase ? tap3[23:12] : tap3[11:0];
+  assign coefficients = operand_phase ? coef_hold : coef_word;
+  assign operand[0] = operand_phase ? sample2[23:12] : sample2[11:0];
+  assign operand[1] = operand_phase ? tap1[23:12] : tap1[11:0];
+  assign operand[2] = operand_phase ? tap2[23:12] : tap2[11:0];
+  assign operand[3] = operand_phase ? tap3[23:12] : tap3[11:0];
 
   // products load in the I and Q cycles of a sample and the pair sums one cycle later, on gates of their own
   clock_gate u_gate_product (

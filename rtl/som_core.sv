@@ -466,10 +466,9 @@ module som_core #(
 
   // datapath
   channelizer u_channelizer (
-    .clk         (clk_channelizer),
-    .rst_n       (core_rst_n),
-    .phase       (phase),
-    .arith_phase (arith_phase),
+    .clk        (clk_channelizer),
+    .rst_n      (core_rst_n),
+    .phase      (phase),
     .restart    (dp_restart),
     .smp_valid  (smp_valid),
     .smp_i      (smp_i),
