@@ -9,7 +9,7 @@ synth_dir = build/synth
 netlist = $(abspath $(synth_dir)/som_chip.v)
 config = signoff/som_chip.toml
 
-.PHONY: synth floorplan place cts route gds equiv early early-synth ci signoff signoff-inputs views clean check-labeler-wrap check-four-state check-four-state-netlist check-scan check-mbist check-gating trace-compare clock-insertion power-workloads power-report power-baseline ir-map layout-own-checks
+.PHONY: synth floorplan place cts route gds equiv early early-synth ci signoff signoff-inputs views clean check-labeler-wrap check-four-state check-four-state-netlist check-scan check-mbist check-gating check-sram-hold trace-compare clock-insertion power-workloads power-report power-baseline ir-map layout-own-checks
 
 # synthesis
 synth: $(netlist)
@@ -61,7 +61,7 @@ signoff-inputs: gds
 signoff: signoff-inputs
 	status=0; signoff run $(config) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k layout-own-checks check-scan check-mbist check-gating check-four-state check-four-state-netlist \
-	  check-labeler-wrap trace-compare || status=1; \
+	  check-labeler-wrap check-sram-hold trace-compare || status=1; \
 	exit $$status
 
 # hand-off views
@@ -94,6 +94,10 @@ TRACE_PATCH ?=
 
 trace-compare:
 	tools/checks/port_trace.sh $(if $(TRACE_PATCH),--patch $(TRACE_PATCH))
+
+# the FFT delay line memories hold their read data between reads, with the kit's models
+check-sram-hold:
+	tools/checks/sram_hold.sh
 
 # own layout checks on the routed layout
 OPENROAD ?= openroad
