@@ -49,6 +49,8 @@ module fft_stage_sram #(
   logic [ADDR_BITS-1:0]     read_address;
   logic [ADDR_BITS-1:0]     write_address;
   logic                     advance_clk;
+  logic                     read_done;
+  logic                     read_clk;
 
   // frame position
   assign arriving = in_token ? '0 : position;
@@ -89,7 +91,21 @@ module fft_stage_sram #(
   end
 
   // delay line read data
+  // The memory holds its output from one read to the next, so delayed_word is clocked only in the cycle after a
+  // read. read_done has no reset, so that a read just before a reset still reaches delayed_word, as it did
+  // when delayed_word took every edge.
   always_ff @(posedge clk) begin
+    read_done <= read;
+  end
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_done),
+    .test_enable (gate_test),
+    .gclk        (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     delayed_word <= mem_dout;
   end
 
