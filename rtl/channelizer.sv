@@ -61,6 +61,8 @@ module channelizer (
   logic               clk_pair;
   logic               clk_request;
   logic               clk_staged;
+  logic               clk_coef;
+  logic               coef_read_done;
 
   logic [31:0]        history0_dout;
   logic [31:0]        history1_dout;
@@ -300,12 +302,35 @@ module channelizer (
   assign bist_dout2 = history2_dout;
   assign bist_dout3 = coef_dout;
 
-  // read data registers load every cycle; the macros hold their output between reads
-  always_ff @(posedge clk) begin
+  // read data registers
+  // The taps and coef_word load only in the cycle after a read of their macro. That gives the values of a load
+  // in every cycle only because the macros hold their output between reads. coef_hold takes coef_word, not the
+  // macro, so it keeps its load in every cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      coef_read_done <= 1'b0;
+    else
+      coef_read_done <= coef_ren;
+  end
+
+  clock_gate u_gate_coef (
+    .clk         (clk),
+    .enable      (coef_read_done),
+    .test_enable (gate_test),
+    .gclk        (clk_coef)
+  );
+
+  always_ff @(posedge clk_stage2) begin
     tap1 <= history0_dout[23:0];
     tap2 <= history1_dout[23:0];
     tap3 <= history2_dout[23:0];
+  end
+
+  always_ff @(posedge clk_coef) begin
     coef_word <= coef_dout;
+  end
+
+  always_ff @(posedge clk) begin
     coef_hold <= coef_word;
   end
 
