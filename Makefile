@@ -9,7 +9,7 @@ synth_dir = build/synth
 netlist = $(abspath $(synth_dir)/som_chip.v)
 config = signoff/som_chip.toml
 
-.PHONY: synth floorplan place cts route gds equiv early early-synth ci signoff signoff-inputs views clean check-labeler-wrap check-four-state check-four-state-netlist check-scan check-mbist check-gating clock-insertion power-workloads power-report power-baseline ir-map layout-own-checks
+.PHONY: synth floorplan place cts route gds equiv equiv-reference early early-synth ci signoff signoff-inputs views clean check-labeler-wrap check-four-state check-four-state-netlist check-scan check-mbist check-gating clock-insertion power-workloads power-report power-baseline ir-map layout-own-checks
 
 # synthesis
 synth: $(netlist)
@@ -35,6 +35,42 @@ equiv: $(netlist) $(EQUIV_LIBS)
 	$(EQUIV_REFERENCE) -o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/in/ref.findings $(rtl) 2>&1 | tee $(EQUIV_DIR)/reference.log
 	NETLIST_OUT=$(abspath $(EQUIV_DIR)/in/net.v) $(EQUIV_NETLIST) 2>&1 | tee $(EQUIV_DIR)/netlist.log
 	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_PROVE) 2>&1 | tail -n 5
+
+# the 2.0 netlist against the reference of release 2.0
+# EQUIV_PATCH takes the netlist of a patched copy of rtl/ instead of the tree's. Only a real difference or a job
+# that does not run fails the target, and points left unproved are listed in points.txt and in the summary line.
+EQUIV_PATCH ?=
+equiv_ref = $(EQUIV_REFERENCE_DIR)
+equiv_ref_synth = $(if $(EQUIV_PATCH),$(equiv_ref)/patched/synth,$(synth_dir))
+equiv_ref_files = $$(cat $(equiv_ref)/reference/files.txt)
+equiv_ref_run = { $(1) > run.log 2>&1; echo $$? > exit; }
+
+equiv-reference: $(EQUIV_LIBS) $(PAD_LIB) $(if $(EQUIV_PATCH),$(EQUIV_PATCH),$(netlist))
+	rm -rf $(equiv_ref)
+	scripts/reference_rtl.sh $(equiv_ref)/reference
+	mkdir -p $(equiv_ref)/reference/synth
+	$(SYNTHESIZE) $(equiv_ref)/reference/synth $(PAD_LIB) $(equiv_ref_files) > $(equiv_ref)/reference/synth.log 2>&1
+	$(if $(EQUIV_PATCH),mkdir -p $(equiv_ref)/patched/synth)
+	$(if $(EQUIV_PATCH),cp -r rtl $(equiv_ref)/patched/rtl)
+	$(if $(EQUIV_PATCH),patch --batch --forward --no-backup-if-mismatch -d $(equiv_ref)/patched -p1 < $(EQUIV_PATCH))
+	$(if $(EQUIV_PATCH),$(SYNTHESIZE) $(equiv_ref_synth) $(PAD_LIB) $(addprefix $(equiv_ref)/patched/,$(rtl)) \
+	  > $(equiv_ref)/patched/synth.log 2>&1)
+
+	for job in full base pairs; do mkdir -p $(equiv_ref)/$$job/in/lib; cp $(EQUIV_LIBS) $(equiv_ref)/$$job/in/lib/; done
+	$(EQUIV_REFERENCE) -o $(equiv_ref)/full/in/ref.v --findings $(equiv_ref)/full/in/ref.findings $(equiv_ref_files) \
+	  > $(equiv_ref)/reference.log 2>&1
+	cp $(equiv_ref_synth)/som_chip.v $(equiv_ref)/full/in/net.v
+	cp -r $(equiv_ref_synth)/stages $(equiv_ref)/full/in/stages
+	cp $(equiv_ref)/full/in/ref.v $(equiv_ref)/base/in/ref.v
+	cp $(equiv_ref)/reference/synth/som_chip.v $(equiv_ref)/base/in/net.v
+	cp -r $(equiv_ref)/reference/synth/stages $(equiv_ref)/base/in/stages
+	cp $(equiv_ref)/reference/synth/som_chip.v $(equiv_ref)/pairs/in/ref.v
+	cp $(equiv_ref_synth)/som_chip.v $(equiv_ref)/pairs/in/net.v
+
+	cd $$(realpath $(equiv_ref)/base) && $(call equiv_ref_run,$(EQUIV_REFERENCE_FULL))
+	cd $$(realpath $(equiv_ref)/pairs) && $(call equiv_ref_run,$(EQUIV_REFERENCE_PAIRS))
+	cd $$(realpath $(equiv_ref)/full) && $(call equiv_ref_run,$(EQUIV_REFERENCE_FULL))
+	$(EQUIV_REFERENCE_POINTS) $(equiv_ref)
 
 # sign-off
 early-synth: $(netlist)
@@ -156,4 +192,4 @@ ir-map: $(check_dir)/activity/busy_band.saif
 layout-own-checks: clock-insertion power-workloads power-report ir-map
 
 clean:
-	rm -rf build/synth build/flow $(EQUIV_DIR) build/views
+	rm -rf build/synth build/flow $(EQUIV_DIR) $(EQUIV_REFERENCE_DIR) build/views
