@@ -17,6 +17,10 @@ def point_name(text):
     return re.sub(r"\$_[A-Za-z0-9_]*_(?=:|$)", "", text)
 
 
+def by_index(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+
 def read_job(job):
     exit_file = folder / job / "exit"
     report_file = folder / job / "report.json"
@@ -68,7 +72,7 @@ def unpaired_points(code, report):
                      f"but the report names {len(failing)} and {len(open_points)}")
     if not failing and not open_points:
         raise NotRun(f"pairs: undecided, and the report names no point: {report.get('why')}")
-    return sorted(set(failing + open_points))
+    return sorted(set(failing + open_points), key=by_index)
 
 
 def main():
