@@ -86,10 +86,10 @@ sample, and an empty slot advances nothing.
      - none
 
 SRAMs sit behind wrapper modules, one for each macro size (``sram_512x32`` and so on). Clock gates are
-``clock_gate`` instances on ``sg13g2_slgcp_1`` with the test enable driven by ``scan_en``, synchronizers are
-``sync_2ff`` instances, and reset releases go through ``reset_sync``. The test clock multiplexers are
-``clock_mux`` instances. Kit cells are instantiated only inside these wrappers, the scan port multiplexers and
-the pads.
+``clock_gate`` instances on ``sg13g2_slgcp_1``, with the test enable driven by ``scan_en`` or, for the bank gates
+of release 2.0, by ``gate_test``. Synchronizers are ``sync_2ff`` instances, and reset releases go through
+``reset_sync``. The test clock multiplexers are ``clock_mux`` instances. Kit cells are instantiated only inside
+these wrappers, the scan port multiplexers and the pads.
 
 Slot timebase
 -------------
@@ -382,13 +382,12 @@ enable held by case analysis, so the BIST paths are timed at speed.
 Power and clock gating
 ======================
 
-Each unit has a coarse clock gate ``u_gate_<unit>`` at its clock root in ``som_core``, and register banks that
-load rarely have fine gates below it (the label table entries, the FFT delay flip-flops and the register file).
-The datapath gates are enabled while samples arrive or a restart is pending, and the detector, labeler and event
-queue gates also need ``CTRL.detect_en`` or a drain in progress. The exact enables are given in the control
-section. When detection is turned off, empty rows are fed to the labeler until all roots have closed and the event
-queue has drained, and only then do these gates close. The first row after detection is turned on again treats the
-previous row as empty.
+Each unit has a coarse clock gate ``u_gate_<unit>`` at its clock root in ``som_core``, and below it each register
+bank that does not load in every cycle has a bank gate of its own. The unit gates are enabled while samples arrive
+or a restart is pending, and the detector, labeler and event queue gates also need ``CTRL.detect_en`` or a drain
+in progress. The exact enables are given in the control section. When detection is turned off, empty rows are fed
+to the labeler until all roots have closed and the event queue has drained, and only then do these gates close.
+The first row after detection is turned on again treats the previous row as empty.
 
 .. list-table::
    :header-rows: 1
@@ -411,11 +410,449 @@ row while ``PIXEL_DROPS``, ``RECORD_DROPS`` and ``FRAME_DROPS`` stay 0, so that 
 lost. A workload that drops pixels is heavier than full load. Standard-cell power is the total power less the
 macro and pad power, and the project's power script runs the three workloads.
 
-The slot phase toggles every cycle, also while the datapath clocks are stopped. The operand and add or subtract
-selections of the channelizer and twiddle multipliers therefore take ``arith_phase``, which follows the phase
-while the datapath clock runs and stays low otherwise, so that stale operands do not switch the multipliers in
-idle. The spectrum-only limit is not met by this design, because the detector, labeler and event queue take
-less than a tenth of full-load power. The design review gives the figures (case 20).
+The spectrum-only limit is not met by this design, because the detector, labeler and event queue take less than
+a tenth of full-load power. The design review gives the figures (case 20).
+
+Clock gates
+-----------
+
+A bank gate is open in the cycles in which its bank loads in release 1.2, less the loads that would write the
+value already held or a value that nothing reads. Two gates, ``u_gate_staged`` and ``u_gate_item``, open on a
+wider condition, and their banks keep the load condition of release 1.2. ``product_b`` of the general twiddle
+stages is held over identity samples, and ``product_b_zero``, loaded with the products, puts the zero of release
+1.2 in its place. The enable of each gate added in release 2.0 is a register output in the channelizer, FFT and
+power units and in the spectral update's own banks, and a term of register outputs in the labeler, event queue,
+output port and framer. Each of these gates takes ``gate_test`` (``scan_en || enable_mbist``) as its test enable,
+so that scan shift clocks every flip-flop and the memory BIST reads and compares as in release 1.2. The unit
+gates and the fine gates of release 1.2 take ``scan_en``.
+
+The read data registers of FFT stages 1 to 3 (``delayed_word``), the channelizer taps and ``coef_word`` are
+clocked only in the cycle after a read of their macro. They carry the values of release 1.2 only because a macro
+holds its output from one read to the next, which the SRAM hold check of the Verification section shows for the
+delay line memories with the kit's models. ``coef_hold`` takes ``coef_word`` and not the macro, so it keeps its
+load in every cycle. Two changes hold data inputs without a gate. The operand selects of the multipliers are held
+registers, as given below, and the write bus of the flip-flop delay lines of FFT stages 4 to 6 reaches only the
+group of four words that the pointer is in, through 448 AND gates (14 groups of 32 bits).
+
+The slot phase toggles every cycle, also while the datapath clocks are stopped. The add or subtract of the six
+general twiddle stages takes ``arith_phase``, which follows the phase while the datapath clock runs and stays low
+otherwise. The operand selects take held registers of their own, which change only in the two cycles before the
+products load, so the multiplier inputs stand still in slots without a sample and while the clocks are stopped. In
+each of the eight twiddle stages ``operand_select`` loads the next phase when ``index_load`` or ``in_valid`` is
+high. In the channelizer ``operand_phase`` is ``valid2`` one cycle later, so it is high in the cycle of the Q
+products alone, and it also selects ``coef_hold`` for them. Each select is a register, because it starts the
+longest paths into the products.
+
+The table lists every clock gate of the design, named below ``u_core``. A pattern stands for repeated gates, and
+the last column gives their number.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 24 26 9 7
+
+   * - Instance
+     - Bank
+     - Enable
+     - Test enable
+     - Gates
+   * - ``u_gate_<unit>`` for the channelizer, FFT, power, spectral update, labeler, event queue, output port
+       and BIST controller
+     - the unit's registers and bank gates
+     - ``enable_<unit>`` of the control section (``enable_datapath`` for the FFT, power and spectral units)
+     - ``scan_en``
+     - 8
+   * - ``u_fifo.g_entry[0..7].u_gate``
+     - FIFO entry k, on ``adc_clk``
+     - ``push && wr_bin[2:0] == k``
+     - ``scan_en``
+     - 8
+   * - ``u_channelizer.u_gate_stage1``
+     - ``branch1``, ``sample1``
+     - ``smp_valid``
+     - ``gate_test``
+     - 1
+   * - ``u_channelizer.u_gate_stage2``
+     - ``branch2``, ``sample2``, ``tap1`` to ``tap3``
+     - ``valid1``
+     - ``gate_test``
+     - 1
+   * - ``u_channelizer.u_gate_stage4``
+     - ``branch4``
+     - ``valid3``
+     - ``gate_test``
+     - 1
+   * - ``u_channelizer.u_gate_product``
+     - ``product[0..3]``
+     - ``product_load``, a register of ``valid1 || valid2``
+     - ``gate_test``
+     - 1
+   * - ``u_channelizer.u_gate_pair``
+     - ``pair_low``, ``pair_high``
+     - ``pair_load``, a register of ``valid2 || valid3``
+     - ``gate_test``
+     - 1
+   * - ``u_channelizer.u_gate_out_i``
+     - ``ch_i``
+     - ``valid4``
+     - ``gate_test``
+     - 1
+   * - ``u_channelizer.u_gate_out_q``
+     - ``ch_q``, ``ch_branch``
+     - ``valid5``
+     - ``gate_test``
+     - 1
+   * - ``u_channelizer.u_gate_coef``
+     - ``coef_word``
+     - ``coef_read_done``, a register of ``coef_ren``
+     - ``gate_test``
+     - 1
+   * - ``u_channelizer.u_gate_request``
+     - ``request_write``, ``request_addr``, ``request_data``
+     - ``coef_req``
+     - ``gate_test``
+     - 1
+   * - ``u_channelizer.u_gate_staged``
+     - ``staged_low``
+     - ``request_pending``, and the bank keeps its load condition
+     - ``gate_test``
+     - 1
+   * - ``u_fft.u_input_gate``
+     - ``link_re[1]``, ``link_im[1]``
+     - ``ch_valid``
+     - ``gate_test``
+     - 1
+   * - ``u_fft.u_stage1.u_advance_gate``, ``u_fft.u_stage3.u_advance_gate``
+     - ``out_re``, ``out_im``, ``write_data``
+     - ``advance``
+     - ``gate_test``
+     - 2
+   * - ``u_fft.u_stage2.u_advance_gate``
+     - ``out_re``, ``out_im``
+     - ``advance``
+     - ``gate_test``
+     - 1
+   * - ``u_fft.u_stage2.g_packed.u_high_gate``, ``u_low_gate``
+     - ``write_high``, ``write_low``
+     - ``high_load``, ``low_load``, registers of ``in_valid`` with ``arriving[0]`` high or low
+     - ``gate_test``
+     - 2
+   * - ``u_fft.u_stage1.u_read_gate`` to ``u_stage3.u_read_gate``
+     - ``delayed_word``
+     - ``read_done``, a register of ``read`` without reset
+     - ``gate_test``
+     - 3
+   * - ``u_fft.g_flops[4..9].u_stage.u_advance_gate``
+     - ``out_re``, ``out_im``
+     - ``advance``
+     - ``gate_test``
+     - 6
+   * - ``u_fft.g_flops[4..7].u_stage.g_addressed.g_word[w].u_word_gate``
+     - delay line word w
+     - ``advance && pointer == w``
+     - ``scan_en``
+     - 60
+   * - ``u_fft.g_flops[8..9].u_stage.g_shifted.u_line_gate``
+     - the shifted delay line
+     - ``advance``
+     - ``scan_en``
+     - 2
+   * - ``u_fft.g_twiddle[1..6].g_general.u_twiddle.u_factor_gate``
+     - ``factor_re``, ``factor_im``, ``identity``
+     - ``index_load``, the stage's ``advance``
+     - ``gate_test``
+     - 6
+   * - ``u_fft.g_twiddle[1..6].g_general.u_twiddle.u_product_gate``
+     - ``product_a``, ``product_b_zero``
+     - ``product_load``, a register of ``index_load || in_valid``
+     - ``gate_test``
+     - 6
+   * - ``u_fft.g_twiddle[1..6].g_general.u_twiddle.u_product_b_gate``
+     - ``product_b``
+     - ``product_b_load``, a register of ``index_load`` with ``twiddle_index`` not 0, or ``in_valid`` without
+       ``identity``
+     - ``gate_test``
+     - 6
+   * - ``u_fft.g_twiddle[1..6].g_general.u_twiddle.u_real_gate``
+     - ``out_re``
+     - ``second``
+     - ``gate_test``
+     - 6
+   * - ``u_fft.g_twiddle[1..6].g_general.u_twiddle.u_imaginary_gate``
+     - ``out_im``
+     - ``out_valid``
+     - ``gate_test``
+     - 6
+   * - ``u_fft.g_twiddle[7..8].g_fixed.u_twiddle.u_factor_gate``
+     - ``quadrant``
+     - ``index_load``, the stage's ``advance``
+     - ``gate_test``
+     - 2
+   * - ``u_fft.g_twiddle[7..8].g_fixed.u_twiddle.u_product_gate``
+     - ``product``
+     - ``product_load``, a register of ``index_load || in_valid``
+     - ``gate_test``
+     - 2
+   * - ``u_fft.g_twiddle[7..8].g_fixed.u_twiddle.u_real_gate``
+     - ``out_re``
+     - ``second``
+     - ``gate_test``
+     - 2
+   * - ``u_fft.g_twiddle[7..8].g_fixed.u_twiddle.u_imaginary_gate``
+     - ``out_im``
+     - ``out_valid``
+     - ``gate_test``
+     - 2
+   * - ``u_power.u_gate_input``
+     - ``index1``, ``live1``, ``last1``, ``q_hold``
+     - ``bin_valid``
+     - ``gate_test``
+     - 1
+   * - ``u_power.u_gate_first``
+     - ``first_square``
+     - ``valid1``
+     - ``gate_test``
+     - 1
+   * - ``u_power.u_gate_sum``
+     - ``pwr_index``, ``pwr_live``, ``pwr_last``, ``pwr_value``
+     - ``valid2``
+     - ``gate_test``
+     - 1
+   * - ``u_power.u_gate_code``
+     - ``pwr_code``
+     - ``valid3``
+     - ``gate_test``
+     - 1
+   * - ``u_spectral.u_state_gate``
+     - period state and row counter
+     - ``state_load``
+     - ``scan_en``
+     - 1
+   * - ``u_spectral.u_gate_item``
+     - ``item_count`` and the ``s1_`` fields except ``s1_valid``
+     - ``item_due``, a register of ``pwr_next || padding_next``, and the banks keep their load condition
+       ``take``
+     - ``gate_test``
+     - 1
+   * - ``u_spectral.u_gate_welch_read``
+     - ``read_welch_data``
+     - ``read_welch_pending``
+     - ``gate_test``
+     - 1
+   * - ``u_spectral.u_gate_maxhold_read``
+     - ``read_maxhold_data``
+     - ``read_maxhold_pending``
+     - ``gate_test``
+     - 1
+   * - ``u_spectral.u_gate_floor_read``
+     - ``read_floor_data``
+     - ``read_floor_pending``
+     - ``gate_test``
+     - 1
+   * - ``u_spectral.u_gate_stage2``
+     - the ``s2_`` fields except ``s2_valid``
+     - ``s2_load``, a register of ``phase && s1_valid``
+     - ``gate_test``
+     - 1
+   * - ``u_spectral.u_gate_detect``
+     - ``det_bit``, ``det_last``, ``det_index``
+     - ``det_load``, ``s2_load`` one cycle later
+     - ``gate_test``
+     - 1
+   * - ``u_spectral.u_framer.u_value_gate``
+     - ``lane_value``
+     - ``load``, an item of a Welch or max-hold frame in phase 1
+     - ``gate_test``
+     - 1
+   * - ``u_spectral.u_framer.u_lane_gate``
+     - ``lane_byte[1..2]``, ``delay_byte[0..2]``
+     - ``phase && (lane_valid != 0 || delay_valid[1:0] != 0)``
+     - ``gate_test``
+     - 1
+   * - ``u_labeler.g_half[0..1].g_group[0..15].u_gate``
+     - 32 bits of a row register
+     - ``clear || set``
+     - ``scan_en``
+     - 32
+   * - ``u_labeler.u_prev_gate``
+     - ``prev_q``
+     - ``read_issued``
+     - ``scan_en``
+     - 1
+   * - ``u_labeler.u_record_gate``
+     - ``ev_record``
+     - ``record_load``
+     - ``scan_en``
+     - 1
+   * - ``u_labeler.u_table.g_entry[0..63].u_entry.u_control_gate``
+     - ``valid``, ``parent``, ``seen``
+     - ``control_enable``
+     - ``scan_en``
+     - 64
+   * - ``u_labeler.u_table.g_entry[0..63].u_entry.u_stats_gate``
+     - ``stats``
+     - ``stats_write``
+     - ``scan_en``
+     - 64
+   * - ``u_labeler.u_number_gate``
+     - ``row_number[0..1]``
+     - ``row_end``
+     - ``gate_test``
+     - 1
+   * - ``u_labeler.u_reader_gate``
+     - ``scan_next``, ``last_marked``, ``last_row``, ``reader_half``, ``reader_row``, ``reader_parity``,
+       ``reader_marked``, ``reader_live``
+     - ``reader_take``
+     - ``gate_test``
+     - 1
+   * - ``u_labeler.u_fetch_gate``
+     - the ``s1_``, ``s2_`` and ``dec_`` fields
+     - ``phase``
+     - ``gate_test``
+     - 1
+   * - ``u_labeler.u_window_gate``
+     - ``window_up``, ``window_left``
+     - ``phase && s1_valid``
+     - ``gate_test``
+     - 1
+   * - ``u_labeler.u_find_gate``
+     - the ``f_`` fields
+     - ``!phase``
+     - ``gate_test``
+     - 1
+   * - ``u_labeler.u_result_gate``
+     - ``r_root``, ``r_position``, ``r_row``, ``r_merge``, ``r_new``, ``r_root_stats``, ``r_victim_stats``
+     - ``phase && result_due``
+     - ``gate_test``
+     - 1
+   * - ``u_labeler.u_sweep_gate``
+     - ``sweep_active``, ``sweep_index``, ``sweep_row``, ``sweep_parity``
+     - ``sweep_begin || sweep_go``
+     - ``gate_test``
+     - 1
+   * - ``u_labeler.u_table.u_used_gate``
+     - ``labels_used``
+     - ``find_allocated != sweep_frees``
+     - ``gate_test``
+     - 1
+   * - ``u_events.u_write_gate``
+     - ``write_data``
+     - ``accept``
+     - ``scan_en``
+     - 1
+   * - ``u_events.u_head_gate``
+     - ``rec_data``
+     - ``read_pending``
+     - ``scan_en``
+     - 1
+   * - ``u_events.u_count_gate``
+     - ``level``, ``write_pointer``, ``read_pointer``, ``stored``
+     - ``accept || popped || write_pending || read_now``
+     - ``gate_test``
+     - 1
+   * - ``u_output.entry[0..15].u_gate``
+     - FIFO entry i
+     - ``fifo_write && write_pointer == i``
+     - ``scan_en``
+     - 16
+   * - ``u_output.u_record_gate``
+     - ``record_bytes``, ``record_left``
+     - ``phase && (start_record || send_record)``
+     - ``scan_en``
+     - 1
+   * - ``u_output.u_fifo_gate``
+     - ``write_pointer``, ``fill``
+     - ``fifo_write || fifo_read``
+     - ``gate_test``
+     - 1
+   * - ``u_output.u_frame_gate``
+     - ``frame_left``, ``read_pointer``
+     - ``fifo_read``, which is ``phase && send_frame``
+     - ``gate_test``
+     - 1
+   * - ``u_output.u_port_gate``
+     - ``port_data``
+     - ``phase && send``
+     - ``gate_test``
+     - 1
+   * - ``u_regs.u_ctrl_gate``, ``u_welch_gate``, ``u_fft_scale_gate``, ``u_thresh_gate``,
+       ``u_floor_step_gate``, ``u_irq_mask_gate``
+     - the register of the name
+     - a write of that register
+     - ``scan_en``
+     - 6
+   * - ``u_regs.u_status_gate``
+     - ``STATUS``
+     - a set, a write or the header term
+     - ``scan_en``
+     - 1
+   * - ``u_regs.u_frame_drops_gate``, ``u_record_drops_gate``, ``u_pixel_drops_gate``
+     - the drop counter of the name
+     - its drop pulse while the counter is below 0xFFFF
+     - ``scan_en``
+     - 3
+   * - ``u_regs.u_access_gate``
+     - ``access_write``, ``access_addr``, ``access_wdata``
+     - ``take``
+     - ``scan_en``
+     - 1
+   * - ``u_regs.u_ack_gate``
+     - ``spi_ack_toggle``, ``spi_ack_rdata``
+     - ``respond``
+     - ``scan_en``
+     - 1
+   * - ``u_spi.u_held_gate``
+     - ``req_toggle``, ``req_write``, ``req_addr``, ``req_wdata``, on ``spi_sclk``
+     - ``issue && ready``
+     - ``scan_en``
+     - 1
+
+``make check-gating`` runs the project's gating script on the synthesized netlist. It counts the gates of each
+module as below and, on the synthesis of this RTL, finds 11,522 of the 11,744 flip-flops behind a gate (98.11%).
+The unit gates stand in ``som_core`` and are counted on lines of their own, one for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Module
+     - Clock gates
+     - Flip-flops
+   * - ``u_core.u_gate_<unit>``
+     - 8
+     - 0
+   * - ``u_core.u_fifo``
+     - 8
+     - 220
+   * - ``u_core.u_channelizer``
+     - 10
+     - 590
+   * - ``u_core.u_fft``
+     - 115
+     - 3,767
+   * - ``u_core.u_power``
+     - 4
+     - 145
+   * - ``u_core.u_spectral``
+     - 9
+     - 345
+   * - ``u_core.u_labeler``
+     - 170
+     - 5,168
+   * - ``u_core.u_events``
+     - 3
+     - 166
+   * - ``u_core.u_output``
+     - 20
+     - 242
+   * - ``u_core.u_regs``
+     - 12
+     - 259
+   * - ``u_core.u_spi``
+     - 1
+     - 137
+   * - all modules
+     - 360
+     -
 
 Floorplan
 =========
