@@ -1225,6 +1225,33 @@ Goals of the sign-off configuration on ``bench_min_chip_id`` and ``bench_max_chi
 value of the revision table (1,397,705,987 for 0x534F4D03), so the expected value belongs to the revision and
 not to the testbench.
 
+Port-trace comparison
+---------------------
+
+Release 2.0 must drive every output pin, in every core cycle, as release 1.2 does for the same inputs. The
+testbench is locked and cannot follow the changes inside, so ``make trace-compare`` simulates a reference chip
+beside the tree on the same stimulus. The reference is the RTL of commit 25f46a2 with its ``ID`` constant set to
+0x534F4D03 and no other line changed, because an ``ID`` read would differ on ``spi_io`` otherwise. Both chips use
+the kit's cell, pad and SRAM models and run every run of the testbench and a directed testbench. At both edges of
+``clk_core`` every output pin and the drive of each ``spi_io`` pad (its value and output enable) must be equal,
+with no mask. A run passes only when it ends with its own pass verdict and a sample at every edge.
+
+The directed testbench loads random coefficients, reads coefficients over SPI while the filter runs and stops
+``adc_clk`` for short spells. It fails unless the reference shows each of these cases at least once:
+
+* one sample followed by an empty slot,
+* back-to-back samples at FFT input positions 255 and 256,
+* back-to-back samples at positions 511, 0 and 1,
+* an SPI coefficient read in the phase after a sample read.
+
+SRAM output hold
+----------------
+
+``make check-sram-hold`` simulates the delay line memories of FFT stages 1 to 3 with the kit's SRAM models
+through random reads, writes, BIST accesses, reset spells and clock stops. It fails if an output leaves the data
+of the last read before the next read. The channelizer's history and coefficient memories are not in this check,
+and the port-trace comparison runs them on the same models.
+
 Revisions
 =========
 
