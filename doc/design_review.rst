@@ -297,3 +297,73 @@ command's rules for the lock. Cases 26 to 30 were fixed in the plan.
      - No argument. The bench reads and reports ``ID`` and checks that it does not change, the configuration's
        goal judges the value, and the four-state bench follows the same rule.
      - the memory BIST, power activity and four-state runs of the fold (run 28)
+
+Release 2.0
+===========
+
+The plan of release 2.0, which lowers full-load standard-cell power while every output pin keeps what release 1.2
+carries in each core cycle, was reviewed in the same way against the requirements, the revision 2.0 base (commit
+25f46a2, run records 11 and 12) and the sign-off command's rules for the lock, equivalence, power and faults.
+Cases 31 to 35 were fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 31
+     - The port-trace comparison took the base RTL as its reference, which reads ``ID`` 0x534F4D02 where 2.0 reads
+       0x534F4D03. Every bench run reads ``ID`` at bring-up, so ``spi_io`` differs in one nibble and the
+       comparison fails on every run.
+     - medium
+     - The reference is the base RTL with its ``ID`` constant set to 0x534F4D03 in the build folder and no other
+       line changed. Every pin is compared with no mask.
+     - ``make trace-compare``, which passes on the tree and fails with
+       ``tests/cases/trace_channelizer_rounding.patch`` (one LSB of rounding) and
+       ``tests/cases/trace_out_data_delay.patch`` (one output bit a cycle late)
+   * - 32
+     - Clocking the coefficient read registers only after a read also gated ``coef_hold``. After a sample read in
+       cycle t, ``coef_word`` takes C(k) and ``coef_hold`` the older C(k-1) at t+1, the gate is shut at t+2, and
+       the Q products at t+3 take C(k-1), so ``ch_q`` is wrong wherever neighbouring branches differ.
+     - high
+     - Read-register gating takes only registers loaded straight from a macro's read data. ``coef_hold`` takes
+       ``coef_word``, so it keeps its load in every cycle.
+     - the busy-band run of the locked bench, and the directed run of the trace comparison (an SPI coefficient
+       read in the phase after a sample read), which fails with ``tests/cases/trace_coef_hold_gated.patch``
+   * - 33
+     - The channelizer's products and pair sums were gated on one slot-aligned enable, while the pair sums load
+       one cycle after the products. With the next slot empty the second pair-sum load is lost and ``ch_q``
+       equals ``ch_i``, in about 13% of the slots at 50 MS/s. The twiddle stages took the zero in place of the
+       held ``product_b`` from the ``identity`` flag, which the next sample reloads one cycle early, so
+       back-to-back samples across positions 255 to 256 and 511 to 0 to 1 combine the wrong term.
+     - high
+     - Each bank has a gate on the cycles of its own pipeline stage (``u_gate_product`` on ``valid1 || valid2``,
+       ``u_gate_pair`` on ``valid2 || valid3``). The zero comes from ``product_b_zero``, a one-bit register
+       loaded with the products.
+     - the directed run of the trace comparison (one sample then an empty slot, back-to-back samples across 255
+       to 256 and 511 to 0 to 1), which fails with ``tests/cases/trace_pair_sum_slot_enable.patch`` and
+       ``tests/cases/trace_product_b_identity_flag.patch``
+   * - 34
+     - The planted fault that bypasses the FFT's unit gate leaves 1,940 of 11,704 flip-flops ungated in the base
+       (83.4% gated). Once the FFT banks have gates of their own, only the registers that the unit gate clocks
+       directly lose their gate, the share stays above 92%, the fault is not caught and the sign-off fails.
+     - medium
+     - The fault bypasses every clock gate of the FFT, the unit gate and the 115 gates below it.
+     - the sign-off's fault run on the 2.0 build. On the synthesis of the 2.0 RTL the share falls to 66.03% with
+       the fault, against 95.96% with the unit gate alone.
+   * - 35
+     - The sign-off's power had no window and averaged the whole busy-band run of 82,497 cycles, bring-up
+       included, while the project's power script takes the bench's measurement window. A 2.0 at exactly
+       40.7 mW in the window gives about 85.7% of the base over the whole run, so the target passes and the goal
+       fails.
+     - low
+     - The sign-off's power window is the bench's measurement window (``window_from_ns`` to ``window_to_ns``),
+       and the base's figure comes from a sign-off power run of the base layout with that window, so one bound
+       holds.
+     - the windowed sign-off power run of the base layout (48.690 mW of standard cells, from 77.887 mW in all
+       less 18.595 mW of macros and 10.602 mW of pads), and the goal on ``stdcell_power_mw`` of at most
+       41.386 mW in ``signoff/som_chip.toml``
