@@ -808,7 +808,9 @@ the last column gives their number.
 
 ``make check-gating`` runs the project's gating script on the synthesized netlist. It counts the gates of each
 module as below and, on the synthesis of this RTL, finds 11,522 of the 11,744 flip-flops behind a gate (98.11%).
-The unit gates stand in ``som_core`` and are counted on lines of their own, one for each.
+The unit gates stand in ``som_core`` and are counted on lines of their own, one for each. The flip-flops of the
+modules without a gate (the BIST controller, the ADC capture, the synchronizers and those of ``som_core``) count
+in the total alone.
 
 .. list-table::
    :header-rows: 1
@@ -850,9 +852,9 @@ The unit gates stand in ``som_core`` and are counted on lines of their own, one 
    * - ``u_core.u_spi``
      - 1
      - 137
-   * - all modules
+   * - ``u_core``, all modules
      - 360
-     -
+     - 11,744
 
 Floorplan
 =========
