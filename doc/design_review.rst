@@ -349,8 +349,8 @@ Cases 31 to 35 were fixed in the plan.
        ``tests/cases/trace_product_b_identity_flag.patch``
    * - 34
      - The planted fault that bypasses the FFT's unit gate leaves 1,940 of 11,704 flip-flops ungated in the base
-       (83.4% gated). Once the FFT banks have gates of their own, only the registers that the unit gate clocks
-       directly lose their gate, the share stays above 92%, the fault is not caught and the sign-off fails.
+       (83.4% gated). Once the FFT banks have bank gates, only the registers that the unit gate clocks directly
+       lose their gate, the share stays above 92%, the fault is not caught and the sign-off fails.
      - medium
      - The fault bypasses every clock gate of the FFT, the unit gate and the 115 gates below it.
      - the sign-off's fault run on the 2.0 build. On the synthesis of the 2.0 RTL the share falls to 66.03% with

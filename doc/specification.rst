@@ -383,11 +383,11 @@ Power and clock gating
 ======================
 
 Each unit has a coarse clock gate ``u_gate_<unit>`` at its clock root in ``som_core``, and below it each register
-bank that does not load in every cycle has a bank gate of its own. The unit gates are enabled while samples arrive
-or a restart is pending, and the detector, labeler and event queue gates also need ``CTRL.detect_en`` or a drain
-in progress. The exact enables are given in the control section. When detection is turned off, empty rows are fed
-to the labeler until all roots have closed and the event queue has drained, and only then do these gates close.
-The first row after detection is turned on again treats the previous row as empty.
+bank that does not load in every cycle has a bank gate. The unit gates are enabled while samples arrive or a
+restart is pending, and the detector, labeler and event queue gates also need ``CTRL.detect_en`` or a drain in
+progress. The exact enables are given in the control section. When detection is turned off, empty rows are fed to
+the labeler until all roots have closed and the event queue has drained, and only then do these gates close. The
+first row after detection is turned on again treats the previous row as empty.
 
 .. list-table::
    :header-rows: 1
@@ -421,10 +421,10 @@ value already held or a value that nothing reads. Two gates, ``u_gate_staged`` a
 wider condition, and their banks keep the load condition of release 1.2. ``product_b`` of the general twiddle
 stages is held over identity samples, and ``product_b_zero``, loaded with the products, puts the zero of release
 1.2 in its place. The enable of each gate added in release 2.0 is a register output in the channelizer, FFT and
-power units and in the spectral update's own banks, and a term of register outputs in the labeler, event queue,
+power units and in the banks of the spectral update, and a term of register outputs in the labeler, event queue,
 output port and framer. Each of these gates takes ``gate_test`` (``scan_en || enable_mbist``) as its test enable,
-so that scan shift clocks every flip-flop and the memory BIST reads and compares as in release 1.2. The unit
-gates and the fine gates of release 1.2 take ``scan_en``.
+so that scan shift clocks every flip-flop and the memory BIST reads and compares as in release 1.2. The unit gates
+and the fine gates of release 1.2 take ``scan_en``.
 
 The read data registers of FFT stages 1 to 3 (``delayed_word``), the channelizer taps and ``coef_word`` are
 clocked only in the cycle after a read of their macro. They carry the values of release 1.2 only because a macro
@@ -436,7 +436,7 @@ group of four words that the pointer is in, through 448 AND gates (14 groups of 
 
 The slot phase toggles every cycle, also while the datapath clocks are stopped. The add or subtract of the six
 general twiddle stages takes ``arith_phase``, which follows the phase while the datapath clock runs and stays low
-otherwise. The operand selects take held registers of their own, which change only in the two cycles before the
+otherwise. The operand selects take separate held registers, which change only in the two cycles before the
 products load, so the multiplier inputs stand still in slots without a sample and while the clocks are stopped. In
 each of the eight twiddle stages ``operand_select`` loads the next phase when ``index_load`` or ``in_valid`` is
 high. In the channelizer ``operand_phase`` is ``valid2`` one cycle later, so it is high in the cycle of the Q
@@ -808,9 +808,8 @@ the last column gives their number.
 
 ``make check-gating`` runs the project's gating script on the synthesized netlist. It counts the gates of each
 module as below and, on the synthesis of this RTL, finds 11,522 of the 11,744 flip-flops behind a gate (98.11%).
-The unit gates stand in ``som_core`` and are counted on lines of their own, one for each. The flip-flops of the
-modules without a gate (the BIST controller, the ADC capture, the synchronizers and those of ``som_core``) count
-in the total alone.
+The unit gates stand in ``som_core`` and are counted one to a line. The flip-flops of the modules without a gate
+(the BIST controller, the ADC capture, the synchronizers and those of ``som_core``) count in the total alone.
 
 .. list-table::
    :header-rows: 1
@@ -1236,7 +1235,7 @@ beside the tree on the same stimulus. The reference is the RTL of commit 25f46a2
 0x534F4D03 and no other line changed, because an ``ID`` read would differ on ``spi_io`` otherwise. Both chips use
 the kit's cell, pad and SRAM models and run every run of the testbench and a directed testbench. At both edges of
 ``clk_core`` every output pin and the drive of each ``spi_io`` pad (its value and output enable) must be equal,
-with no mask. A run passes only when it ends with its own pass verdict and a sample at every edge.
+with no mask. A run passes only when it ends with a pass verdict and a sample at each edge.
 
 The directed testbench loads random coefficients, reads coefficients over SPI while the filter runs and stops
 ``adc_clk`` for short spells. It fails unless the reference shows each of these cases at least once:
