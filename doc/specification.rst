@@ -22,8 +22,8 @@ The labeler is sized by the parameter ``OPEN_LABELS`` of ``som_core``. The plan 
 planned 33,000, so ``OPEN_LABELS`` is 64, the accepted value nearest that size (63,644 cells).
 
 Ports, the SPI protocol, the register map and the output formats are specified in the Interface document, and
-board-level use in the Integration notes. This document describes the design of the release 1.2 function, with
-the frame interrupt in the register file. The Revisions section lists the released mask sets and how the
+board-level use in the Integration notes. This document describes the design of release 2.0, whose function and
+output timing are those of release 1.2, with the frame interrupt in the register file. The Revisions section lists the released mask sets and how the
 silicon of each was made.
 
 Pipeline

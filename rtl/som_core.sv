@@ -248,9 +248,9 @@ module som_core #(
     end
   end
 
-  // The multiplier operands are selected by their own copy of the phase, which stays low while the datapath
-  // clocks are stopped, so that stale operands do not switch the multipliers every cycle. It equals the phase
-  // from the second cycle of datapath activity, before any sample reaches a multiplier.
+  // The twiddle multipliers add or subtract by their own copy of the phase, which stays low while the datapath
+  // clocks are stopped. It equals the phase from the second cycle of datapath activity, before any sample
+  // reaches a multiplier. The operand selects take registers of their own that hold in empty slots.
   always_ff @(posedge clk_core or negedge chip_rst_n) begin
     if (!chip_rst_n) begin
       arith_phase <= 1'b0;
