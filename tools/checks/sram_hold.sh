@@ -1,9 +1,10 @@
 #!/usr/bin/env bash
 # usage: tools/checks/sram_hold.sh [--model FILE] [--seed N]
-#   simulates the delay line memories of FFT stages 1 to 3 with the kit's models and checks that each output
-#   holds the data of the last read through writes, BIST accesses, reset cycles and a stopped clock
-#   --model takes FILE in place of the kit's 64x64 model
-#   failing case: tools/checks/sram_hold.sh --model tests/cases/sram_64x64_write_through.sv
+#   simulates one memory of each size with the kit's models and checks that each output holds the data of the
+#   last read through writes, BIST accesses, reset cycles and a stopped clock
+#   --model takes FILE in place of the kit's model of the module that FILE defines
+#   failing cases: tools/checks/sram_hold.sh --model tests/cases/sram_64x64_write_through.sv
+#                  tools/checks/sram_hold.sh --model tests/cases/sram_512x32_address_latched.sv
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -19,15 +20,31 @@ done
 
 poppy=${POPPY:-poppy}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-models="$kit/RM_IHPSG13_1P_core_behavioral_bm_bist.v $kit/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
+sizes="256x32 64x64 512x32 512x64 512x16 256x64"
 work=build/ownchecks/sram_hold/kit
+
+replaced=""
 if [ -n "$model" ]; then
-  models="$models $model"
-  work=build/ownchecks/sram_hold/model
-else
-  models="$models $kit/RM_IHPSG13_1P_64x64_c2_bm_bist.v"
+  [ -s "$model" ] || { echo "sram-hold: FAIL, no file $model"; exit 1; }
+  replaced=$(sed -n 's/^module RM_IHPSG13_1P_\([0-9]*x[0-9]*\)_c2_bm_bist\b.*/\1/p' "$model" | head -n 1)
+  case " $sizes " in
+    *" $replaced "*) ;;
+    *) echo "sram-hold: FAIL, $model defines no macro of the sizes $sizes"; exit 1 ;;
+  esac
+  work=build/ownchecks/sram_hold/model_$replaced
 fi
-for file in $models rtl/sram_256x32.sv rtl/sram_64x64.sv tests/sram_hold_tb.sv; do
+
+models="$kit/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+wrappers=""
+for size in $sizes; do
+  if [ "$size" = "$replaced" ]; then
+    models="$models $model"
+  else
+    models="$models $kit/RM_IHPSG13_1P_${size}_c2_bm_bist.v"
+  fi
+  wrappers="$wrappers rtl/sram_$size.sv"
+done
+for file in $models $wrappers tests/sram_hold_tb.sv; do
   [ -s "$file" ] || { echo "sram-hold: FAIL, no file $file"; exit 1; }
 done
 mkdir -p "$work"
@@ -36,8 +53,7 @@ log=$work/run.log
 set +e
 # shellcheck disable=SC2086
 timeout 300 $poppy sim -DFUNCTIONAL --timescale 1ns/1ps -nospecify --threads 1 --build-threads 2 --seed "$seed" \
-  --cache "$work/cache" --top sram_hold_tb +seed="$seed" $models rtl/sram_256x32.sv rtl/sram_64x64.sv \
-  tests/sram_hold_tb.sv > "$log" 2>&1
+  --cache "$work/cache" --top sram_hold_tb +seed="$seed" $models $wrappers tests/sram_hold_tb.sv > "$log" 2>&1
 status=$?
 set -e
 
