@@ -95,7 +95,7 @@ TRACE_PATCH ?=
 trace-compare:
 	tools/checks/port_trace.sh $(if $(TRACE_PATCH),--patch $(TRACE_PATCH))
 
-# the FFT delay line memories hold their read data between reads, with the kit's models
+# every memory size holds its read data between reads, with the kit's models
 check-sram-hold:
 	tools/checks/sram_hold.sh
 
