@@ -17,6 +17,12 @@ top = "som_tb"
 files = ["tb/som_stim_pkg.sv", "tb/som_model_pkg.sv", "tb/som_check_pkg.sv", "tb/som_spi_host.sv", "tb/som_adc_driver.sv", "tb/som_port_monitor.sv", "tb/som_tb.sv", "tb/som_gate_check.sv"]
 plusargs = ["+test=spectrum_only +gate_checks=2 +memory_checks=12", "+test=idle +gate_checks=2 +memory_checks=12"]
 
+# the read and write check, bound to the RTL only, in the busy-band run that reads and writes every macro
+[[extra_bench]]
+top = "som_tb"
+files = ["tb/som_stim_pkg.sv", "tb/som_model_pkg.sv", "tb/som_check_pkg.sv", "tb/som_spi_host.sv", "tb/som_adc_driver.sv", "tb/som_port_monitor.sv", "tb/som_tb.sv", "tests/som_read_write_check.sv"]
+plusargs = ["+test=busy_band +read_write_checks=12"]
+
 # modes
 
 [[mode]]
