@@ -78,6 +78,7 @@ export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -sink_clusteri
 # port budgets count from the built tree, so timing is repaired after the constraints are read again
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(flow_dir)/clock_repair.tcl
+export REPAIR_MODES_TCL = $(flow_dir)/repair_modes.tcl
 export CLOCK_REPAIR_SDC = $(SDC_FILE)
 export SHIFT_REPAIR_SDC = $(project_dir)/constraints/shift.sdc
 export HOLD_SLACK_MARGIN = 0.1

@@ -10,28 +10,15 @@ foreach inst [$block getInsts] {
   dict set places [$inst getName] [$inst getLocation]
 }
 
-# functional hold against the routed parasitics of each corner
-set ::clock_tree_built 1
-read_sdc $::env(CLOCK_REPAIR_SDC)
-set_propagated_clock [all_clocks]
+# hold against the routed parasitics of each corner
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_route_$corner.spef
+  set ::repair_parasitics($corner) $::env(RESULTS_DIR)/5_route_$corner.spef
 }
+source $::env(REPAIR_MODES_TCL)
 report_worst_slack -min -digits 3
 
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin $margin -match_cell_footprint -verbose
-report_worst_slack -min -digits 3
-
-# shift hold, for this session only
-set_mode shift
-read_sdc $::env(SHIFT_REPAIR_SDC)
-set_propagated_clock [all_clocks]
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_route_$corner.spef
-}
-report_worst_slack -min -digits 3
 repair_timing -hold -hold_margin $margin -match_cell_footprint -verbose
 report_worst_slack -min -digits 3
 
