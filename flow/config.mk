@@ -70,9 +70,11 @@ export GPL_ROUTABILITY_DRIVEN = 1
 
 # clock tree
 # the kit's fanout limit of 8 binds the clock leaves too. The tree builder spends skew on timing unless it is
-# bounded, and the plan allows 0.6 ns over every sink.
+# bounded, and the plan allows 0.6 ns over every sink. A leaf gathers sinks up to 100 um apart, because at
+# 60 um the diameter bound left the leaves with 3.6 sinks on average and the leaf level took most of the
+# tree's power.
 export PRE_CTS_TCL = $(flow_dir)/clock_tree.tcl
-export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 -repair_clock_nets -max_skew 0.4
 
 # port budgets count from the built tree, so timing is repaired after the constraints are read again
