@@ -37,6 +37,7 @@ export DONT_BUFFER_PORTS = 1
 # die for the seal ring and bond pads (140 um), the pads (180 um) and the core ring (35 um).
 export CORE_UTILIZATION_TARGET = 53
 export CORE_MARGIN_PADS = 355
+export DIE_GOAL_FILE = $(project_dir)/signoff/som_chip.limits.toml
 -include $(FLOOR_SIZE_FILE)
 export FOOTPRINT_TCL = $(flow_dir)/pad_ring.tcl
 export MAKE_TRACKS = $(flow_dir)/tracks.tcl

@@ -28,6 +28,20 @@ set core_area [expr {($right - $left) * ($top - $bottom)}]
 utl::info FLW 960 [format "%.0f um2 of cells and macros fill a core of %.1f by %.1f um to %.2f%%, die %.0f um" \
   $area [expr {$right - $left}] [expr {$top - $bottom}] [expr {100.0 * $area / $core_area}] $die]
 
+# die goal
+# an outline over the sign-off's die area goal stops the flow here rather than at sign-off
+set limits_file [open $::env(DIE_GOAL_FILE)]
+set limits [read $limits_file]
+close $limits_file
+if {![regexp {figure = "die_area_um2"\s+max = ([0-9.]+)} $limits -> die_goal]} {
+  utl::error FLW 961 "no die_area_um2 goal in $::env(DIE_GOAL_FILE)"
+}
+set die_area [expr {$die * $die}]
+if {$die_area > $die_goal} {
+  utl::error FLW 962 [format "a die of %.0f um2 is over the goal of %.0f um2" $die_area $die_goal]
+}
+utl::info FLW 963 [format "die of %.0f um2, goal %.0f um2" $die_area $die_goal]
+
 set output [open $::env(FLOOR_SIZE_FILE) w]
 puts $output [format "export DIE_AREA = 0 0 %.0f %.0f" $die $die]
 puts $output [format "export CORE_AREA = %.2f %.2f %.2f %.2f" $left $bottom $right $top]
