@@ -37,6 +37,7 @@ export DONT_BUFFER_PORTS = 1
 # die for the seal ring and bond pads (140 um), the pads (180 um) and the core ring (35 um).
 export CORE_UTILIZATION_TARGET = 53
 export CORE_MARGIN_PADS = 355
+export DIE_GOAL_FILE = $(project_dir)/signoff/som_chip.limits.toml
 -include $(FLOOR_SIZE_FILE)
 export FOOTPRINT_TCL = $(flow_dir)/pad_ring.tcl
 export MAKE_TRACKS = $(flow_dir)/tracks.tcl
@@ -70,14 +71,17 @@ export GPL_ROUTABILITY_DRIVEN = 1
 
 # clock tree
 # the kit's fanout limit of 8 binds the clock leaves too. The tree builder spends skew on timing unless it is
-# bounded, and the plan allows 0.6 ns over every sink.
+# bounded, and the plan allows 0.6 ns over every sink. A leaf gathers sinks up to 100 um apart, because at
+# 60 um the diameter bound left the leaves with 3.6 sinks on average and the leaf level took most of the
+# tree's power.
 export PRE_CTS_TCL = $(flow_dir)/clock_tree.tcl
-export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 -repair_clock_nets -max_skew 0.4
 
 # port budgets count from the built tree, so timing is repaired after the constraints are read again
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(flow_dir)/clock_repair.tcl
+export REPAIR_MODES_TCL = $(flow_dir)/repair_modes.tcl
 export CLOCK_REPAIR_SDC = $(SDC_FILE)
 export SHIFT_REPAIR_SDC = $(project_dir)/constraints/shift.sdc
 export HOLD_SLACK_MARGIN = 0.1
