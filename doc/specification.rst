@@ -1177,8 +1177,12 @@ lists these registers as clocked apart.
        takes the next cycle.
    * - ADC input
      - Of each 10 ns half-cycle, 5.5 ns remain for the input pad (0.13 to 0.37 ns), the wire to the capture
-       flip-flops at the west pads and their setup. With a minimum input delay of 0 against about 0.7 ns of
-       ``adc_clk`` pad and tree, each data input needs about one delay cell for hold.
+       flip-flops at the west pads and their setup. With a minimum input delay of 0, the falling-edge
+       registers need about 1.4 ns of hold delay at the fast corner, because the falling edge of ``adc_clk``
+       takes 0.98 ns through its pad against 0.08 ns for a rising data edge, and the clock multiplexer and tree
+       add 0.65 ns. In scan shift the rising-edge registers need about 1 ns, because ``clk_core`` reaches them
+       1.1 ns after its pad. Each pad net therefore feeds one branch buffer for each clock edge, and the hold
+       cells of one edge stand on its own branch, so that they never delay the other edge's setup.
    * - SPI output
      - The target launches on the rising edge, so 24 ns of the 40 ns cycle remain for the ``spi_sclk`` pad and
        tree, the register and the two-way pad, which takes about 4.3 ns with its load. Launching on the falling
