@@ -43,12 +43,13 @@ $(EQUIV_PAD_LIB): $(PAD_LIB)
 	awk '/^ *cell *\(/ { plain_input = /sg13g2_IOPadIn\)/ } plain_input && /pad_cell : true;/ { next } { print }' $< > $@
 
 # equivalence to the reference of release 2.0
-# The full job proves the reference RTL against the 2.0 netlist. The pairs job compares the synthesized reference
-# with the 2.0 netlist register by register and names every point that does not pair, and the base job proves that
-# synthesized reference against the reference RTL.
+# The full job proves the reference RTL against the 2.0 netlist from the reset. The pairs job compares the
+# synthesized reference with the 2.0 netlist register by register, with the registers that cannot pair cut into
+# shared free inputs, and the base job proves that synthesized reference against the reference RTL.
 EQUIV_REFERENCE_DIR = build/equiv_reference
 EQUIV_REFERENCE_FULL = $(EQCHECK) --config $(abspath tools/eqcheck/reference.yaml)
 EQUIV_REFERENCE_PAIRS = $(EQCHECK) --config $(abspath tools/eqcheck/reference_pairs.yaml)
+EQUIV_REFERENCE_CUT = python3 tools/eqcheck/reference_cut.py
 EQUIV_REFERENCE_POINTS = python3 tools/eqcheck/reference_points.py
 
 # hand-off views of the final layout, one corner a call
