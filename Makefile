@@ -64,8 +64,8 @@ equiv-reference: $(EQUIV_LIBS) $(PAD_LIB) $(if $(EQUIV_PATCH),$(EQUIV_PATCH),$(n
 	cp $(equiv_ref)/full/in/ref.v $(equiv_ref)/base/in/ref.v
 	cp $(equiv_ref)/reference/synth/som_chip.v $(equiv_ref)/base/in/net.v
 	cp -r $(equiv_ref)/reference/synth/stages $(equiv_ref)/base/in/stages
-	cp $(equiv_ref)/reference/synth/som_chip.v $(equiv_ref)/pairs/in/ref.v
-	cp $(equiv_ref_synth)/som_chip.v $(equiv_ref)/pairs/in/net.v
+	$(EQUIV_REFERENCE_CUT) $(equiv_ref)/reference/synth/som_chip.v $(equiv_ref_synth)/som_chip.v \
+	  $(equiv_ref)/pairs/in/ref.v $(equiv_ref)/pairs/in/net.v $(equiv_ref)/pairs/cut.tsv
 
 	cd $$(realpath $(equiv_ref)/base) && $(call equiv_ref_run,$(EQUIV_REFERENCE_FULL))
 	cd $$(realpath $(equiv_ref)/pairs) && $(call equiv_ref_run,$(EQUIV_REFERENCE_PAIRS))
