@@ -37,8 +37,9 @@ equiv: $(netlist) $(EQUIV_LIBS)
 	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_PROVE) 2>&1 | tail -n 5
 
 # the 2.0 netlist against the reference of release 2.0
-# EQUIV_PATCH takes the netlist of a patched copy of rtl/ instead of the tree's. Only a real difference or a job
-# that does not run fails the target, and points left unproved are listed in points.txt and in the summary line.
+# EQUIV_PATCH takes the netlist of a patched copy of rtl/ instead of the tree's. A real difference, a job that
+# does not run or an unproved point outside every candidate of 2.0 fails the target. Points left unproved are
+# listed by candidate in points.txt and counted in the summary.
 EQUIV_PATCH ?=
 equiv_ref = $(EQUIV_REFERENCE_DIR)
 equiv_ref_synth = $(if $(EQUIV_PATCH),$(equiv_ref)/patched/synth,$(synth_dir))
