@@ -37,8 +37,9 @@ equiv: $(netlist) $(EQUIV_LIBS)
 	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_PROVE) 2>&1 | tail -n 5
 
 # the 2.0 netlist against the reference of release 2.0
-# EQUIV_PATCH takes the netlist of a patched copy of rtl/ instead of the tree's. Only a real difference or a job
-# that does not run fails the target, and points left unproved are listed in points.txt and in the summary line.
+# EQUIV_PATCH takes the netlist of a patched copy of rtl/ instead of the tree's. A real difference, a job that
+# does not run or an unproved point outside every candidate of 2.0 fails the target. Points left unproved are
+# listed by candidate in points.txt and counted in the summary.
 EQUIV_PATCH ?=
 equiv_ref = $(EQUIV_REFERENCE_DIR)
 equiv_ref_synth = $(if $(EQUIV_PATCH),$(equiv_ref)/patched/synth,$(synth_dir))
@@ -64,8 +65,8 @@ equiv-reference: $(EQUIV_LIBS) $(PAD_LIB) $(if $(EQUIV_PATCH),$(EQUIV_PATCH),$(n
 	cp $(equiv_ref)/full/in/ref.v $(equiv_ref)/base/in/ref.v
 	cp $(equiv_ref)/reference/synth/som_chip.v $(equiv_ref)/base/in/net.v
 	cp -r $(equiv_ref)/reference/synth/stages $(equiv_ref)/base/in/stages
-	cp $(equiv_ref)/reference/synth/som_chip.v $(equiv_ref)/pairs/in/ref.v
-	cp $(equiv_ref_synth)/som_chip.v $(equiv_ref)/pairs/in/net.v
+	$(EQUIV_REFERENCE_CUT) $(equiv_ref)/reference/synth/som_chip.v $(equiv_ref_synth)/som_chip.v \
+	  $(equiv_ref)/pairs/in/ref.v $(equiv_ref)/pairs/in/net.v $(equiv_ref)/pairs/cut.tsv
 
 	cd $$(realpath $(equiv_ref)/base) && $(call equiv_ref_run,$(EQUIV_REFERENCE_FULL))
 	cd $$(realpath $(equiv_ref)/pairs) && $(call equiv_ref_run,$(EQUIV_REFERENCE_PAIRS))
