@@ -98,7 +98,7 @@ signoff-inputs: gds
 signoff: signoff-inputs
 	status=0; signoff run $(config) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k layout-own-checks check-scan check-mbist check-gating check-four-state check-four-state-netlist \
-	  check-labeler-wrap check-sram-hold trace-compare || status=1; \
+	  check-labeler-wrap check-sram-hold trace-compare equiv-reference || status=1; \
 	exit $$status
 
 # hand-off views
