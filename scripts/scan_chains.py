@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import os
+import re
 import sys
 
 from netlist_reader import (Graph, NetlistError, find_instance, is_buffer, is_clock_gate, is_flop, is_inverter,
@@ -206,14 +207,30 @@ def main():
             chains.append(([element for element in elements if not is_latch(graph.netlist.cell(element))],
                            inverted, stages))
 
-        # a gate that scan_en does not open can stop a chain's clock in shift
+        # A gate that scan_en does not open can stop a chain's clock in shift. The bank gates take scan_en
+        # through an OR with the memory test, which opens them in shift all the same.
         scan_enable = pad_output(graph, r"u_pad_scan_en")
+
+        def opened_by_scan_enable(net):
+            source, driver, inversions = graph.source(net)
+            if source == scan_enable:
+                return inversions % 2 == 0
+            if driver is None:
+                return False
+            cell = graph.netlist.cell(driver[0])
+            if not (re.match(r"sg13g2_or\d_", cell) and inversions % 2 == 0
+                    or re.match(r"sg13g2_nor\d_", cell) and inversions % 2 == 1):
+                return False
+            for pin in ("A", "B", "C", "D"):
+                term = graph.pin_net(driver[0], pin)
+                if term is not None and graph.source(term)[0] == scan_enable and graph.source(term)[2] % 2 == 0:
+                    return True
+            return False
+
         closed = []
         for name, (cell, _) in graph.netlist.instances.items():
-            if is_clock_gate(cell):
-                source, _, inversions = graph.source(graph.pin_net(name, "SCE"))
-                if source != scan_enable or inversions % 2:
-                    closed.append(name)
+            if is_clock_gate(cell) and not opened_by_scan_enable(graph.pin_net(name, "SCE")):
+                closed.append(name)
         closed.sort()
     except (NetlistError, ScanError, OSError) as error:
         print(f"scan chains: FAIL, {error}")
