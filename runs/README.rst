@@ -282,6 +282,69 @@ each run that decided something follows the table.
      - 1.493 mm2
 
 ``signoff.csv`` holds the figures of the last whole sign-off run, written by ``signoff run --record``.
+   * - 30
+     - power check of run 29's build with the bench's window
+     - sign-off power, 48.690 mW of standard cells
+     - +0.011
+     - 0
+     - +0.084
+     - none
+     - n/a
+     - 1.493 mm2
+   * - 31
+     - 2.0 RTL group 1 (1d5014b), gates on enable banks, base flow
+     - filled GDS, power 40.37 mW
+     - -0.389
+     - -0.476
+     - +0.097
+     - none
+     - n/a
+     - n/a
+   * - 32
+     - group 2 (8f612ac), data-side holds, base flow
+     - filled GDS, power 37.13 mW
+     - 0
+     - 0
+     - +0.095
+     - none
+     - n/a
+     - n/a
+   * - 33
+     - group 3 (0529b5d), read registers, base flow
+     - filled GDS, power 36.34 mW
+     - 0
+     - 0
+     - +0.099
+     - none
+     - n/a
+     - n/a
+   * - 34
+     - 2.0 RTL with the 2.0 flow (24c892f)
+     - filled GDS, antenna check failed on three ADC pad nets
+     - 0
+     - 0
+     - +0.098
+     - none
+     - n/a
+     - n/a
+   * - 35
+     - run 34 with the pad nets released for antenna repair (88407ae)
+     - filled GDS, sign-off subset of 10 checks passed, power 35.57 mW
+     - +0.818
+     - 0
+     - +0.095
+     - none
+     - n/a
+     - 1.456 mm2
+   * - 36
+     - make signoff, fresh clone of c2644dc, alone
+     - @RUN36@
+     - +0.818
+     - 0
+     - +0.095
+     - none
+     - @DRC36@
+     - 1.456 mm2
 
 Records
 -------
@@ -300,3 +363,5 @@ Records
 - ``11_revision_2_0_base.rst``: runs 27 to 29, the fold of release 1.2, its proof, the record of the 1.2 layout
   and the fresh layout's sign-off
 - ``12_power_baseline.rst``: the full-load power of run 29 by cause and the candidate changes of revision 2.0
+- ``13_release_2_0.rst``: runs 30 to 36, the judge of bit-exactness, the candidates of release 2.0 measured
+  on layouts, the ADC capture branches, the wider clock leaves and the clean sign-off of the 2.0 tree

@@ -7,6 +7,7 @@
 #   failing cases:
 #     tools/checks/scan_shift.sh --netlist tests/cases/scan_small.v --patch tests/cases/scan_small_sce_tied.patch
 #     tools/checks/scan_shift.sh --netlist tests/cases/scan_small.v --patch tests/cases/scan_small_unbalanced.patch
+#     tools/checks/scan_shift.sh --netlist tests/cases/scan_small.v --patch tests/cases/scan_small_gate_test_without_scan_en.patch
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
