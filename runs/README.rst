@@ -338,12 +338,12 @@ each run that decided something follows the table.
      - 1.456 mm2
    * - 36
      - make signoff, fresh clone of c2644dc, alone
-     - @RUN36@
+     - SIGNOFF FAIL, 28 checks; faults 14 of 15, one in error on the own scan check (mended in 220a049; faults 15 of 15 after it)
      - +0.818
      - 0
      - +0.095
      - none
-     - @DRC36@
+     - 0, LVS 30 of 30
      - 1.456 mm2
 
 Records
