@@ -223,7 +223,10 @@ def main():
                 return False
             for pin in ("A", "B", "C", "D"):
                 term = graph.pin_net(driver[0], pin)
-                if term is not None and graph.source(term)[0] == scan_enable and graph.source(term)[2] % 2 == 0:
+                if term is None:
+                    continue
+                term_source, _, term_inversions = graph.source(term)
+                if term_source == scan_enable and term_inversions % 2 == 0:
                     return True
             return False
 
