@@ -183,6 +183,57 @@ records, the SRAM hold check, the port-trace comparison (12 of 12 runs) and the 
 branches against 99.58% and 99.16% of the base: the uncovered branches are the base's eight, and the branch
 figure fell because covered enable branches were removed. Mutants 30 of 30 and 20 of 20.
 
+Clean sign-off after the scan check's mend (run 37)
+---------------------------------------------------
+
+Run 37 is ``make signoff SIGNOFF_FLAGS="--record -j 4"`` in a fresh clone of 12f8eb8 with an empty build
+folder and an empty home, alone on the machine, from 21:28:28 to 01:06:34 (make exit 2 after 13,086 s). The
+filled GDS was written at 21:47, the sign-off run took from about 22:18 to 00:37 and the own checks the rest.
+The same steps took 6,690 s in run 36; the items of the sign-off run took 1.5 to 2 times as long as there
+(mutants ended at 5,977 s against 3,442 s), with the machine's load near 6 of 15 cores. Its final DEF has the
+sha256 of runs 35 and 36 (``60d8b0a5...e11c3128``), so the layout is the same; the filled GDS's sha256 differs
+from run 36's, as the GDS carries its date, and the layer digest below judges it.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 6506 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       15 of 15 items passed, 1269 s
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS som_chip: 29 passed; not applicable: lock, frozen, rebuilt, levels, record
+
+The other 26 checks passed as in run 36. The 20 figures written by ``--record`` equal those already in
+``runs/signoff.csv`` (``git diff`` found no change), among them setup +0.818 ns, 62,671 synthesized cells and
+the windowed standard-cell power of 36.268 mW. The scan check of 220a049 passed on the clean build, and with it
+fault ``scan_enable_tied_low``.
+
+The own checks after the sign-off run gave the figures of run 36, and all passed but spectrum-only power:
+
+.. code-block:: text
+
+   power: FAIL spectrum_only takes 91.8% of the busy-band power, limit 70%
+   clock insertion: insertion delay 2.876 ns, limit 3.50 ns
+   clock insertion: skew 0.357 ns, limit 0.60 ns
+   ir map: VSS worst drop 2.43 mV at full load at (1351.7, 1375.9) um (FILLER_269_2072), 3.04 mV (0.25%) at 1.25 times, limit 2.0%
+   ir map: VDD worst drop 4.60 mV at full load at (782.2, 1508.2) um (FILLER_304_889), 5.75 mV (0.48%) at 1.25 times, limit 2.0%
+   scan chains: PASS
+   scan shift: PASS, 8 chains
+   mbist: PASS, every macro passes with the kit's models, and only the stuck macro fails with its own
+   clock gating: 11522 of 11744 flops gated, 98.11% (target 92%)
+   four-state: PASS, 117012 samples over 58506 cycles, 82 frames and records in 1750 bytes, no unknown control output
+   labeler-wrap: PASS, 22 records, no pixel dropped, idle after each case
+   sram-hold: PASS, the outputs held in 99168 checked cycles
+   port trace: PASS, 12 runs equal to the reference at every pin and clk_core edge (73 s)
+   reference equivalence: UNPROVED: 38211 compare points, 29657 proved, 8554 unproved (64 differ and 0 open under the pairs, 8490 on 2830 cut registers) (listed in build/equiv_reference/points.txt)
+     full: INCONCLUSIVE (exit 2), 598 s
+     base: EQUIVALENT (exit 0), 39 s
+     pairs: NOT-EQUIVALENT (exit 1), 20 s
+
+The four-state line stands for both of its runs (RTL and netlist), which printed the same line.
+
+The power reports of ``runs/power`` that ``make signoff`` writes again changed only in their stamp line, from
+``c2644dc-dirty`` to ``12f8eb8``; commit 6c785bb adds them, and it is the release commit of 2.0.
+
 Not run
 -------
 
