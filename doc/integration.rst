@@ -211,8 +211,8 @@ from the flip-flops of one functional clock to those of another. The head of eac
 the falling edge of the cycle in which it is applied, so a chain shifts through in one cycle fewer than it has
 flip-flops. No chain inverts.
 
-In the layout of this design every chain holds 1,463 flip-flops, 11,704 in all, with 11 lock-up latches (one
-in each of chains 0 to 6 and four in chain 7), and shifts through in 1,462 cycles.
+In the layout of this design, that of release 2.0, every chain holds 1,468 flip-flops, 11,744 in all, with 11
+lock-up latches (one in each of chains 0 to 6 and four in chain 7), and shifts through in 1,467 cycles.
 
 The scan chain file handed over with the views gives the length and shift cycles of each chain. The chains of
 release 1.2 silicon differ from those of this design and are given under Releases.
@@ -360,8 +360,8 @@ Hand-off views
 
 ``make views`` writes the hand-off views of the layout in this tree: the filled GDS, the abstract LEF, a
 Liberty model of each corner, the routed netlist and DEF with their parasitics, the constraints of the three
-modes, the scan chain file and the spare list. They are the views of the release 2.0 design, a fresh layout on
-all layers that has not been made as silicon, so they describe no chip that exists yet. Their spare list shows
+modes, the scan chain file and the spare list. They are the views of release 2.0 (release commit 6c785bb), a
+fresh layout on all layers that has not been made as silicon, so they describe no chip that exists yet. Their spare list shows
 all 900 spares unused, ``spare_045_flop`` and ``spare_046_flop`` among them, although release 1.2 silicon uses
 them.
 
@@ -471,8 +471,8 @@ every spare with its cell, the lower left corner of its place in um, its orienta
 hold its inputs.
 
 Release 1.2 is the only silicon, so a metal fix is made on the layout of release 1.2 and never on the layout
-of this tree, whose masks were never made. The fix is made on a branch from the release 1.2 commit,
-79153c2, as follows:
+of this tree, release 2.0, which has not been made as silicon. The fix is made on a branch from the release 1.2
+commit, 79153c2, as follows:
 
 #. Build the layout of release 1.2 on the branch. ``make eco-gds`` rebuilds the release 1.1 layout, checks it
    against the record of release 1.1, applies the patch of release 1.2 and fills its GDS.
