@@ -3,9 +3,10 @@ Release 2.0, full-load power recovery
 
 Release 2.0 lowers the busy-band standard-cell power of the revision 2.0 base (run 29, 47.90 mW) while every
 output pin carries, cycle for cycle, what release 1.2 carries. Its changes are the candidates of run record 12,
-made in the RTL in three groups and one layout setting. Runs 30 to 36 took it from the base's windowed power
-figure to a clean ``make signoff`` of the 2.0 tree. The release run, the release record and the kit's extra
-DRC rules on the 2.0 GDS were not run in this round.
+made in the RTL in three groups and one layout setting. Runs 30 to 37 took it from the base's windowed power
+figure to a clean ``make signoff`` of the 2.0 tree, run 38 is its release run, and run 39 the kit's extra DRC
+rules on its GDS, beside the stricter antenna deck. The record of the layout and the hand-off views were made
+from run 37's build.
 
 Judge of bit-exactness
 ----------------------
@@ -234,12 +235,75 @@ The four-state line stands for both of its runs (RTL and netlist), which printed
 The power reports of ``runs/power`` that ``make signoff`` writes again changed only in their stamp line, from
 ``c2644dc-dirty`` to ``12f8eb8``; commit 6c785bb adds them, and it is the release commit of 2.0.
 
+Release run (run 38)
+--------------------
+
+``signoff run signoff/som_chip.toml --release -j 4`` ran in run 37's clone on its build, from 01:06:36 to
+03:30:46 (exit 0 after 8,650 s). It started on 12f8eb8 with the four regenerated power reports in the work
+tree; at 01:08 the clone was moved to 6c785bb, which adds exactly those files, so the tree it judged is the
+release commit. The kit's extra rules and the stricter antenna deck ran beside it from its start (below), as
+did ``make views`` for 3 minutes and ``.ci/run`` on a fresh clone of a65a8ae with an empty home (at nice 10:
+exit 0 in 1,278 s), so some of its items took longer than run 37's.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 5593 s
+   PASS  mutants      2 of 2 items passed, 6090 s
+   PASS  lvs          30 of 30 items passed, 7400 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       15 of 15 items passed, 1231 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS som_chip: 30 passed; not applicable: lock, frozen, rebuilt, levels
+
+The 24 checks above these passed as in run 37. The record check compared the 22 figures of
+``runs/signoff.csv`` and passed. The lock is not applicable outside the project's home, as in every release
+run.
+
+Record of the 2.0 layout
+------------------------
+
+``eco/release_2_0.digest`` holds the sha256 of run 37's final DEF and a digest of each of the 58 layers of its
+filled GDS, written by ``scripts/layer_digest.py --all-layers``. Its check on that build prints ``layer
+digest: PASS``. It fails on a copy of the DEF with one antenna diode moved by 0.48 um (``def: ... differs from
+the record``, ``layer digest: FAIL def``), and the same GDS and DEF checked against the release 1.2 record fail
+on all 58 layers and the DEF.
+
+Hand-off views
+--------------
+
+``make views`` on run 37's build, at the release commit 6c785bb, ended with exit 0 in 2 minutes 56 seconds,
+beside the release run. It wrote the filled GDS (the build's), the LEF, the routed DEF and netlist, both SPEF,
+the slow and fast Liberty models (each from its own corner's SPEF in a session of its own), the SDC of the
+three modes, the scan chain file and the spare list. The scan chain file gives eight chains of 1,468 flops
+and 1,467 shift cycles each, with 11 lock-up latches, four of them in chain 7. As a look at the per-corner
+sessions, the clock-to-output arc of ``out_valid`` at the smallest load and input slew is 10.26 ns in the slow
+model and 3.90 ns in the fast one.
+
+Decks on the 2.0 GDS
+--------------------
+
+Both decks ran on run 37's filled GDS beside the release run, from 01:06:36, because the release run and the
+extra rules one after the other would not have ended in the time left for this round. A memory guard would have stopped
+the stricter antenna deck below 4 GB of free memory and the extra rules below 3 GB; the lowest seen was
+10 GB, and it stopped neither.
+
+- The stricter antenna deck of the sign-off command's closing notes (the kit's ``antenna.drc`` with a diode
+  counted only where it joins the gate's own net) found no marker in its 31 rule groups, in 8,717 s
+  (``klayout -b``, exit 0, 4.3 GB at most).
+- The kit's extra rules (run 39: ``[decks] extra_rules = true`` in an uncommitted copy of the configuration,
+  ``signoff run signoff/som_chip_extra.toml --only drc -j 4`` with an ``--out`` of its own, in a second clone
+  whose build folder links to run 37's) had ended every part but one when this record was written, at 03:53:
+  the main back-end deck reported only the 746 ``Pad.fR`` markers where the kit's bond pad meets its I/O cell
+  (436 ``Pad.fR_M2``, 56 each of ``M3``, ``M4``, ``M5`` and ``TM1``, 86 of ``TM2``), which lie inside the
+  kit's pad cells and are not counted, as in every release; the front-end, well and density decks and five
+  of the six parts of the extra rules reported no marker. The sixth part had run for 2 hours 14 minutes
+  and had not ended, so the deck has no verdict on the 2.0 GDS.
+
 Not run
 -------
 
-- A clean ``make signoff`` after 220a049, and the release run (``signoff run signoff/som_chip.toml --release
-  -j 4``) on its build.
-- The record of the 2.0 layout (final DEF hash and digest of every GDS layer) and the hand-off views of 2.0.
-- The kit's extra DRC rules and the stricter antenna deck on the 2.0 GDS.
 - Each group's gate enables were timed at their own clock arrival only by the sign-off's slack check of the
   final layout, not group by group.
+- The kit's extra rules ran beside the release run and the stricter antenna deck, not alone on the machine.
+- A verdict of the kit's extra rules on the 2.0 GDS: one part had not ended (above).

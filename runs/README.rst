@@ -345,6 +345,33 @@ each run that decided something follows the table.
      - none
      - 0, LVS 30 of 30
      - 1.456 mm2
+   * - 37
+     - make signoff, fresh clone of 12f8eb8, alone
+     - SIGNOFF PASS, 29 checks, faults 15 of 15; final DEF that of runs 35 and 36
+     - +0.818
+     - 0
+     - +0.095
+     - none
+     - 0, LVS 30 of 30
+     - 1.456 mm2
+   * - 38
+     - release run of 6c785bb on run 37's build
+     - SIGNOFF PASS, 30 checks, record 22 of 22; release 2.0
+     - +0.818
+     - 0
+     - +0.095
+     - none
+     - 0, LVS 30 of 30; stricter antenna deck 0
+     - 1.456 mm2
+   * - 39
+     - the kit's extra DRC rules on run 37's filled GDS
+     - every part but one ended, the last still running; no verdict
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - no counted marker in the parts that ended
+     - n/a
 
 Records
 -------
@@ -363,5 +390,6 @@ Records
 - ``11_revision_2_0_base.rst``: runs 27 to 29, the fold of release 1.2, its proof, the record of the 1.2 layout
   and the fresh layout's sign-off
 - ``12_power_baseline.rst``: the full-load power of run 29 by cause and the candidate changes of revision 2.0
-- ``13_release_2_0.rst``: runs 30 to 36, the judge of bit-exactness, the candidates of release 2.0 measured
-  on layouts, the ADC capture branches, the wider clock leaves and the clean sign-off of the 2.0 tree
+- ``13_release_2_0.rst``: runs 30 to 39, the judge of bit-exactness, the candidates of release 2.0 measured
+  on layouts, the ADC capture branches, the wider clock leaves, the clean sign-off of the 2.0 tree, its
+  release run, record, views and decks
