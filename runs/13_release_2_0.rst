@@ -284,21 +284,27 @@ Decks on the 2.0 GDS
 --------------------
 
 Both decks ran on run 37's filled GDS beside the release run, from 01:06:36, because the release run and the
-extra rules one after the other would not have ended in the time left for this round. A memory guard would have stopped
-the stricter antenna deck below 4 GB of free memory and the extra rules below 3 GB; the lowest seen was
-10 GB, and it stopped neither.
+extra rules one after the other would not have ended in the time left for this round. A memory guard would
+have stopped the stricter antenna deck below 4 GB of free memory and the extra rules below 3 GB; the lowest
+seen was 10 GB, and it stopped neither.
 
 - The stricter antenna deck of the sign-off command's closing notes (the kit's ``antenna.drc`` with a diode
   counted only where it joins the gate's own net) found no marker in its 31 rule groups, in 8,717 s
   (``klayout -b``, exit 0, 4.3 GB at most).
 - The kit's extra rules (run 39: ``[decks] extra_rules = true`` in an uncommitted copy of the configuration,
   ``signoff run signoff/som_chip_extra.toml --only drc -j 4`` with an ``--out`` of its own, in a second clone
-  whose build folder links to run 37's) had ended every part but one when this record was written, at 03:53:
-  the main back-end deck reported only the 746 ``Pad.fR`` markers where the kit's bond pad meets its I/O cell
-  (436 ``Pad.fR_M2``, 56 each of ``M3``, ``M4``, ``M5`` and ``TM1``, 86 of ``TM2``), which lie inside the
-  kit's pad cells and are not counted, as in every release; the front-end, well and density decks and five
-  of the six parts of the extra rules reported no marker. The sixth part had run for 2 hours 14 minutes
-  and had not ended, so the deck has no verdict on the 2.0 GDS.
+  whose build folder links to run 37's) ran from 01:06:36 to 03:54:45 (exit 0 after 10,089 s) and passed:
+
+  .. code-block:: text
+
+     PASS  drc          3 of 3 items passed, 10080 s
+             note: not counted: 746 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+     SIGNOFF PARTIAL som_chip_extra (not signed off): 1 passed; not run: lock, design, ...
+
+  The 746 ``Pad.fR`` markers (436 on ``M2``, 56 each on ``M3``, ``M4``, ``M5`` and ``TM1``, 86 on ``TM2``) lie
+  inside the kit's pad cells, where the kit's bond pad meets its I/O cell, as in every release; the front-end,
+  well and density decks and all six parts of the extra rules reported no marker. The longest part took 2
+  hours 15 minutes.
 
 Not run
 -------
@@ -306,4 +312,3 @@ Not run
 - Each group's gate enables were timed at their own clock arrival only by the sign-off's slack check of the
   final layout, not group by group.
 - The kit's extra rules ran beside the release run and the stricter antenna deck, not alone on the machine.
-- A verdict of the kit's extra rules on the 2.0 GDS: one part had not ended (above).

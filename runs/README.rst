@@ -365,12 +365,12 @@ each run that decided something follows the table.
      - 1.456 mm2
    * - 39
      - the kit's extra DRC rules on run 37's filled GDS
-     - every part but one ended, the last still running; no verdict
+     - PASS, drc 3 of 3, 10,089 s, beside run 38
      - n/a
      - n/a
      - n/a
      - n/a
-     - no counted marker in the parts that ended
+     - 0 counted (746 Pad.fR inside the kit's pad cells)
      - n/a
 
 Records
