@@ -306,6 +306,50 @@ seen was 10 GB, and it stopped neither.
   well and density decks and all six parts of the extra rules reported no marker. The longest part took 2
   hours 15 minutes.
 
+Release 2.0 against the base
+----------------------------
+
+Every figure of the README's Targets table, 2.0 from runs 37 to 39 (the layout of runs 35 to 37) and the base
+from run 29. The placed slack is that of the CI flow.
+
+.. table:: Release 2.0 (runs 37 to 39) against the revision 2.0 base (run 29)
+
+   ========================================  ============================  ============================
+   Figure                                    Base (run 29)                 2.0 (runs 37 to 39)
+   ========================================  ============================  ============================
+   setup, slow corner, three modes           +0.011 ns, ADC port           +0.818 ns, ADC port
+   hold, every corner                        +0.084 ns                     +0.095 ns
+   placed setup slack (CI flow)              +0.84 ns                      +1.06 ns
+   port budgets, slew, capacitance, fanout   no miss                       no miss
+   clock insertion from the pad              2.832 ns                      2.876 ns
+   clock skew, every sink                    0.272 ns                      0.357 ns over 11,390 sinks
+   starting utilization                      52.98%                        53.02%
+   die                                       2,752 um square               2,741 um square, 7,513,081 um2
+   flops behind clock gates                  98.10% of 11,704, 273 gates   98.11% of 11,744, 360 gates
+   SRAM enabled without an access            none                          none
+   busy-band standard cells (own script)     47.90 mW                      35.57 mW
+   busy-band, sign-off window                48.690 mW                     36.268 mW (goal 41.386)
+   idle                                      2.21 mW, 4.6%                 1.81 mW, 5.1%
+   spectrum-only                             43.71 mW, 91.3%               32.65 mW, 91.8%
+   IR drop at 1.25 times full load           VDD 0.56%, VSS 0.34%          VDD 0.48%, VSS 0.25%
+   spectrum period                           1,024 cycles                  1,024 cycles
+   scan chains                               8 of 1,463 flops              8 of 1,468 flops
+   memory BIST, final netlist                12 of 12, stuck macro fails   12 of 12, stuck macro fails
+   unknown control outputs after reset       none, 58,506 cycles           none, 58,506 cycles
+   outputs cycle for cycle as 1.2            n/a                           12 of 12 trace runs equal
+   standard cells (sign-off synthesis)       65,699                        62,671
+   spare clusters                            100, all unused               100, all unused
+   labeler row-number wrap                   22 records                    22 records
+   ``ID``                                    1397705986                    1397705987
+   coverage, lines and branches              99.58%, 99.16%                99.59%, 99.11%
+   mutants                                   30 of 30, 20 of 20            30 of 30, 20 of 20
+   DRC, LVS                                  no marker, LVS 30 of 30       no marker, LVS 30 of 30
+   stricter antenna deck                     no marker (31 groups)         no marker (31 groups)
+   the kit's extra rules                     not run to an end             no counted marker (run 39)
+   whole sign-off                            SIGNOFF PASS, 29 checks       SIGNOFF PASS, 29 checks;
+                                                                           release run 30 checks
+   ========================================  ============================  ============================
+
 Not run
 -------
 
