@@ -361,9 +361,9 @@ Hand-off views
 ``make views`` writes the hand-off views of the layout in this tree: the filled GDS, the abstract LEF, a
 Liberty model of each corner, the routed netlist and DEF with their parasitics, the constraints of the three
 modes, the scan chain file and the spare list. They are the views of release 2.0 (release commit 6c785bb), a
-fresh layout on all layers that has not been made as silicon, so they describe no chip that exists yet. Their spare list shows
-all 900 spares unused, ``spare_045_flop`` and ``spare_046_flop`` among them, although release 1.2 silicon uses
-them.
+fresh layout on all layers that has not been made as silicon, so they describe no chip that exists yet. Their
+spare list shows all 900 spares unused, ``spare_045_flop`` and ``spare_046_flop`` among them, although release
+1.2 silicon uses them.
 
 ``som_chip_slow.spef`` holds the maximum resistance and capacitance of the routed layout and
 ``som_chip_fast.spef`` the minimum, and each corner's Liberty model is written from its own SPEF. Both are

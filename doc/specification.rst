@@ -1320,5 +1320,5 @@ layout is drawn afresh on all layers from the RTL, on the floorplan, pad ring, p
 release 1.1, with all 100 spare clusters unused and eight balanced scan chains. It is the design of release
 2.0, whose release commit and layout record the README gives, and which has not been made as silicon. Its
 cells, wiring and chains differ from those of release 1.2 silicon although the function is the same, so its
-views serve no fix of that silicon. A revision released from this design
-adds its row to the table above with a new ``ID``.
+views serve no fix of that silicon. A revision released from this design adds its row to the table above with
+a new ``ID``.
