@@ -1369,6 +1369,109 @@ module som_tb;
     expect_counters(0, 0, 0);
   endtask
 
+  // detection turned on in mid-row
+
+  // Unit gain on the current sample of every branch, so spectrum f holds frame f alone. One spectrum has tones
+  // on a run of consecutive FFT output items, and detection comes on while they are compared.
+  localparam int TURN_ON_FRAME = 9;
+  localparam int TURN_ON_FIRST = 200;
+  localparam int TURN_ON_ITEMS = 60;
+
+  // the write is aimed at this many items into the run, and may land this many items to either side
+  localparam int TURN_ON_AIM = 8;
+  localparam int TURN_ON_SPREAD = 8;
+
+  task automatic test_detect_turn_on();
+    som_stimulus stimulus;
+    logic [31:0] words[$];
+    logic [63:0] word;
+    int row;
+    int item;
+    int first_item;
+    int model_count;
+    bit seen[int];
+
+    reset_chip();
+    expect_id("at bring-up");
+    configure(3, 'h1FF, 16, 0, 0, 1'b0);
+    for (int b = 0; b < BINS; b++) begin
+      model.coef[b] = 64'd2048;
+      words.push_back(32'd2048);
+      words.push_back(32'd0);
+    end
+    u_spi.write_words(REG_COEF, words);
+    set_ctrl(CTRL_COEF_LOADED, 1'b1);
+    expect_reg(REG_CTRL, 32'h0000_001F, 32'h8, "CTRL at the restart");
+    cycles(RESTART_CYCLES);
+
+    stimulus = quiet_stimulus(32'h5EED_0018);
+    stimulus.loud_frames = 0;
+    stimulus.noise_amplitude = 3;
+    for (int m = TURN_ON_FIRST; m < TURN_ON_FIRST + TURN_ON_ITEMS; m++)
+      stimulus.add_tone(bitrev9(m), 30, TURN_ON_FRAME, TURN_ON_FRAME, 1, 1, (m * 37) & 511);
+
+    // the records of the lit row are judged below, since the exact item of the switch is not known
+    row = TURN_ON_FRAME - 3;
+    model.schedule_detect(TURN_ON_FRAME, 1'b1, TURN_ON_FIRST + TURN_ON_AIM);
+    scoreboard.ignore_first_row = row;
+    scoreboard.ignore_last_row = row;
+    captured.delete();
+    capturing = 1'b1;
+    begin_segment(stimulus);
+    u_adc.start(stop_point(TURN_ON_FRAME + 4));
+    ctrl[CTRL_DETECT_EN] = 1'b1;
+    write_after((TURN_ON_FRAME + 1) * BINS + TURN_ON_FIRST + TURN_ON_AIM - 1 - TIMING_LEAD, 0, REG_CTRL, ctrl);
+    wait (!u_adc.running);
+
+    // the model lights exactly the tones, so noise cannot account for a record
+    model_count = 0;
+    foreach (model.records[r])
+      if (model.records[r].start_row == row || model.records[r].end_row == row) begin
+        word = model.records[r].word(0);
+        item = bitrev9(word[31:23] ^ 256);
+        if (word[63:48] == word[47:32] && word[31:23] == word[22:14] && word[13:0] == 1
+            && item >= TURN_ON_FIRST + TURN_ON_AIM && item < TURN_ON_FIRST + TURN_ON_ITEMS)
+          model_count++;
+        else
+          fail($sformatf("model record %016h in the lit row is not a lit single pixel", word));
+      end
+    if (model_count != TURN_ON_ITEMS - TURN_ON_AIM)
+      fail($sformatf("the model gives %0d pixels in the lit row, expected %0d", model_count,
+                     TURN_ON_ITEMS - TURN_ON_AIM));
+    end_segment();
+    capturing = 1'b0;
+
+    // every lit item compared after the switch is a one-pixel event of the lit row
+    foreach (captured[r]) begin
+      word = captured[r];
+      if (word[63:48] != row && word[47:32] != row)
+        continue;
+      item = bitrev9(word[31:23] ^ 256);
+      if (word[63:48] != word[47:32] || word[31:23] != word[22:14] || word[13:0] != 1) begin
+        fail($sformatf("record %016h in row %0d is not a one-pixel event of that row", word, row));
+        continue;
+      end
+      if (item < TURN_ON_FIRST || item >= TURN_ON_FIRST + TURN_ON_ITEMS) begin
+        fail($sformatf("record %016h in row %0d is at item %0d, outside the lit items", word, row, item));
+        continue;
+      end
+      if (seen.exists(item))
+        fail($sformatf("item %0d of row %0d recorded twice", item, row));
+      seen[item] = 1'b1;
+    end
+    first_item = TURN_ON_FIRST + TURN_ON_ITEMS;
+    while (first_item > TURN_ON_FIRST && seen.exists(first_item - 1))
+      first_item--;
+    $display("row %0d: %0d one-pixel records, the last %0d of lit items %0d to %0d detected", row, seen.num(),
+             TURN_ON_FIRST + TURN_ON_ITEMS - first_item, TURN_ON_FIRST, TURN_ON_FIRST + TURN_ON_ITEMS - 1);
+    if (seen.num() != TURN_ON_FIRST + TURN_ON_ITEMS - first_item)
+      fail($sformatf("the lit items detected in row %0d are not those compared after one switch", row));
+    if (seen.num() < TURN_ON_ITEMS - TURN_ON_AIM - TURN_ON_SPREAD || seen.num() > TURN_ON_ITEMS)
+      fail($sformatf("%0d records of row %0d with detection turned on in it, expected %0d to %0d", seen.num(), row,
+                     TURN_ON_ITEMS - TURN_ON_AIM - TURN_ON_SPREAD, TURN_ON_ITEMS));
+    expect_counters(0, 0, 0);
+  endtask
+
   // run
 
   initial begin
@@ -1404,6 +1507,7 @@ module som_tb;
       "labeler": test_labeler();
       "table_full": test_table_full();
       "cases": test_cases();
+      "detect_turn_on": test_detect_turn_on();
       default: fail($sformatf("unknown test %s", test));
     endcase
 
