@@ -76,6 +76,14 @@ module som_tb;
   longint     irq_fall = -1;
   logic [31:0] chip_id;
   bit         chip_id_known = 1'b0;
+  int         rise_parity = 0;
+  bit         edge_watch = 1'b0;
+  longint     out_rises = 0;
+  logic [9:0] port_last;
+  longint     rises_last = 0;
+  bit         port_known = 1'b0;
+  longint     reset_edge = -1;
+  bit         reset_launched = 1'b0;
 
   wire        adc_clk;
   wire [11:0] adc_data;
@@ -165,6 +173,37 @@ module som_tb;
     if (out_irq === 1'b0 && irq_seen === 1'b1)
       irq_fall = cycle;
     irq_seen = out_irq;
+  end
+
+  // parity of the core edges at which out_clk rises
+  always @(negedge clk_core)
+    if (out_clk === 1'b1)
+      rise_parity = int'(cycle % 2);
+
+  // Port outputs may change only at a rising edge of out_clk. They are sampled a quarter period after every
+  // core edge, so exactly one core edge lies between two samples, and a change is allowed only if out_clk rose
+  // there. From the first rising edge of out_clk at or after reset_edge, out_valid must be low.
+  always @(posedge out_clk)
+    out_rises++;
+
+  always @(clk_core) begin
+    #(period_ns / 4.0);
+    if (!edge_watch || rst_n !== 1'b1) begin
+      port_known = 1'b0;
+    end else begin
+      if (port_known && {out_valid, out_frame, out_data} !== port_last && out_rises == rises_last)
+        fail($sformatf("out_valid, out_frame, out_data changed from %b %b %02h to %b %b %02h at the %0s core edge %0d, where out_clk does not rise",
+                       port_last[9], port_last[8], port_last[7:0], out_valid, out_frame, out_data,
+                       clk_core ? "rising" : "falling", cycle));
+      if (reset_edge >= 0 && cycle >= reset_edge && clk_core === 1'b1 && out_clk === 1'b1)
+        reset_launched = 1'b1;
+      if (reset_launched && out_valid !== 1'b0)
+        fail($sformatf("out_valid %b at core edge %0d, in the core reset from edge %0d", out_valid, cycle,
+                       reset_edge));
+      port_last = {out_valid, out_frame, out_data};
+      rises_last = out_rises;
+      port_known = 1'b1;
+    end
   end
 
   // port items into the scoreboard
@@ -1369,6 +1408,28 @@ module som_tb;
     expect_counters(0, 0, 0);
   endtask
 
+  // writes carried out at a chosen core edge
+
+  // the last nibble is sampled half a core cycle after the edge four before the one that carries the write out
+  task automatic write_at_edge(logic [15:0] address, logic [31:0] value, longint core_edge);
+    real lead_ns;
+    longint lead;
+    lead_ns = u_spi.write_lead_ns();
+    lead = longint'($ceil(lead_ns / period_ns)) + 1;
+    @(negedge clk_core);
+    if (cycle > core_edge - 4 - lead) begin
+      fail($sformatf("write of register %04h for core edge %0d started late", address, core_edge));
+      return;
+    end
+    while (cycle < core_edge - 4 - lead)
+      @(negedge clk_core);
+    #((core_edge - 4 - cycle) * period_ns - lead_ns);
+    write_reg(address, value);
+    if (sclk_cycle + 4 != core_edge)
+      fail($sformatf("write of register %04h carried out at core edge %0d, aimed at %0d", address, sclk_cycle + 4,
+                     core_edge));
+  endtask
+
   // detection turned on in mid-row
 
   // Unit gain on the current sample of every branch, so spectrum f holds frame f alone. One spectrum has tones
@@ -1472,6 +1533,109 @@ module som_tb;
     expect_counters(0, 0, 0);
   endtask
 
+  // output port at a core reset
+
+  localparam int RESET_POINTS = 4;
+  localparam int BIST_POINTS = 2;
+
+  task automatic wait_frame_header(output longint header_edge);
+    do
+      @(negedge clk_core);
+    while (!(out_valid === 1'b1 && out_frame === 1'b1 && out_data === KIND_SPECTRUM));
+    header_edge = cycle;
+  endtask
+
+  task automatic test_output_reset_edge();
+    longint header_edge;
+    longint target;
+    longint bytes_before;
+    logic [31:0] value;
+    bit bist;
+    bit rising;
+    logic valid_before;
+    logic clock_after;
+    int landed[2][2];
+    int polls;
+
+    bring_up(3, 'h1FF, DETECT_OFFSET, 'h100, 'h80, 1'b1, 1'b1);
+    allow_truncated = 1'b1;
+
+    // with the adc clock at the slot rate a frame carries a byte in every slot
+    u_adc.period_ns = 2.0 * period_ns;
+    u_adc.segment(busy_stimulus(32'h5EED_001B), model, 1'b0);
+    u_adc.start(1 << 30);
+    edge_watch = 1'b1;
+    landed = '{'{0, 0}, '{0, 0}};
+
+    // core resets and BIST starts carried out inside a spectrum frame, at edges where out_clk falls and rises
+    for (int point = 0; point < RESET_POINTS + BIST_POINTS; point++) begin
+      bist = point >= RESET_POINTS;
+      rising = point % 2;
+      wait_frame_header(header_edge);
+      target = header_edge + 200 + 64 * point;
+      if ((target % 2 == rise_parity) != rising)
+        target++;
+      reset_edge = target;
+      reset_launched = 1'b0;
+      fork
+        write_at_edge(REG_CTRL, bist ? (ctrl | (1 << CTRL_BIST_START)) : (ctrl | (1 << CTRL_CORE_RESET)), target);
+        begin
+          wait (cycle == target - 1);
+          @(negedge clk_core);
+          valid_before = out_valid;
+          @(negedge clk_core);
+          clock_after = out_clk;
+        end
+      join
+      ctrl[CTRL_CORE_RESET] = 1'b1;
+      if (bist)
+        ctrl[CTRL_COEF_LOADED] = 1'b0;
+      $display("%s carried out at core edge %0d, where out_clk %s, with out_valid %b before it",
+               bist ? "BIST start" : "core reset", target, clock_after ? "rises" : "falls", valid_before);
+      if (valid_before !== 1'b1)
+        fail($sformatf("no byte on the port at the %s at core edge %0d", bist ? "BIST start" : "core reset", target));
+      if (clock_after !== rising)
+        fail($sformatf("core edge %0d was aimed at a %0s edge of out_clk", target, rising ? "rising" : "falling"));
+      landed[bist][clock_after === 1'b1]++;
+      cycles(4);
+      if (!reset_launched)
+        fail($sformatf("no rising edge of out_clk seen after the core reset at edge %0d", target));
+      bytes_before = u_port.bytes;
+      cycles(300);
+      if (u_port.bytes != bytes_before)
+        fail($sformatf("%0d bytes on the port during the core reset", u_port.bytes - bytes_before));
+
+      if (bist) begin
+        polls = 0;
+        value = 0;
+        while (!value[3] && polls < 40) begin
+          cycles(500);
+          read_reg(REG_STATUS, value);
+          polls++;
+        end
+        if (!value[3])
+          fail("memory test never finished");
+        write_reg(REG_STATUS, 32'h18);
+      end
+      reset_edge = -1;
+      reset_launched = 1'b0;
+      set_ctrl(CTRL_CORE_RESET, 1'b0);
+      if (bist && point < RESET_POINTS + BIST_POINTS - 1) begin
+        load_coefficients(COEF_SCALE);
+        set_ctrl(CTRL_COEF_LOADED, 1'b1);
+      end
+    end
+
+    u_adc.halt();
+    edge_watch = 1'b0;
+    allow_truncated = 1'b0;
+    u_adc.period_ns = 20.0;
+    foreach (landed[b, r])
+      if (landed[b][r] == 0)
+        fail($sformatf("no %s landed at an edge where out_clk %s", b ? "BIST start" : "core reset",
+                       r ? "rises" : "falls"));
+  endtask
+
   // run
 
   initial begin
@@ -1508,6 +1672,7 @@ module som_tb;
       "table_full": test_table_full();
       "cases": test_cases();
       "detect_turn_on": test_detect_turn_on();
+      "output_reset_edge": test_output_reset_edge();
       default: fail($sformatf("unknown test %s", test));
     endcase
 
