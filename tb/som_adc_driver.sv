@@ -28,6 +28,9 @@ module som_adc_driver (
   int          short_stops = 0;
   int          errors = 0;
 
+  // a test that judges stops near the idle threshold at the port clears this
+  bit          predict_stops = 1'b1;
+
   function void fault(string text);
     errors++;
     if (errors <= 10)
@@ -71,7 +74,8 @@ module som_adc_driver (
     forever begin
       wait (running);
       while (running && count != stop_at) begin
-        clock_stop($realtime + period_ns / 4.0);
+        if (predict_stops)
+          clock_stop($realtime + period_ns / 4.0);
 
         // the stimulus is indexed by the sample number that the chip gives the pair
         capture = rst_n && released_edges == 2;

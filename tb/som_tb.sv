@@ -76,7 +76,15 @@ module som_tb;
   longint     irq_fall = -1;
   logic [31:0] chip_id;
   bit         chip_id_known = 1'b0;
+  bit         keeping = 1'b0;
+  som_port_item kept[$];
+  realtime    core_rise = 0.0;
+  real        core_period = 0.0;
   int         rise_parity = 0;
+  bit         recording = 1'b0;
+  int         pair_i[$];
+  int         pair_q[$];
+  realtime    pair_time[$];
   bit         edge_watch = 1'b0;
   longint     out_rises = 0;
   logic [9:0] port_last;
@@ -180,6 +188,26 @@ module som_tb;
     if (out_clk === 1'b1)
       rise_parity = int'(cycle % 2);
 
+  // core edge times
+  always @(posedge clk_core)
+    core_rise = $realtime;
+
+  function automatic realtime edge_time(longint core_edge);
+    return core_rise + (core_edge - cycle) * core_period;
+  endfunction
+
+  // adc words at the pins, one pair for each rising edge
+  always @(posedge adc_clk)
+    if (recording) begin
+      pair_i.push_back(int'($signed(adc_data)));
+      pair_q.push_back(0);
+      pair_time.push_back($realtime);
+    end
+
+  always @(negedge adc_clk)
+    if (recording && pair_q.size() > 0)
+      pair_q[pair_q.size() - 1] = int'($signed(adc_data));
+
   // Port outputs may change only at a rising edge of out_clk. They are sampled a quarter period after every
   // core edge, so exactly one core edge lies between two samples, and a change is allowed only if out_clk rose
   // there. From the first rising edge of out_clk at or after reset_edge, out_valid must be low.
@@ -233,6 +261,8 @@ module som_tb;
           spectrum_headers.push_back(item.cycle);
         if (item.bytes[0] == KIND_MAXHOLD && all_zero(item))
           empty_holds++;
+        if (keeping)
+          kept.push_back(item);
         if (checking)
           scoreboard.frame_in(item);
       end
@@ -1533,6 +1563,338 @@ module som_tb;
     expect_counters(0, 0, 0);
   endtask
 
+  // restart at the idle threshold
+
+  // Each gap ends with a first write at an offset in core cycles from the anchor of the last write before it.
+  // The offsets run across the threshold of 512 empty slots (1,024 cycles) in steps of half a cycle.
+  localparam int IDLE_STOPS = 9;
+  localparam real IDLE_STOP_FIRST = 1022.0;
+  localparam int IDLE_RESETS = 6;
+  localparam real IDLE_RESET_FIRST = 1022.75;
+  localparam real IDLE_STEP = 0.5;
+
+  // stream starts tried after a restart, counted in pairs from the first one taken after the gap, and gaps
+  // after a stale pair tried to name a failure
+  localparam int IDLE_STARTS = 16;
+  localparam int IDLE_GAPS = 8;
+
+  // the chip's stream, as pair numbers of its samples 0 and 1
+  int stream_first;
+  int stream_next;
+  int idle_restarts;
+  int idle_continued;
+
+  function automatic int stream_index(int pair);
+    return (pair == stream_first) ? 0 : pair - stream_next + 1;
+  endfunction
+
+  function automatic bit clear_of_edges(realtime moment);
+    longint nearest;
+    nearest = cycle + longint'($floor((moment - core_rise) / core_period));
+    for (longint e = nearest - 1; e <= nearest + 1; e++)
+      if (edge_time(e) - moment < 0.5 && moment - edge_time(e) < 0.5)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // The idle count starts in the slot in which the last pair written before a gap leaves the FIFO. Its write
+  // pointer crosses in two core edges, and the pop is decided in a phase-1 cycle, which begins at a rising edge
+  // of out_clk. The anchor is therefore the first such edge at or after the second core edge after the write.
+  function automatic longint idle_anchor(realtime written);
+    longint anchor;
+    anchor = cycle + longint'($floor((written - core_rise) / core_period)) - 1;
+    while (edge_time(anchor) <= written)
+      anchor++;
+    anchor++;
+    if (anchor % 2 != rise_parity)
+      anchor++;
+    return anchor;
+  endfunction
+
+  // the first spectrum frame from stream frame from_frame on, for a stream of recorded pairs that starts with
+  // pair first and goes on from pair next
+  function automatic som_frame stream_frame(int first, int next, int from_frame);
+    som_model candidate;
+    int pair;
+    int taken;
+    candidate = new();
+    candidate.welch_log2 = welch_log2;
+    candidate.fft_scale = model.fft_scale;
+    candidate.coef = model.coef;
+    candidate.detect_en = 1'b0;
+    pair = first;
+    taken = 0;
+    while (pair < pair_i.size()) begin
+      candidate.push_sample(pair_i[pair], pair_q[pair]);
+      pair = (pair == first) ? next : pair + 1;
+      while (taken < candidate.frames.size()) begin
+        if (candidate.frames[taken].kind == KIND_SPECTRUM && candidate.frames[taken].row >= from_frame - 3)
+          return candidate.frames[taken];
+        taken++;
+      end
+    end
+    return null;
+  endfunction
+
+  function automatic int frame_pairs(int from_frame);
+    int frame;
+    frame = (1 << welch_log2) + 2;
+    while (frame < from_frame)
+      frame += 1 << welch_log2;
+    return (frame + 2) * BINS;
+  endfunction
+
+  task automatic wait_pairs(int count);
+    while (pair_i.size() < count && u_adc.running)
+      @(posedge adc_clk);
+    #(1.0);
+  endtask
+
+  function automatic bit same_frame(som_port_item item, som_frame frame);
+    if (frame == null)
+      return 1'b0;
+    for (int m = 0; m < BINS; m++)
+      if (item.bytes[3 + m] !== frame.data[m])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // The first spectrum frame whose header leaves after the gap must be that of an allowed stream: after a clock
+  // stop the stream that goes on through the held pair, or after a restart a stream that starts with a pair
+  // taken after the gap and goes on without one. stale is the pair that the first write after the gap puts into
+  // the FIFO, and after the first pair taken after the gap.
+  task automatic judge_gap(string gap, bit stop, int stale, int after, longint gap_cycle, real offset);
+    som_port_item item;
+    som_frame frame;
+    int order[$];
+    int from_frame;
+    string named;
+
+    item = null;
+    while (item == null) begin
+      foreach (kept[k])
+        if (item == null && kept[k].bytes[0] == KIND_SPECTRUM && kept[k].cycle > gap_cycle)
+          item = kept[k];
+      if (item == null) begin
+        if (pair_i.size() > after + 14 * BINS) begin
+          fail($sformatf("%s at %0.2f cycles: no spectrum frame after it", gap, offset));
+          return;
+        end
+        @(posedge adc_clk);
+      end
+    end
+
+    if (stop) begin
+      from_frame = stream_index(stale) / BINS;
+      wait_pairs(stream_first + frame_pairs(from_frame) + BINS);
+      if (same_frame(item, stream_frame(stream_first, stream_next, from_frame))) begin
+        idle_continued++;
+        $display("idle: %s at %0.2f cycles, no restart, the held pair goes on as sample %0d", gap, offset,
+                 stream_index(stale));
+        return;
+      end
+    end
+
+    order = '{3, 4, 2, 5, 1};
+    for (int j = 6; j <= IDLE_STARTS; j++)
+      order.push_back(j);
+    foreach (order[j]) begin
+      wait_pairs(after + order[j] + frame_pairs(0));
+      if (same_frame(item, stream_frame(after + order[j] - 1, after + order[j], 0))) begin
+        idle_restarts++;
+        stream_first = after + order[j] - 1;
+        stream_next = stream_first + 1;
+        $display("idle: %s at %0.2f cycles, restart from the pair taken at rising edge %0d after the gap", gap,
+                 offset, order[j]);
+        return;
+      end
+    end
+
+    named = "no allowed stream";
+    for (int g = stop ? 1 : 2; g <= IDLE_GAPS; g++) begin
+      wait_pairs(stale + g + frame_pairs(0));
+      if (same_frame(item, stream_frame(stale, stale + g, 0))) begin
+        named = $sformatf("a restart from the pair of the first write after the gap, then the pair %0d later", g);
+        stream_first = stale;
+        stream_next = stale + g;
+        break;
+      end
+    end
+    fail($sformatf("%s at %0.2f cycles: the first spectrum frame after it is that of %s", gap, offset, named));
+    if (named == "no allowed stream")
+      idle_realign();
+  endtask
+
+  // a stop far past the threshold, after which the stream starts at the third rising edge
+  task automatic idle_realign();
+    u_adc.halt();
+    #(2.5 * 2 * BINS * core_period);
+    stream_first = pair_i.size() + 2;
+    stream_next = stream_first + 1;
+    u_adc.start(1 << 30);
+  endtask
+
+  // adc_clk stops low just after a falling edge, mid-frame, and resumes with its first rising edge at the offset
+  task automatic idle_stop(real offset);
+    int held;
+    int position;
+    longint anchor;
+    realtime resume;
+    longint resume_cycle;
+    forever begin
+      @(posedge adc_clk);
+      #(1.0);
+      held = pair_i.size() - 1;
+      position = stream_index(held) % BINS;
+      if (position >= 100 && position <= 400 && clear_of_edges(pair_time[held]))
+        break;
+    end
+    u_adc.halt();
+    anchor = idle_anchor(pair_time[held]);
+    resume = edge_time(anchor) + offset * core_period;
+    #(resume - u_adc.period_ns / 4.0 - $realtime);
+    resume_cycle = cycle;
+    kept.delete();
+    u_adc.start(1 << 30);
+    $display("idle: stop after the pair written at %0.3f ns, first resumed edge %0.2f core cycles later",
+             pair_time[held], (resume - pair_time[held]) / core_period);
+    judge_gap("stop", 1'b1, held, held + 1, resume_cycle, offset);
+  endtask
+
+  // CTRL.adc_reset set and cleared with the adc clock running. The request register follows CTRL one core edge
+  // later and resets the capture registers at once, so the last pair before the gap is written by the last rising
+  // edge before that edge. The release is placed so that the first rising edge after it also follows the edge
+  // after it, and the fourth rising edge after the release writes the first pair, which is checked.
+  task automatic idle_adc_reset(real offset);
+    longint base;
+    longint set_edge;
+    longint release_edge;
+    longint anchor;
+    realtime rise;
+    realtime written;
+    realtime first_write;
+    realtime best_write;
+    realtime target;
+    real adc_period;
+    real error;
+    real best_error;
+    int after;
+
+    adc_period = u_adc.period_ns;
+    rise = u_adc.last_rise;
+    base = cycle + 120;
+    best_error = 1.0e9;
+    for (longint trial = base; trial < base + 200; trial++) begin
+      written = rise + adc_period * $floor((edge_time(trial + 1) - rise) / adc_period);
+      if (edge_time(trial + 1) - written < 3.0 || edge_time(trial + 1) - written > adc_period - 3.0)
+        continue;
+      anchor = idle_anchor(written);
+      target = edge_time(anchor) + offset * core_period;
+      first_write = rise + adc_period * $floor((target - rise) / adc_period + 0.5);
+      error = (first_write - edge_time(anchor)) / core_period - offset;
+      if (error < 0.0)
+        error = -error;
+      for (longint other = anchor + 1000; other < anchor + 1040; other++) begin
+        if (first_write - 3 * adc_period - edge_time(other) < core_period + 3.0
+            || first_write - 3 * adc_period - edge_time(other) > adc_period - 3.0)
+          continue;
+        if (error < best_error) begin
+          best_error = error;
+          set_edge = trial;
+          release_edge = other;
+          best_write = first_write;
+        end
+      end
+    end
+    if (best_error > 0.25) begin
+      fail($sformatf("adc reset at %0.2f cycles: no placement within a quarter cycle", offset));
+      return;
+    end
+
+    write_at_edge(REG_CTRL, ctrl | (1 << CTRL_ADC_RESET), set_edge);
+    write_at_edge(REG_CTRL, ctrl, release_edge);
+    kept.delete();
+    while (pair_time.size() == 0 || pair_time[pair_time.size() - 1] < best_write - 3 * adc_period)
+      @(posedge adc_clk);
+    #(1.0);
+    after = pair_time.size() - 1;
+    while (pair_time[after - 1] > edge_time(release_edge))
+      after--;
+    wait_pairs(after + 4);
+    if (pair_time[after + 3] != best_write) begin
+      fail($sformatf("adc reset at %0.2f cycles: the fourth rising edge after the release is at %0.3f ns, not %0.3f",
+                     offset, pair_time[after + 3], best_write));
+      return;
+    end
+    $display("idle: adc reset from core edge %0d to %0d, first write %0.2f core cycles after the anchor",
+             set_edge, release_edge, offset);
+    judge_gap("adc reset", 1'b0, after + 2, after, release_edge, offset);
+  endtask
+
+  task automatic test_idle_threshold();
+    som_stimulus stimulus;
+    som_stimulus draw;
+    logic [31:0] words[$];
+    logic [63:0] word;
+    longint first_cycle;
+    realtime first_rise;
+
+    reset_chip();
+    expect_id("at bring-up");
+    configure(3, 'h1FF, DETECT_OFFSET, 'h100, 'h80, 1'b1);
+
+    // taps from -4000 to 4000, so that sample 0 weighs in the first valid spectrum
+    draw = new(32'h5EED_0019);
+    for (int b = 0; b < BINS; b++) begin
+      for (int t = 0; t < 4; t++)
+        word[16*t +: 16] = 16'(int'(draw.next() % 8001) - 4000);
+      model.coef[b] = word;
+      words.push_back(word[31:0]);
+      words.push_back(word[63:32]);
+    end
+    u_spi.write_words(REG_COEF, words);
+    set_ctrl(CTRL_COEF_LOADED, 1'b1);
+    cycles(RESTART_CYCLES);
+
+    @(negedge clk_core);
+    first_cycle = cycle;
+    first_rise = core_rise;
+    cycles(100);
+    @(negedge clk_core);
+    core_period = (core_rise - first_rise) / (cycle - first_cycle);
+
+    stimulus = new(32'h5EED_001A);
+    stimulus.noise_amplitude = 1000;
+    u_adc.predict_stops = 1'b0;
+    u_adc.segment(stimulus, model, 1'b0);
+    pair_i.delete();
+    pair_q.delete();
+    pair_time.delete();
+    recording = 1'b1;
+    keeping = 1'b1;
+    stream_first = 2;
+    stream_next = 3;
+    idle_restarts = 0;
+    idle_continued = 0;
+    u_adc.start(1 << 30);
+
+    for (int k = 0; k < IDLE_STOPS; k++)
+      idle_stop(IDLE_STOP_FIRST + IDLE_STEP * k);
+    if (idle_restarts == 0 || idle_continued == 0)
+      fail($sformatf("the stops gave %0d restarts and %0d without, so they missed the threshold", idle_restarts,
+                     idle_continued));
+    for (int k = 0; k < IDLE_RESETS; k++)
+      idle_adc_reset(IDLE_RESET_FIRST + IDLE_STEP * k);
+
+    u_adc.halt();
+    recording = 1'b0;
+    keeping = 1'b0;
+    kept.delete();
+    u_adc.predict_stops = 1'b1;
+    $display("idle: %0d restarts and %0d streams gone on through the held pair", idle_restarts, idle_continued);
+    expect_counters(0, 0, 0);
+  endtask
+
   // output port at a core reset
 
   localparam int RESET_POINTS = 4;
@@ -1672,6 +2034,7 @@ module som_tb;
       "table_full": test_table_full();
       "cases": test_cases();
       "detect_turn_on": test_detect_turn_on();
+      "idle_threshold": test_idle_threshold();
       "output_reset_edge": test_output_reset_edge();
       default: fail($sformatf("unknown test %s", test));
     endcase
