@@ -43,6 +43,7 @@ module labeler #(
   logic                  row_start;
   logic                  row_take;
   logic                  row_end;
+  logic                  row_resume;
   logic                  number_clk;
 
   logic                  detect_seen;
@@ -189,8 +190,12 @@ module labeler #(
 
   assign row_first = det_valid && (det_index == 9'd0);
   assign row_start = row_first && !row_busy[fill_half];
-  assign row_take  = det_valid && (row_start || (receiving && !row_first));
+  assign row_take  = det_valid && (row_start || ((receiving || row_resume) && !row_first));
   assign row_end   = row_take && det_last;
+
+  // A labeler stopped since a restart has not seen the first bin of the row in progress. When detection turns on,
+  // it takes that row from the next bin on, with the bins before it clear.
+  assign row_resume = detect_rise && idle && !receiving && !row_first && !restart;
 
   for (genvar h = 0; h < 2; h++) begin : g_half
     for (genvar g = 0; g < 16; g++) begin : g_group
@@ -199,7 +204,7 @@ module labeler #(
       logic        group_clk;
       logic [31:0] bits;
 
-      assign clear = row_start && (fill_half == 1'(h));
+      assign clear = (row_start || row_resume) && (fill_half == 1'(h));
       assign set   = row_take && det_bit && (fill_half == 1'(h)) && (det_index[8:5] == 4'(g));
 
       clock_gate u_gate (
@@ -227,9 +232,13 @@ module labeler #(
         receiving <= row_start;
       else if (row_end || restart)
         receiving <= 1'b0;
+      else if (row_resume)
+        receiving <= 1'b1;
 
       if (row_start)
         row_marked[fill_half] <= det_bit;
+      else if (row_resume)
+        row_marked[fill_half] <= row_take && det_bit;
       else if (row_take && det_bit)
         row_marked[fill_half] <= 1'b1;
 
