@@ -19,6 +19,7 @@ module restart_ctrl (
   // after the idle restart
   localparam logic [10:0] RESTART_SLOTS = 11'd512;
   localparam logic [10:0] ACTIVE_SLOTS = 11'd1056;
+  localparam logic [2:0]  FLUSH_SLOTS = 3'd4;
 
   logic        restart_pending;
   logic        restart_ready;
@@ -26,12 +27,15 @@ module restart_ctrl (
   logic        issue;
   logic [10:0] quiet_slots;
   logic [9:0]  empty_slots;
+  logic        idle_start;
+  logic [2:0]  flush_slots;
+  logic        flushing;
 
   // slot decisions in the phase 1 cycle, so that the registered outputs fall on phase 0
   assign restart_ready = restart_pending && !hold;
   assign issue = phase && restart_ready;
   assign fifo_pop = phase && !fifo_empty && !restart_ready;
-  assign deliver = fifo_pop && !hold;
+  assign deliver = fifo_pop && !hold && !flushing;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -93,8 +97,23 @@ module restart_ctrl (
   end
 
   // The capture registers keep the last pair while adc_clk is stopped, and the first rising edge after it
-  // resumes would write that pair. A one-cycle pulse resets them once the fifo has been empty for 512 slots.
-  assign adc_idle = phase && fifo_empty && empty_slots == RESTART_SLOTS[9:0] - 10'd1;
+  // resumes would write that pair. They are reset once the fifo has been empty for 512 slots.
+  assign idle_start = phase && fifo_empty && empty_slots == RESTART_SLOTS[9:0] - 10'd1;
+
+  // A pair written just before the capture reset reaches the read side through the pointer synchronizer up to
+  // three cycles later. The reset is held for four more slots and every pair popped meanwhile is dropped.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flush_slots <= '0;
+    end else if (idle_start) begin
+      flush_slots <= FLUSH_SLOTS;
+    end else if (phase && flushing) begin
+      flush_slots <= flush_slots - 3'd1;
+    end
+  end
+
+  assign flushing = (flush_slots != '0);
+  assign adc_idle = idle_start || flushing;
 
   assign datapath_active = (quiet_slots < ACTIVE_SLOTS) || restart_ready || dp_restart;
 
