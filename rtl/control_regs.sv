@@ -103,6 +103,9 @@ module control_regs (
   logic        ack_clk;
 
   logic        ctrl_core_reset;
+  logic        core_reset_set;
+  logic        core_reset_late;
+  logic        core_reset_due;
   logic        ctrl_adc_reset;
   logic        ctrl_detect_en;
   logic        ctrl_coef_loaded;
@@ -277,9 +280,14 @@ module control_regs (
   end
 
   // control register
+  // A write that sets the core reset in a phase 1 cycle sets it one cycle later, so that the core reset always
+  // starts at a rising edge of clk_half, the only edge at which the output port's boundary registers may change.
+  assign core_reset_set = access_wdata[0] || access_wdata[4];
+  assign core_reset_late = write_ctrl && phase && core_reset_set && !ctrl_core_reset;
+
   clock_gate u_ctrl_gate (
     .clk         (clk),
-    .enable      (write_ctrl),
+    .enable      (write_ctrl || core_reset_due),
     .test_enable (scan_en),
     .gclk        (ctrl_clk)
   );
@@ -290,11 +298,17 @@ module control_regs (
       ctrl_adc_reset <= 1'b0;
       ctrl_detect_en <= 1'b1;
       ctrl_coef_loaded <= 1'b0;
+      core_reset_due <= 1'b0;
     end else begin
-      ctrl_core_reset <= access_wdata[0] || access_wdata[4];
-      ctrl_adc_reset <= access_wdata[1];
-      ctrl_detect_en <= access_wdata[2];
-      ctrl_coef_loaded <= access_wdata[3] && !access_wdata[4];
+      core_reset_due <= core_reset_late;
+      if (write_ctrl) begin
+        ctrl_core_reset <= core_reset_set && !core_reset_late;
+        ctrl_adc_reset <= access_wdata[1];
+        ctrl_detect_en <= access_wdata[2];
+        ctrl_coef_loaded <= access_wdata[3] && !access_wdata[4];
+      end else begin
+        ctrl_core_reset <= 1'b1;
+      end
     end
   end
 
