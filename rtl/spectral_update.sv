@@ -74,8 +74,7 @@ module spectral_update (
   assign spectrum_end = accept && pwr_last;
   assign spectrum_done = take && item_last;
 
-  // a spectrum cut by a restart is completed with empty items, so that the labeler always gets whole rows and
-  // the output port whole frames
+  // a spectrum cut by a restart is completed with empty items, so that the output port gets whole frames
   always_comb begin
     if (spectrum_done)
       padding_next = 1'b0;
