@@ -58,9 +58,10 @@ set_false_path -hold -from [get_clocks clk_adc] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_adc]
 
 # clk_spi and clk_core
-# The request and acknowledge toggles cross through synchronizers, the words they carry are held until
-# acknowledged, and the SPI domain's resets are released while spi_sclk is stopped. Each path is held to one core
-# period and left out of hold.
+# The request and acknowledge toggles cross through synchronizers, and the words they carry are held until
+# acknowledged. The SPI reset is released only while spi_sclk is stopped. The chip reset is released at any time,
+# also during a transfer, while the SPI reset keeps the held-word gate closed and the acknowledge synchronizer's
+# input is at its reset value. Each path is held to one core period and left out of hold.
 set_max_delay 8.695 -ignore_clock_latency -from [get_clocks clk_spi] -to [get_clocks clk_core]
 set_max_delay 8.695 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_spi]
 set_false_path -hold -from [get_clocks clk_spi] -to [get_clocks clk_core]

@@ -87,9 +87,15 @@ reason = "the ADC reset request of the register file and the idle pulse, asserte
 
 [[crossing]]
 scheme = "other"
-from = ["u_core.u_chip_reset_sync.stage2", "u_core.cs_seen_high"]
+from = ["u_core.cs_seen_high"]
 modes = ["func", "mbist"]
-reason = "resets of the SPI domain, released only while spi_sclk is stopped, before the first edge of a frame"
+reason = "the SPI reset, released only while spi_sclk is stopped, before the first edge of a frame"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_chip_reset_sync.stage2"]
+modes = ["func", "mbist"]
+reason = "the chip reset of the SPI domain, released by clk_core at any time, also during a transfer. The SPI reset stays asserted until spi_cs_n has been seen high, so the held-word gate u_held_gate stays closed, and u_ack_sync is released with its input equal to its reset value"
 
 [[crossing]]
 scheme = "synchroniser"
