@@ -59,7 +59,7 @@ module control_regs (
   output logic             irq
 );
 
-  localparam logic [31:0] CHIP_ID = 32'h534F_4D03;
+  localparam logic [31:0] CHIP_ID = 32'h534F_4D04;
 
   localparam logic [15:0] ADDR_ID = 16'h0000;
   localparam logic [15:0] ADDR_CTRL = 16'h0001;

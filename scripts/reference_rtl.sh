@@ -10,7 +10,7 @@ cd "$(dirname "$0")/.."
 
 base=${2:-25f46a2}
 id_old="32'h534F_4D02"
-id_new="32'h534F_4D03"
+id_new="32'h534F_4D04"
 
 rm -rf "$out/rtl" "$out/design.json" "$out/files.txt"
 mkdir -p "$out/rtl"

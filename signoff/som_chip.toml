@@ -170,13 +170,13 @@ extra_rules = false
 # ID names the mask set, so every bench run must read the value of the specification's revision table
 [[goal]]
 figure = "bench_min_chip_id"
-min = 1397705987
-max = 1397705987
+min = 1397705988
+max = 1397705988
 
 [[goal]]
 figure = "bench_max_chip_id"
-min = 1397705987
-max = 1397705987
+min = 1397705988
+max = 1397705988
 
 # full-load power
 # Release 2.0 takes full-load standard-cell power to 85% of the revision 2.0 base at most. The base's figure is

@@ -19,7 +19,7 @@ module trace_directed_tb;
   localparam logic [15:0] REG_IRQ_MASK = 16'h0007;
   localparam logic [15:0] REG_COEF = 16'h1000;
   localparam logic [31:0] CTRL_RUN = 32'h0000_000C;
-  localparam logic [31:0] CHIP_ID = 32'h534F_4D03;
+  localparam logic [31:0] CHIP_ID = 32'h534F_4D04;
 
   real         period_ns = 8.695;
   logic        clk_core = 1'b0;
