@@ -87,9 +87,15 @@ reason = "the ADC reset request of the register file and the idle pulse, asserte
 
 [[crossing]]
 scheme = "other"
-from = ["u_core.u_chip_reset_sync.stage2", "u_core.cs_seen_high"]
+from = ["u_core.cs_seen_high"]
 modes = ["func", "mbist"]
-reason = "resets of the SPI domain, released only while spi_sclk is stopped, before the first edge of a frame"
+reason = "the SPI reset, released only while spi_sclk is stopped, before the first edge of a frame"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_chip_reset_sync.stage2"]
+modes = ["func", "mbist"]
+reason = "the chip reset of the SPI domain, released by clk_core at any time, also during a transfer. The SPI reset stays asserted until spi_cs_n has been seen high, so the held-word gate u_held_gate stays closed, and u_ack_sync is released with its input equal to its reset value"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -164,13 +170,13 @@ extra_rules = false
 # ID names the mask set, so every bench run must read the value of the specification's revision table
 [[goal]]
 figure = "bench_min_chip_id"
-min = 1397705987
-max = 1397705987
+min = 1397705988
+max = 1397705988
 
 [[goal]]
 figure = "bench_max_chip_id"
-min = 1397705987
-max = 1397705987
+min = 1397705988
+max = 1397705988
 
 # full-load power
 # Release 2.0 takes full-load standard-cell power to 85% of the revision 2.0 base at most. The base's figure is
