@@ -1566,16 +1566,17 @@ module som_tb;
   // restart at the idle threshold
 
   // Each gap ends with a first write at an offset in core cycles from the anchor of the last write before it.
-  // The offsets run across the threshold of 512 empty slots (1,024 cycles) in steps of half a cycle.
+  // The offsets run across the threshold of 512 empty slots (1,024 cycles) in steps of half a cycle, a quarter
+  // cycle clear of the core edges.
   localparam int IDLE_STOPS = 9;
-  localparam real IDLE_STOP_FIRST = 1022.0;
+  localparam real IDLE_STOP_FIRST = 1022.25;
   localparam int IDLE_RESETS = 6;
   localparam real IDLE_RESET_FIRST = 1022.75;
   localparam real IDLE_STEP = 0.5;
 
   // stream starts tried after a restart, counted in pairs from the first one taken after the gap, and gaps
   // after a stale pair tried to name a failure
-  localparam int IDLE_STARTS = 16;
+  localparam int IDLE_STARTS = 24;
   localparam int IDLE_GAPS = 8;
 
   // the chip's stream, as pair numbers of its samples 0 and 1
@@ -1791,6 +1792,8 @@ module som_tb;
       anchor = idle_anchor(written);
       target = edge_time(anchor) + offset * core_period;
       first_write = rise + adc_period * $floor((target - rise) / adc_period + 0.5);
+      if (!clear_of_edges(first_write))
+        continue;
       error = (first_write - edge_time(anchor)) / core_period - offset;
       if (error < 0.0)
         error = -error;
