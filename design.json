@@ -86,7 +86,8 @@
       "+test=port_hold",
       "+test=labeler",
       "+test=table_full",
-      "+test=cases"
+      "+test=cases",
+      "+test=repairs"
     ]
   },
   "spec": "doc/specification.rst",

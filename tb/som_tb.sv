@@ -160,8 +160,13 @@ module som_tb;
   always @(posedge clk_core)
     cycle <= cycle + 1;
 
+  // the repairs run holds three cases of its own one after the other
   initial begin
-    #(3_000_000.0);
+    #1;
+    if (test == "repairs")
+      #(5_000_000.0);
+    else
+      #(3_000_000.0);
     $display("BENCH FAIL watchdog: test %s still running at %0t", test, $time);
     $finish;
   end
@@ -2039,6 +2044,11 @@ module som_tb;
       "detect_turn_on": test_detect_turn_on();
       "idle_threshold": test_idle_threshold();
       "output_reset_edge": test_output_reset_edge();
+      "repairs": begin
+        test_detect_turn_on();
+        test_idle_threshold();
+        test_output_reset_edge();
+      end
       default: fail($sformatf("unknown test %s", test));
     endcase
 

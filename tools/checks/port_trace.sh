@@ -23,7 +23,7 @@ while [ $# -gt 0 ]; do
 done
 
 poppy=${POPPY:-poppy}
-chip_id="32'h534F_4D03"
+chip_id="32'h534F_4D04"
 start=$(date +%s)
 
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
