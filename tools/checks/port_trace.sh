@@ -24,6 +24,9 @@ done
 
 poppy=${POPPY:-poppy}
 chip_id="32'h534F_4D04"
+
+# runs of the cases that the repair of release 2.0 changes at the pins, which must differ from the reference
+changed_runs=" test=repairs "
 start=$(date +%s)
 
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
@@ -133,6 +136,7 @@ wait
 # passes only when it ended through its own finish with a sample at every clk_core edge and no mismatch.
 failed=0
 count=0
+changed=0
 for status_file in "$runs"/*.status; do
   name=$(basename "$status_file" .status)
   log=$runs/$name.log
@@ -153,7 +157,9 @@ for status_file in "$runs"/*.status; do
     reason="empty trace"
   elif [ $((samples - 2 * cycles)) -lt -1 ] || [ $((samples - 2 * cycles)) -gt 1 ]; then
     reason="$samples samples for $cycles cycles"
-  elif [ "$mismatches" -ne 0 ]; then
+  elif [[ "$changed_runs" == *" $name "* ]] && [ "$mismatches" -eq 0 ]; then
+    reason="equal to the reference, so the changed case was not reached"
+  elif [[ "$changed_runs" != *" $name "* ]] && [ "$mismatches" -ne 0 ]; then
     reason="$mismatches mismatches"
   elif [ "$status" -ne 0 ] || ! [[ "$verdict" =~ ^(BENCH PASS$|trace\ directed:\ PASS) ]]; then
     reason="the run ended with '${verdict:-no verdict}' (simulator exit $status)"
@@ -163,6 +169,11 @@ for status_file in "$runs"/*.status; do
     echo "port trace: $name FAIL, $reason, $seconds s (log $log)"
     grep -E '^trace: MISMATCH' "$log" | head -n 6 || true
     grep -E '^trace: run .*, by pin|^trace directed: (FAIL|.* never)|^BENCH FAIL|rror' "$log" | head -n 6 || true
+  elif [ "$mismatches" -ne 0 ]; then
+    changed=$((changed + 1))
+    echo "port trace: $name PASS, differs as changed, $mismatches mismatches in $samples samples, $seconds s"
+    grep -E '^trace: MISMATCH' "$log" | head -n 1 || true
+    grep -E '^trace: run .*, by pin' "$log" | head -n 1 || true
   else
     echo "port trace: $name PASS, $samples samples in $cycles cycles, $seconds s"
     grep -E '^trace directed: case .*, [0-9]+ times$' "$log" || true
@@ -178,4 +189,11 @@ if [ $failed -ne 0 ]; then
   echo "port trace: FAIL, $failed of $count runs differ from the reference ${patch:+with $patch }($seconds s)"
   exit 1
 fi
-echo "port trace: PASS, $count runs equal to the reference at every pin and clk_core edge ${patch:+with $patch }($seconds s)"
+for name in $changed_runs; do
+  if [ -z "$only" ] && [ ! -f "$runs/$name.status" ]; then
+    echo "port trace: FAIL, no run $name"
+    exit 1
+  fi
+done
+echo "port trace: PASS, $((count - changed)) runs equal to the reference at every pin and clk_core edge and $changed" \
+  "runs of the changed cases differing from it ${patch:+with $patch }($seconds s)"
