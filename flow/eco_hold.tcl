@@ -19,6 +19,34 @@ report_worst_slack -min -digits 3
 
 remove_fillers
 global_route -start_incremental
+
+# macro outputs
+# The sign-off extracts up to 15% more wire capacitance than these parasitics, and a macro's output pins have a
+# limit of 64 fF, so a macro output net is buffered here once it passes 80% of its limit. Every other net is
+# held for this repair, so that it touches only the nets that macros drive.
+set cap_margin 20
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net isDoNotTouch]} {
+    continue
+  }
+  set macro_driven 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      set macro_driven 1
+    }
+  }
+  if {!$macro_driven} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+repair_design -cap_margin $cap_margin -verbose
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+utl::info FLW 971 "macro output nets repaired with a capacitance margin of $cap_margin%"
+
 repair_timing -hold -hold_margin $margin -match_cell_footprint -verbose
 report_worst_slack -min -digits 3
 
