@@ -367,3 +367,57 @@ Cases 31 to 35 were fixed in the plan.
      - the windowed sign-off power run of the base layout (48.690 mW of standard cells, from 77.887 mW in all
        less 18.595 mW of macros and 10.602 mW of pads), and the goal on ``stdcell_power_mw`` of at most
        41.386 mW in ``signoff/som_chip.toml``
+
+Revision 2.1
+============
+
+Revision 2.1 repairs three faults of the release 2.0 RTL, each a case of the interface rules that the earlier
+cases had not worked through, and one false reason among the sign-off configuration's crossing waivers. Cases
+36 to 39 give them with their fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 36
+     - With detection off since a restart the labeler is idle and its unit gate closed, so it misses the bin 0
+       that starts each row and ``receiving`` stays low. When ``CTRL.detect_en`` rises in mid-row, every item of
+       that row is ignored up to the next bin 0, and about 52 lit bins of the case in the testbench leave no
+       record.
+     - high
+     - When the labeler sees ``detect_en`` rise while idle and not receiving, it clears the row half being
+       filled and receives the row in progress from that item on. The gate enable is unchanged, so the labeler
+       stays stopped in the spectrum-only workload.
+     - ``+test=repairs`` (detection turned on in mid-row after a restart with detection off), which fails on
+       release 2.0's RTL
+   * - 37
+     - The idle request is decided from ``fifo_empty``, which sees the write pointer two cycles late. A clock
+       that resumes within about one slot of the 512th empty slot writes the held pair just before the capture
+       reset, and the restarted stream takes it as sample 0, followed by a gap. A release of ``CTRL.adc_reset``
+       just before the 512th empty slot does the same with the first pair written after it.
+     - medium
+     - The idle request holds the capture reset for four more slots and discards every sample popped in them.
+     - ``+test=repairs`` (stops and ADC reset requests swept across the 512th empty slot, first valid spectrum
+       checked against the allowed sample streams), which fails on release 2.0's RTL
+   * - 38
+     - A write of ``CTRL.core_reset`` or a BIST start carried out at a ``clk_core`` edge at which ``clk_half``
+       falls clears the output port's boundary registers at that edge, 8.7 ns before the host captures them,
+       outside the output budget. A synchronous clear at the next rising edge alone leaves ``out_valid`` high
+       in the first cycle of a reset that begins at a rising edge.
+     - high
+     - A write in a phase-1 cycle that sets the core reset sets it one cycle later, so every core reset starts
+       at a rising edge of ``clk_half``.
+     - ``+test=repairs`` (core resets and BIST starts written at both phases, outputs watched at every
+       ``clk_core`` edge), which fails on release 2.0's RTL
+   * - 39
+     - The crossing waiver of the chip reset and ``cs_seen_high`` into the SPI domain said that both are released
+       only while ``spi_sclk`` is stopped. The chip reset is released at any time, also during a transfer.
+     - low
+     - The chip reset has an entry of its own, whose reason is that the SPI reset keeps ``u_held_gate`` closed
+       and that ``u_ack_sync`` is released with its input at its reset value. ``cs_seen_high`` keeps its reason.
+     - the sign-off's crossing check, with both entries in ``signoff/som_chip.toml``

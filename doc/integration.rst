@@ -256,9 +256,10 @@ Releases
 
 The released mask sets are listed in the revision table of the specification. All have the same pads, board
 loads, timing and bring-up. A host tells them apart by reading ``ID`` after the chip reset. 0x534F4D01 is
-release 1.0 or 1.1, which have the same function, 0x534F4D02 is release 1.2 and 0x534F4D03 is release 2.0.
-Releases 1.2 and 2.0 have the same function and the same cycle at every output pin, so the value of ``ID`` is
-the only difference a host can see.
+release 1.0 or 1.1, which have the same function, 0x534F4D02 is release 1.2, 0x534F4D03 is release 2.0 and
+0x534F4D04 is revision 2.1. Releases 1.2 and 2.0 have the same function and the same cycle at every output pin,
+so the value of ``ID`` is the only difference a host can see between them. Revision 2.1 differs from both only
+in the three cases that the interface description lists under Earlier releases.
 
 .. list-table::
    :header-rows: 1
@@ -274,6 +275,10 @@ the only difference a host can see.
        when ``out_hold`` drops the frame, and ``out_irq`` follows it while bit 7 of ``IRQ_MASK`` is set. Both
        bits keep their values through a core reset and a BIST start, so the interrupt set up before a BIST run
        is still in place after it.
+   * - 2.1
+     - As 1.2. A host that starts with detection off and turns it on later gets the detections of the row in
+       which the switch lands, and the output port keeps its timing when a core reset or a BIST start is
+       written.
 
 Host software that sets bit 7 of ``IRQ_MASK`` also runs on releases 1.0 and 1.1, where it gets no frame
 interrupt, so it reads ``ID`` before it relies on one. The spectrum frame and the max-hold frame of a Welch

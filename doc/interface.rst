@@ -156,10 +156,12 @@ delay of the port table. The sample enters an 8-entry FIFO into ``clk_core``. Th
 sample in each slot of two core cycles, 57.5 MS/s, so the FIFO does not overflow at 50 MS/s. With a faster
 ``adc_clk`` the samples that meet a full FIFO are dropped. Samples are
 discarded while the ADC reset or the core reset is asserted. ``adc_clk`` may stop at any time. After 512 empty
-slots (8.9 us) the datapath restarts and the capture registers are reset. When the clock resumes, the words of
-its first two rising edges are discarded, and the sample taken at the third rising edge is sample 0 of a new
-stream. After a shorter stop the sample held across it is written at the first rising edge, and the stream
-goes on without a restart.
+slots (8.9 us) the datapath restarts and the capture registers are held in reset for nine core cycles. The
+words of the first two rising edges after that reset ends are discarded, and the sample taken at the third
+rising edge is sample 0 of a new stream. After a shorter stop the sample held across it is written at the first rising edge,
+and the stream goes on without a restart. A clock that resumes within about one slot of the 512th may give
+either outcome, but a pair written before the capture registers were reset never enters the new stream. The
+same holds when ``CTRL.adc_reset`` is released shortly before the 512th empty slot.
 
 Output port
 ===========
@@ -170,7 +172,8 @@ Signals and timing
 The port carries at most one byte in each period of ``out_clk``, 57.5 MB/s. ``out_data``, ``out_valid`` and
 ``out_frame`` are launched on the rising edge of ``clk_half``, and ``out_clk`` is ``clk_half`` forwarded through
 an identical pad. The host captures them on the next rising edge of ``out_clk``. The outputs meet the output
-delay of the port table against that edge, and they do not change before it.
+delay of the port table against that edge, and they do not change before it, in a core reset as at any other
+time.
 
 A byte is transferred when ``out_valid`` is high at a rising edge of ``out_clk``. ``out_frame`` is high with the
 first byte of a frame or record, and it is low in every other cycle. ``out_valid`` may be low between the bytes
@@ -306,7 +309,9 @@ out.
 A write of any register but ``COEF`` is carried out at the fourth rising edge of ``clk_core`` after the rising
 edge of ``spi_sclk`` that samples its last nibble, or at the fifth when that ``spi_sclk`` edge falls within the
 setup and hold window of the synchronizer. The register holds the new value from the ``clk_core`` cycle that
-this edge begins. The detector compares each bin in one cycle, so a write of ``THRESH`` or ``CTRL.detect_en``
+this edge begins. A write that sets ``CTRL.core_reset`` or starts a BIST run asserts the core reset at this edge
+when ``out_clk`` rises at it, and at the next ``clk_core`` edge otherwise, so every core reset starts at a rising
+edge of ``out_clk``. The detector compares each bin in one cycle, so a write of ``THRESH`` or ``CTRL.detect_en``
 takes effect between two bins of a spectrum, and writes of both that end at the same time take effect at the
 same bin.
 
@@ -355,7 +360,7 @@ writes, and the reset value is set by the chip reset.
    * - 0x0000
      - ``ID``
      - RO
-     - [31:0] the mask set, 0x534F4D03
+     - [31:0] the mask set, 0x534F4D04
    * - 0x0001
      - ``CTRL``
      - RW
@@ -439,13 +444,33 @@ coefficient access is refused. A refused write is dropped, a refused read return
 ``ID`` names the mask set, and its value for each release is given in the revision table of the specification.
 A host reads it after the chip reset to find which register map applies.
 
-Releases 1.0 and 1.1
---------------------
+Earlier releases
+----------------
 
-Releases 1.0 and 1.1 have the same function and read the same ``ID``. They lack the frame interrupt of release
-1.2, which this document describes, and differ from it only in the fields below. Release 2.0 reads ``ID``
-0x534F4D03 and is otherwise release 1.2 at every register and pin, cycle for cycle. Everything else in this
-document applies to all four releases.
+This document describes revision 2.1. Releases 1.2 and 2.0 have the same function at every register and pin,
+cycle for cycle, and differ from revision 2.1 only in ``ID`` and in the three cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Case
+     - Releases 1.2 and 2.0
+     - Revision 2.1
+   * - ``CTRL.detect_en`` set in mid-row while detection has been off since a restart and the labeler is idle
+     - The row in progress is ignored up to the next bin 0.
+     - Every bin compared after the switch is a pixel of that row.
+   * - ``adc_clk`` resumes, or ``CTRL.adc_reset`` is released, within about one slot of the 512th empty slot
+     - A pair written just before the capture reset can become sample 0 of the restarted stream, and the next
+       sample follows after the reset.
+     - Pairs written before the capture reset are discarded.
+   * - a write that sets ``CTRL.core_reset`` or starts a BIST run, carried out at a ``clk_core`` edge at which
+       ``out_clk`` falls
+     - ``out_data``, ``out_valid`` and ``out_frame`` change at that edge.
+     - The core reset starts at the next ``clk_core`` edge, at which ``out_clk`` rises.
+
+Releases 1.0 and 1.1 have the same function as release 1.2 and read the same ``ID``, but lack the frame
+interrupt and differ from release 1.2 in the fields below. Everything else in this document applies to all five.
 
 .. list-table::
    :header-rows: 1
@@ -477,8 +502,8 @@ Resets at the ports
      - All registers take their reset values, ``out_valid``, ``out_frame`` and ``out_irq`` are low, and SPI
        accepts a command only after ``spi_cs_n`` has been high as given in the SPI timing.
    * - core
-     - ``out_valid`` is low from the first cycle of the reset, so a frame or record in progress is cut short
-       and the queued records are lost. Registers stay accessible over SPI, and coefficient accesses are
+     - The reset starts at a rising edge of ``out_clk``. ``out_valid`` is low from the first cycle of the reset,
+       so a frame or record in progress is cut short and the queued records are lost. Registers stay accessible over SPI, and coefficient accesses are
        refused. After the release the first frame follows the restart rules, with row numbers from 0.
    * - ADC
      - Samples are discarded. Spectra that include the gap are not valid, and the datapath restarts when the
@@ -515,7 +540,8 @@ Meeting requests
    * - SPI access during a core reset
      - Registers are read and written normally. Coefficient accesses are refused as given in the register map.
    * - BIST start during traffic
-     - The core reset is asserted at once, with the effect given under Resets at the ports. The coefficients
+     - The core reset is asserted as for a write of ``CTRL.core_reset``, with the effect given under Resets at
+       the ports. The coefficients
        are invalidated, the results are held until the next start, and the core reset stays until the host
        clears it.
    * - BIST start while a run is in progress

@@ -22,9 +22,10 @@ The labeler is sized by the parameter ``OPEN_LABELS`` of ``som_core``. The plan 
 planned 33,000, so ``OPEN_LABELS`` is 64, the accepted value nearest that size (63,644 cells).
 
 Ports, the SPI protocol, the register map and the output formats are specified in the Interface document, and
-board-level use in the Integration notes. This document describes the design of release 2.0, whose function and
-output timing are those of release 1.2, with the frame interrupt in the register file. The Revisions section lists the released mask sets and how the
-silicon of each was made.
+board-level use in the Integration notes. This document describes the design of revision 2.1, whose function and
+output timing are those of release 1.2, with the frame interrupt in the register file, except in the three cases
+that the Interface document lists under Earlier releases. The Revisions section lists the released mask sets and
+how the silicon of each was made.
 
 Pipeline
 ========
@@ -299,7 +300,7 @@ Each domain can be reset alone. No port accepts a transfer while the logic behin
        SPI accesses to the coefficients are refused, ``out_valid`` stays low and popped samples are discarded.
        A restart follows the release.
    * - ADC
-     - ``CTRL.adc_reset``, or a one-cycle idle pulse after 512 consecutive empty FIFO slots, asserted
+     - ``CTRL.adc_reset``, or the idle request after 512 consecutive empty FIFO slots, asserted
        asynchronously and released through ``reset_sync`` in ``clk_adc``
      - The capture registers are reset and the FIFO write enable is held low, so samples are discarded.
        The FIFO pointers do not move. A restart follows the end of the request.
@@ -333,12 +334,18 @@ cases:
 * once after 512 consecutive empty slots (the ADC clock has stopped), and not again until a sample arrives.
 
 While ``adc_clk`` is stopped, the capture registers still hold the last pair, and the first rising edge after
-the clock resumes would write it into the FIFO as the first new sample. The control unit therefore also pulses
-the ADC reset when the FIFO has been empty for 512 consecutive slots (8.9 us at 115 MHz). The reset is asserted
-at once, the capture registers are cleared while the clock is stopped, and the first two rising edges of
-``adc_clk`` after it resumes are spent in the reset synchronizer. The first pair written after a stop is
-therefore taken at the third rising edge. A stop shorter than 512 empty slots causes neither the pulse nor a
+the clock resumes would write it into the FIFO as the first new sample. The control unit therefore also
+requests the ADC reset when the FIFO has been empty for 512 consecutive slots (8.9 us at 115 MHz). The reset is
+asserted at once, the capture registers are cleared while the clock is stopped, and the first two rising edges
+of ``adc_clk`` after its release are spent in the reset synchronizer. The first pair written after a stop is
+therefore taken at the third rising edge. A stop shorter than 512 empty slots causes neither the request nor a
 restart, and the pair held across it is written as the next sample.
+
+The FIFO is seen empty through the write pointer's synchronizer, two cycles late, so a clock that resumes
+within about one slot of the 512th can write the held pair just before the capture registers are reset. The
+idle request therefore holds the reset for four more slots and discards every sample popped meanwhile, so a
+restart never takes a pair written before the reset, also when ``CTRL.adc_reset`` is released shortly before
+the 512th empty slot.
 
 After a restart the spectra are invalid until the filter history and the FFT delay lines hold only samples taken
 after it. The first valid spectrum writes the Welch, max-hold and floor memories instead of updating them, no
@@ -1224,22 +1231,47 @@ The self-checking testbench has at most twelve runs, 40 s of simulation in all. 
 The throughput run prints ``FIGURE spectrum_cycles N``, the core cycles from one spectrum start to the next,
 which must be at most 1,024.
 
+The run ``+test=repairs`` drives the three cases of the interface description's Earlier releases, each from a
+chip reset of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Case
+     - The run fails unless
+   * - detection turned on in mid-row
+     - with detection off since the restart, 60 lit FFT items in the seventh row and ``CTRL.detect_en`` set
+       while the first of them is compared, 44 to 60 one-pixel records of that row leave, they are the tail of
+       the lit items, and ``PIXEL_DROPS`` stays 0
+   * - ADC clock stops and ADC reset requests at the threshold
+     - for nine stops whose first resumed write is swept across the 512th empty slot in half-cycle steps,
+       and for six ADC reset requests released in the same band, the first valid spectrum after each equals
+       the model's spectrum of either the stream continued without a restart or a restart from a pair taken
+       after the gap with no pair missing
+   * - core reset and BIST start at both phases of ``out_clk``
+     - for ``CTRL`` writes of 0x0000000D and BIST starts carried out at ``clk_core`` edges at which ``out_clk``
+       rises and at which it falls, ``out_data``, ``out_valid`` and ``out_frame`` change only at rising edges
+       of ``out_clk``, and ``out_valid`` is low from the first rising edge of each reset
+
 The testbench does not hold the value of ``ID``. Every run reads it at bring-up, prints it in decimal as
 ``FIGURE chip_id N`` and fails if a later read returns another value, and the four-state bench does the same.
 Goals of the sign-off configuration on ``bench_min_chip_id`` and ``bench_max_chip_id`` hold the figure to the
-value of the revision table (1,397,705,987 for 0x534F4D03), so the expected value belongs to the revision and
+value of the revision table (1,397,705,988 for 0x534F4D04), so the expected value belongs to the revision and
 not to the testbench.
 
 Port-trace comparison
 ---------------------
 
-Release 2.0 must drive every output pin, in every core cycle, as release 1.2 does for the same inputs. The
-testbench is locked and cannot follow the changes inside, so ``make trace-compare`` simulates a reference chip
-beside the tree on the same stimulus. The reference is the RTL of commit 25f46a2 with its ``ID`` constant set to
-0x534F4D03 and no other line changed, because an ``ID`` read would differ on ``spi_io`` otherwise. Both chips use
-the kit's cell, pad and SRAM models and run every run of the testbench and a directed testbench. At both edges of
-``clk_core`` every output pin and the drive of each ``spi_io`` pad (its value and output enable) must be equal,
-with no mask. A run passes only when it ends with a pass verdict and a sample at each edge.
+Revision 2.1 must drive every output pin, in every core cycle, as release 1.2 does for the same inputs, except
+in the three cases that the interface description lists under Earlier releases. ``make trace-compare`` simulates
+a reference chip beside the tree on the same stimulus. The reference is the RTL of commit 25f46a2, which has the
+function of release 1.2, with its ``ID`` constant set to 0x534F4D04 and no other line changed, because an ``ID``
+read would differ on ``spi_io`` otherwise. Both chips use the kit's cell, pad and SRAM models and run every run
+of the testbench and a directed testbench. At both edges of ``clk_core`` every output pin and the drive of each
+``spi_io`` pad (its value and output enable) must be equal, with no mask, in every run but ``+test=repairs``. That
+run drives the three cases and must differ from the reference. A run passes only when it ends with a pass
+verdict and a sample at each edge.
 
 The directed testbench loads random coefficients, reads coefficients over SPI while the filter runs and stops
 ``adc_clk`` for short spells. It fails unless the reference shows each of these cases at least once:
@@ -1291,6 +1323,12 @@ this table, and the sign-off judges the value that the testbench reads, as the V
      - full-load power recovery: clock gates on the datapath, labeler and rarely loaded banks, held write buses
        and operand selects, every output cycle for cycle that of 1.2, and the new ``ID``
      - all layers
+   * - 2.1
+     - 0x534F4D04
+     - repair of 2.0: the labeler takes the row in progress when detection turns on after a stop, the idle
+       request discards pairs written before the capture reset, the core reset starts at a rising edge of
+       ``clk_half``, and the new ``ID``
+     - all layers
 
 Releases 1.0 and 1.1 read the same value, because release 1.1 changed the floorplan but no function, so a host
 cannot tell them apart. From release 1.2 on, each mask set has a value of its own.
@@ -1314,11 +1352,11 @@ changed. The patch, its patch table and that configuration are kept at the relea
 This design
 -----------
 
-The design in this tree carries the release 1.2 function in its RTL. ``frame_started`` and ``irq_mask_frame``
-are ordinary flip-flops of the register file, as the control section gives, and ``ID`` reads 0x534F4D03. Its
-layout is drawn afresh on all layers from the RTL, on the floorplan, pad ring, power grid and clock plan of
-release 1.1, with all 100 spare clusters unused and eight balanced scan chains. It is the design of release
-2.0, whose release commit and layout record the README gives, and which has not been made as silicon. Its
-cells, wiring and chains differ from those of release 1.2 silicon although the function is the same, so its
-views serve no fix of that silicon. A revision released from this design adds its row to the table above with
-a new ``ID``.
+The design in this tree is revision 2.1. Its RTL carries the release 1.2 function but in the three cases of
+the interface description's Earlier releases. ``frame_started`` and ``irq_mask_frame`` are ordinary flip-flops
+of the register file, as the control section gives, and ``ID`` reads 0x534F4D04. Its layout is drawn afresh on
+all layers from the RTL, on the floorplan, pad ring, power grid and clock plan of release 1.1, with all 100
+spare clusters unused and eight balanced scan chains. Neither release 2.0, whose release commit and layout
+record the README gives, nor revision 2.1 has been made as silicon. Their cells, wiring and chains differ from
+those of release 1.2 silicon, so their views serve no fix of that silicon. A revision released from this
+design adds its row to the table above with a new ``ID``.

@@ -48,6 +48,10 @@ reset is asserted or requested (``CTRL.core_reset`` or a BIST run), while ``CTRL
      - none
      - ``dp_restart``
      - cleared
+   * - capture flush, not held
+     - if not empty, discarded
+     - no sample
+     - unchanged
    * - running
      - if not empty
      - the sample
@@ -63,6 +67,15 @@ restart is not repeated until a sample arrives.
 During an ADC reset the FIFO write enable is low, and the FIFO drains within eight slots while the popped
 samples are discarded. The command that clears ``CTRL.adc_reset`` lasts at least 14 nibble times (32 slots), which
 is longer than the drain, so the first sample after the restart was taken after the ADC reset.
+
+The idle request is raised in the phase-1 cycle of the slot in which the FIFO has been empty for 512 slots
+in a row, and it sets the ADC reset request. The FIFO is then seen empty through the write pointer's
+synchronizer, which lags by two cycles, so a pair written just before the capture registers are reset can
+still arrive. The request therefore stays high for the four slots after it (the capture flush), and every
+sample popped in them is discarded. A pair written before the reset asserts is seen within three cycles, and
+no pair is written until two edges of ``adc_clk`` after the reset is released, so the flush discards exactly
+the pairs written before the reset. The restart of the idle request keeps its own slot and is not delayed by
+the flush.
 
 SPI target
 ----------
@@ -112,7 +125,9 @@ is answered when the channelizer returns ``coef_ack``. The bridge takes one requ
      - Behaviour of a write
    * - ``CTRL``
      - Bits [3:0] are loaded. With ``bist_start`` set, ``core_reset`` is set and ``coef_loaded`` is cleared
-       whatever the other bits say, and a BIST run starts in the next cycle.
+       whatever the other bits say, and a BIST run starts in the next cycle. A write in a phase-1 cycle that
+       sets ``core_reset`` from 0 sets it one cycle later (``core_reset_due``), so the core reset starts at a
+       rising edge of ``clk_half``, at which the output port's boundary registers may change.
    * - ``WELCH``
      - The value is clamped to 3 to 8 before it is stored, and reads return the stored value.
    * - ``STATUS``
@@ -207,8 +222,8 @@ Resets
      - SPI stage, nibble count, address, shift and output registers, output enable
 
 The core reset request is ``CTRL.core_reset`` or a BIST run. The ADC reset request is the register
-``adc_reset_request``, set from ``CTRL.adc_reset`` or from the one-cycle idle pulse that follows 512 consecutive
-empty FIFO slots.
+``adc_reset_request``, set from ``CTRL.adc_reset`` or from the idle request, which follows 512 consecutive empty
+FIFO slots and lasts for nine cycles.
 Each request is combined with ``rst_n`` in front of its synchronizer, which asserts the reset at once and
 releases it after two edges of the domain clock. The ADC reset therefore also asserts while ``adc_clk`` is
 stopped and is released by the first two edges when it runs again.

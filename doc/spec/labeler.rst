@@ -290,6 +290,12 @@ the row being received has no set bit. ``som_core`` may stop the labeler's clock
 ``detect_en`` is low. A stopped labeler misses only clear pixels, and its previous-row memory then holds no
 label.
 
+A stopped labeler may have missed the bin 0 that starts the row in progress, in particular after a restart with
+detection off. When the labeler sees ``detect_en`` rise while ``idle`` is high and no row is being received, it
+clears the row half being filled and receives the row in progress from the item of that cycle on, as if it
+had taken its earlier bins, which are clear. Every bin compared after the switch is therefore a pixel of that
+row.
+
 The first row that the scan takes in or after the cycle in which the labeler sees ``detect_en`` rise treats
 its previous row as empty, so no event joins across the time without detection.
 
