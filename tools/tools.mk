@@ -42,10 +42,11 @@ $(EQUIV_PAD_LIB): $(PAD_LIB)
 	mkdir -p $(@D)
 	awk '/^ *cell *\(/ { plain_input = /sg13g2_IOPadIn\)/ } plain_input && /pad_cell : true;/ { next } { print }' $< > $@
 
-# equivalence to the reference of release 2.0
-# The full job proves the reference RTL against the 2.0 netlist from the reset. The pairs job compares the
-# synthesized reference with the 2.0 netlist register by register, with the registers that cannot pair cut into
-# shared free inputs, and the base job proves that synthesized reference against the reference RTL.
+# equivalence to the reference, the function of release 1.2 with the tree's ID
+# The full job proves the reference RTL against the tree's netlist from the reset. The pairs job compares the
+# synthesized reference with the tree's netlist register by register, with the registers that cannot pair or that
+# a repair changes cut into shared free inputs, and the base job proves that synthesized reference against the
+# reference RTL.
 EQUIV_REFERENCE_DIR = build/equiv_reference
 EQUIV_REFERENCE_FULL = $(EQCHECK) --config $(abspath tools/eqcheck/reference.yaml)
 EQUIV_REFERENCE_PAIRS = $(EQCHECK) --config $(abspath tools/eqcheck/reference_pairs.yaml)

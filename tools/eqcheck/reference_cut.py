@@ -2,13 +2,15 @@ import re
 import sys
 from pathlib import Path
 
+from reference_points import repairs
+
 # usage: reference_cut.py GOLDEN.v CANDIDATE.v CUT_GOLDEN.v CUT_CANDIDATE.v LIST
 # Registers pair one to one only where both netlists hold them under the same name and clock gate. The cut takes
-# out, in both netlists, every register without a partner of its name and every register below a clock gate that
-# only the candidate has, together with those gates, and feeds each cut register's output from a top input that
-# both netlists share. The rest is then compared with those outputs free. A cut only widens what the proof
-# allows, so a point that passes with the cut also passes without it, and the data of a cut register is not
-# compared at all.
+# out, in both netlists, every register without a partner of its name, every register below a clock gate that
+# only the candidate has, together with those gates, and every register whose function a repair changes. It feeds
+# each cut register's output from a top input that both netlists share. The rest is then compared with those
+# outputs free. A cut only widens what the proof allows, so a point that passes with the cut also passes without
+# it, and the data of a cut register is not compared at all.
 
 instance = re.compile(r"^  (sg13g2_\w+) (\\\S+|\w+)\s+\($")
 pin = re.compile(r"^\s+\.(\w+)\((.*)\),?$")
@@ -97,8 +99,10 @@ def main():
 
     candidate_only = {name for name in candidate_registers if name not in golden_registers}
     golden_only = {name for name in golden_registers if name not in candidate_registers}
-    candidate_cut = sorted(candidate_only | set(below))
-    golden_cut = sorted(golden_only | (set(below) & set(golden_registers)))
+    repaired = {name for name in candidate_registers
+                if name in golden_registers and any(re.search(pattern, name) for _, _, pattern in repairs)}
+    candidate_cut = sorted(candidate_only | set(below) | repaired)
+    golden_cut = sorted(golden_only | (set(below) & set(golden_registers)) | repaired)
 
     golden = cut(golden, golden_registers, golden_gates, golden_cut, [], "golden")
     candidate = cut(candidate, candidate_registers, candidate_gates, candidate_cut, new_gates, "candidate")
@@ -112,7 +116,7 @@ def main():
                 "golden" if name in golden_registers else "candidate")
             listing.write(f"{name}\t{side}\t{below.get(name, '-')}\n")
     print(f"reference_cut: {len(new_gates)} clock gates of the candidate alone, {len(candidate_cut)} candidate and "
-          f"{len(golden_cut)} golden registers cut")
+          f"{len(golden_cut)} golden registers cut, {len(repaired)} of them changed by a repair")
 
 
 main()

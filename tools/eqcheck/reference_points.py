@@ -3,13 +3,24 @@ import re
 import sys
 from pathlib import Path
 
-folder = Path(sys.argv[1])
-# full: the reference RTL against the 2.0 netlist, base: the reference RTL against the synthesized reference,
-# pairs: the synthesized reference against the 2.0 netlist, register by register, with unpaired registers cut
+# full: the reference RTL against the tree's netlist, base: the reference RTL against the synthesized reference,
+# pairs: the synthesized reference against the tree's netlist, register by register, with unpaired registers cut
 jobs = ("full", "base", "pairs")
 
-# candidates by register or pin name, first match wins
-candidates = [
+# The repairs of revision 2.1 change the function of exactly these registers. reference_cut.py cuts them in both
+# netlists, so that the pairs job still compares all that they feed, and they come ahead of the wider candidates.
+repairs = [
+    ("M1", "the labeler's resumed row",
+     r"^u_core\.u_labeler\.(receiving|fill_half|row_marked\[\d\]|row_pending\[\d\]|row_number\[\d\]\[\d+\]"
+     r"|g_half\[\d\]\.g_group\[\d+\]\.bits\[\d+\])$"),
+    ("M2", "the capture flush of the idle request",
+     r"^u_core\.u_regs\.(adc_reset_request|u_restart\.(smp_valid|restart_pending|flush_slots\[\d\]|quiet_slots\[\d+\]"
+     r"|smp_i\[\d+\]|smp_q\[\d+\]))$"),
+    ("M3", "the core reset at a rising edge of clk_half", r"^u_core\.u_regs\.(ctrl_core_reset|core_reset_due)$"),
+]
+
+# groups by register or pin name, first match wins
+candidates = repairs + [
     ("new", "registers of 2.0 without a base counterpart",
      r"\.(product_load|product_b_load|pair_load|coef_read_done|read_done|high_load|low_load|s2_load|det_load"
      r"|item_due)$"),
@@ -26,7 +37,7 @@ candidates = [
     ("L", "rare labeler and event queue banks", r"u_core\.(u_labeler|u_events)\."),
     ("A", "enable-bank clock gates", r"u_core\.(u_fft|u_channelizer|u_power|u_spectral)\."),
 ]
-outside = ("none", "outside every candidate of 2.0")
+outside = ("none", "outside every group")
 
 
 class NotRun(Exception):
@@ -42,7 +53,7 @@ def by_index(name):
 
 
 def candidate_of(name):
-    register = name.split(":")[0]
+    register = name.split(":")[0].split(" ")[0]
     for key, title, pattern in candidates:
         if re.search(pattern, register):
             return key
@@ -126,13 +137,15 @@ def main():
     base_code, base = results["base"]
     pairs_code, pairs = results["pairs"]
 
-    # Only the full job starts from the reset, so only it can show a real difference. The pairs job stands for the
-    # reference RTL only where the base job passes.
+    # Only the full job starts from the reset, so only it can show a real difference, and one at a register of a
+    # repair is expected. The pairs job stands for the reference RTL only where the base job passes.
     listed = []
     groups = {}
+    repaired = {key for key, _, _ in repairs}
     try:
-        if full_code == 1:
-            listed = [f"differs\t{name}" for name in differences("full", full)]
+        found = differences("full", full) if full_code == 1 else []
+        if any(candidate_of(name) not in repaired for name in found):
+            listed = [f"differs\t{name}" for name in found]
             verdict = "NOT EQUIVALENT"
             counts = f"{len(listed)} {'point differs' if len(listed) == 1 else 'points differ'} from the reset on"
         elif base_code != 0:
@@ -142,11 +155,12 @@ def main():
             compared, failing, open_points = pairs_points(pairs_code, pairs)
             cut = read_cut()
             state = "proved by the full job alone" if full_code == 0 else "unproved"
-            entries = [(f"{state}, differs under the pairs", name) for name in failing]
+            entries = [("differs from the reset on", name) for name in found]
+            entries += [(f"{state}, differs under the pairs", name) for name in failing]
             entries += [(f"{state}, open under the pairs", name) for name in open_points]
             entries += [(f"{state}, cut" + (f" below {gate}" if gate != "-" else ""), name)
                         for name, side, gate in cut if side != "candidate"]
-            entries += [("not compared, 2.0 alone" + (f" below {gate}" if gate != "-" else ""), name)
+            entries += [("not compared, tree alone" + (f" below {gate}" if gate != "-" else ""), name)
                         for name, side, gate in cut if side == "candidate"]
             for status, name in entries:
                 groups.setdefault(candidate_of(name), []).append(f"{status}\t{name}")
@@ -157,9 +171,11 @@ def main():
             counts = (f"{total} compare points, {proved} proved, {unproved} unproved "
                       f"({len(failing)} differ and {len(open_points)} open under the pairs, {points_cut} on "
                       f"{cut_both} cut registers)")
+            if found:
+                counts += f", {len(found)} differing from the reset on at registers of the repairs"
             if outside[0] in groups:
                 verdict = "UNEXPLAINED"
-            elif full_code == 0 or unproved == 0:
+            elif (full_code == 0 or unproved == 0) and not found:
                 verdict = "EQUIVALENT"
             else:
                 verdict = "UNPROVED"
@@ -184,11 +200,13 @@ def main():
         summary.append(f"  {key} ({titles[key]}): " + ", ".join(f"{count} {kind}" for kind, count in kinds.items()))
     if groups:
         clear = [key for key, _, _ in candidates if key != "new" and key not in groups]
-        summary.append(f"  every point proved under the pairs: {', '.join(clear) if clear else 'no candidate'}")
+        summary.append(f"  every point proved under the pairs: {', '.join(clear) if clear else 'no group'}")
     (folder / "points.txt").write_text("".join(text))
     (folder / "summary.txt").write_text("\n".join(summary) + "\n")
     print("\n".join(summary))
     return 1 if verdict in ("NOT EQUIVALENT", "UNEXPLAINED") else 0
 
 
-sys.exit(main())
+if __name__ == "__main__":
+    folder = Path(sys.argv[1])
+    sys.exit(main())
