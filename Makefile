@@ -36,10 +36,10 @@ equiv: $(netlist) $(EQUIV_LIBS)
 	NETLIST_OUT=$(abspath $(EQUIV_DIR)/in/net.v) $(EQUIV_NETLIST) 2>&1 | tee $(EQUIV_DIR)/netlist.log
 	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_PROVE) 2>&1 | tail -n 5
 
-# the 2.0 netlist against the reference of release 2.0
-# EQUIV_PATCH takes the netlist of a patched copy of rtl/ instead of the tree's. A real difference, a job that
-# does not run or an unproved point outside every candidate of 2.0 fails the target. Points left unproved are
-# listed by candidate in points.txt and counted in the summary.
+# the tree's netlist against the function of release 1.2 with the tree's ID
+# EQUIV_PATCH takes the netlist of a patched copy of rtl/ instead of the tree's. A difference outside the registers
+# that the repairs of revision 2.1 change, a job that does not run or an unproved point outside every group fails
+# the target. Points left unproved are listed by group in points.txt and counted in the summary.
 EQUIV_PATCH ?=
 equiv_ref = $(EQUIV_REFERENCE_DIR)
 equiv_ref_synth = $(if $(EQUIV_PATCH),$(equiv_ref)/patched/synth,$(synth_dir))

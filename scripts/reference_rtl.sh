@@ -1,9 +1,9 @@
 #!/usr/bin/env bash
 # usage: scripts/reference_rtl.sh OUT [COMMIT]
-#   writes the reference of release 2.0 into OUT: the RTL files and design.json of the revision 2.0 base, with
-#   the ID constant of release 2.0, and OUT/files.txt, the absolute paths of the RTL files in the order of design.json
-#   COMMIT replaces the revision 2.0 base (25f46a2), such as 1c5aeaa, whose ID is already that of release 2.0 and
-#   must stop the script
+#   writes the reference into OUT: the RTL files and design.json of commit 25f46a2, the function of release 1.2,
+#   with the ID constant of revision 2.1, and OUT/files.txt, the absolute paths of the RTL files in the order of
+#   design.json
+#   COMMIT replaces 25f46a2, such as 1c5aeaa, whose ID is not that of release 1.2 and must stop the script
 set -euo pipefail
 out=$(realpath -m "${1:?usage: scripts/reference_rtl.sh OUT}")
 cd "$(dirname "$0")/.."
@@ -21,7 +21,7 @@ for file in $files; do
   git show "$base:$file" > "$out/$file"
 done
 
-# ID of release 2.0
+# ID of revision 2.1
 # The edit must hit exactly one line, so that a changed declaration stops the script instead of leaving the old ID.
 regs=$out/rtl/control_regs.sv
 matches=$(grep -c "localparam logic \[31:0\] CHIP_ID = $id_old;" "$regs" || true)
