@@ -83,7 +83,7 @@ reason = "the pad reset is asserted at once and released through reset_sync in c
 scheme = "reset"
 from = ["u_core.u_regs.adc_reset_request"]
 modes = ["func", "mbist"]
-reason = "the ADC reset request of the register file and the idle pulse, asserted at once and released through reset_sync in clk_adc"
+reason = "the ADC reset request of the register file and the idle request, asserted at once and released through reset_sync in clk_adc"
 
 [[crossing]]
 scheme = "other"
