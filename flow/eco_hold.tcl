@@ -4,6 +4,12 @@ load_design 5_route.odb 5_route.sdc
 set block [ord::get_db_block]
 set margin $::env(ECO_HOLD_MARGIN)
 
+# the adc pad nets, released for the routers' antenna repair, are held again for this round's repairs
+source [file join [file dirname [info script]] adc_pad_nets.tcl]
+foreach pad_net [adc_pad_nets $block] {
+  $pad_net setDoNotTouch 1
+}
+
 # cells and places before the round
 set places [dict create]
 foreach inst [$block getInsts] {
