@@ -45,8 +45,8 @@ $(STAMPS)/place: $(STAMPS)/floorplan flow/scan_stitch.tcl flow/spare_place.tcl F
 	$(input_stamp)
 $(STAMPS)/cts: $(STAMPS)/place flow/clock_tree.tcl flow/clock_repair.tcl flow/repair_modes.tcl flow/shift_hold.tcl FORCE
 	$(input_stamp)
-$(STAMPS)/route: $(STAMPS)/cts flow/route_layers.tcl flow/repair_modes.tcl flow/route_repair.tcl flow/final_parasitics.tcl \
-  flow/eco_hold.tcl FORCE
+$(STAMPS)/route: $(STAMPS)/cts flow/route_layers.tcl flow/repair_modes.tcl flow/route_repair.tcl flow/adc_pad_nets.tcl \
+  flow/final_parasitics.tcl flow/eco_hold.tcl FORCE
 	$(input_stamp)
 $(STAMPS)/final: $(STAMPS)/route flow/final_parasitics.tcl FORCE
 	$(input_stamp)
