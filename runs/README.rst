@@ -372,6 +372,51 @@ each run that decided something follows the table.
      - n/a
      - 0 counted (746 Pad.fR inside the kit's pad cells)
      - n/a
+   * - 40
+     - revision 2.1 RTL: labeler row resumed, capture flush, core reset at a rising edge of clk_half
+     - filled GDS; sign-off slack passed, electrical failed (one macro output pin at 74.25 fF)
+     - +0.579
+     - 0
+     - +0.090
+     - 5 edges
+     - 0 (router)
+     - n/a
+   * - 41
+     - run 40 with macro output nets repaired in the routed ECO
+     - filled GDS; sign-off slack and electrical passed
+     - +0.579
+     - 0
+     - +0.090
+     - 5 edges
+     - 0 (router)
+     - n/a
+   * - 42
+     - make signoff, fresh clone of 079571e (run 41's layout)
+     - stopped after coverage; antenna failed on one ADC pad net
+     - +0.579
+     - 0
+     - +0.090
+     - 5 edges
+     - 0 (router)
+     - n/a
+   * - 43
+     - ADC pad nets released through the detailed router's antenna repair
+     - filled GDS; sign-off slack, electrical and antenna passed
+     - +0.579
+     - 0
+     - +0.090
+     - 5 edges
+     - 0 (router)
+     - n/a
+   * - 44
+     - make signoff, fresh clone of a3de43a, revision 2.1
+     - SIGNOFF PASS, 29 checks, faults 15 of 15; make exit 2 on the spectrum-only power alone
+     - +0.579
+     - 0
+     - +0.090
+     - 5 edges
+     - 0, LVS 30 of 30
+     - 1.460 mm2
 
 Records
 -------
@@ -393,3 +438,5 @@ Records
 - ``13_release_2_0.rst``: runs 30 to 39, the judge of bit-exactness, the candidates of release 2.0 measured
   on layouts, the ADC capture branches, the wider clock leaves, the clean sign-off of the 2.0 tree, its
   release run, record, views and decks
+- ``14_revision_2_1.rst``: runs 40 to 44, the three repairs of revision 2.1 and their tests, the macro output
+  ECO, the antenna repair of an ADC pad net and the clean sign-off of the revision
