@@ -211,8 +211,9 @@ from the flip-flops of one functional clock to those of another. The head of eac
 the falling edge of the cycle in which it is applied, so a chain shifts through in one cycle fewer than it has
 flip-flops. No chain inverts.
 
-In the layout of this design, that of release 2.0, every chain holds 1,468 flip-flops, 11,744 in all, with 11
-lock-up latches (one in each of chains 0 to 6 and four in chain 7), and shifts through in 1,467 cycles.
+In the layout of this design, that of revision 2.1, chains 0 to 3 hold 1,469 flip-flops and shift through in
+1,468 cycles, and chains 4 to 7 hold 1,468 and shift through in 1,467, 11,748 in all, with 11 lock-up latches
+(one in each of chains 0 to 6 and four in chain 7).
 
 The scan chain file handed over with the views gives the length and shift cycles of each chain. The chains of
 release 1.2 silicon differ from those of this design and are given under Releases.
@@ -365,8 +366,9 @@ Hand-off views
 
 ``make views`` writes the hand-off views of the layout in this tree: the filled GDS, the abstract LEF, a
 Liberty model of each corner, the routed netlist and DEF with their parasitics, the constraints of the three
-modes, the scan chain file and the spare list. They are the views of release 2.0 (release commit 6c785bb), a
-fresh layout on all layers that has not been made as silicon, so they describe no chip that exists yet. Their
+modes, the scan chain file and the spare list. They are the views of revision 2.1, a fresh layout on all layers
+that has not been made as silicon, so they describe no chip that exists yet. Those of release 2.0 come from
+``make views`` at its release commit, 6c785bb. Their
 spare list shows all 900 spares unused, ``spare_045_flop`` and ``spare_046_flop`` among them, although release
 1.2 silicon uses them.
 
@@ -475,9 +477,9 @@ section gives the kinds, the count and the spread. ``som_chip.spares``, handed o
 every spare with its cell, the lower left corner of its place in um, its orientation and the tie nets that
 hold its inputs.
 
-Release 1.2 is the only silicon, so a metal fix is made on the layout of release 1.2 and never on the layout
-of this tree, release 2.0, which has not been made as silicon. The fix is made on a branch from the release 1.2
-commit, 79153c2, as follows:
+Release 1.2 is the only silicon, so a metal fix is made on the layout of release 1.2 and never on the layout of
+release 2.0 or of this tree, revision 2.1, neither of which has been made as silicon. The fix is made on a branch
+from the release 1.2 commit, 79153c2, as follows:
 
 #. Build the layout of release 1.2 on the branch. ``make eco-gds`` rebuilds the release 1.1 layout, checks it
    against the record of release 1.1, applies the patch of release 1.2 and fills its GDS.
@@ -533,6 +535,7 @@ Open items
      - Limit
      - Note
    * - spectrum-only standard-cell power
-     - 91.3% of full load on the tree's layout (run 29), 91.0% on release 1.2 (run 25)
+     - 91.7% of full load on the tree's layout (run 44), 91.8% on release 2.0 (run 37), 91.0% on release 1.2
+       (run 25)
      - 70% of full load
      - design review, case 20

@@ -152,16 +152,16 @@ ADC input
 
 The ADC presents a 12-bit two's complement I word for the rising edge of ``adc_clk`` and the Q word of the same
 sample for the following falling edge. Each word is launched by the opposite edge and arrives within the input
-delay of the port table. The sample enters an 8-entry FIFO into ``clk_core``. The core takes at most one
-sample in each slot of two core cycles, 57.5 MS/s, so the FIFO does not overflow at 50 MS/s. With a faster
-``adc_clk`` the samples that meet a full FIFO are dropped. Samples are
-discarded while the ADC reset or the core reset is asserted. ``adc_clk`` may stop at any time. After 512 empty
-slots (8.9 us) the datapath restarts and the capture registers are held in reset for nine core cycles. The
-words of the first two rising edges after that reset ends are discarded, and the sample taken at the third
-rising edge is sample 0 of a new stream. After a shorter stop the sample held across it is written at the first rising edge,
-and the stream goes on without a restart. A clock that resumes within about one slot of the 512th may give
-either outcome, but a pair written before the capture registers were reset never enters the new stream. The
-same holds when ``CTRL.adc_reset`` is released shortly before the 512th empty slot.
+delay of the port table. The sample enters an 8-entry FIFO into ``clk_core``. The core takes at most one sample in
+each slot of two core cycles, 57.5 MS/s, so the FIFO does not overflow at 50 MS/s. With a faster ``adc_clk`` the
+samples that meet a full FIFO are dropped. Samples are discarded while the ADC reset or the core reset is asserted.
+``adc_clk`` may stop at any time. After 512 empty slots (8.9 us) the datapath restarts and the capture registers
+are held in reset for nine core cycles. The words of the first two rising edges after that reset ends are
+discarded, and the sample taken at the third rising edge is sample 0 of a new stream. After a shorter stop the
+sample held across it is written at the first rising edge, and the stream goes on without a restart. A clock that
+resumes within about one slot of the 512th may give either outcome, but a pair written before the capture registers
+were reset never enters the new stream. The same holds when ``CTRL.adc_reset`` is released shortly before the 512th
+empty slot.
 
 Output port
 ===========
@@ -503,8 +503,9 @@ Resets at the ports
        accepts a command only after ``spi_cs_n`` has been high as given in the SPI timing.
    * - core
      - The reset starts at a rising edge of ``out_clk``. ``out_valid`` is low from the first cycle of the reset,
-       so a frame or record in progress is cut short and the queued records are lost. Registers stay accessible over SPI, and coefficient accesses are
-       refused. After the release the first frame follows the restart rules, with row numbers from 0.
+       so a frame or record in progress is cut short and the queued records are lost. Registers stay accessible
+       over SPI, and coefficient accesses are refused. After the release the first frame follows the restart
+       rules, with row numbers from 0.
    * - ADC
      - Samples are discarded. Spectra that include the gap are not valid, and the datapath restarts when the
        request ends. Row numbers continue.

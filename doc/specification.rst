@@ -814,7 +814,7 @@ the last column gives their number.
      - 1
 
 ``make check-gating`` runs the project's gating script on the synthesized netlist. It counts the gates of each
-module as below and, on the synthesis of this RTL, finds 11,522 of the 11,744 flip-flops behind a gate (98.11%).
+module as below and, on the synthesis of this RTL, finds 11,523 of the 11,748 flip-flops behind a gate (98.08%).
 The unit gates stand in ``som_core`` and are counted one to a line. The flip-flops of the modules without a gate
 (the BIST controller, the ADC capture, the synchronizers and those of ``som_core``) count in the total alone.
 
@@ -854,13 +854,13 @@ The unit gates stand in ``som_core`` and are counted one to a line. The flip-flo
      - 242
    * - ``u_core.u_regs``
      - 12
-     - 259
+     - 263
    * - ``u_core.u_spi``
      - 1
      - 137
    * - ``u_core``, all modules
      - 360
-     - 11,744
+     - 11,748
 
 Floorplan
 =========

@@ -125,10 +125,10 @@ ungated ``clk_half``, so a selection frozen with a byte in it would be sent agai
 Reset
 -----
 
-The core reset clears the FIFO, the frame and record counters and the boundary registers, so ``out_valid``
-is low while it is asserted. The register file starts the core reset only at a ``clk_core`` edge at which
-``clk_half`` rises, so the asynchronous clear of the boundary registers follows a launch edge, and the outputs
-change only in the period that the host captures at the next rising edge of ``out_clk``. The path from that
-edge through the clear pins to the pads must end within the 9.39 ns left by the output delay. A frame or record in progress when the reset is asserted stops short, and the
-host sees the next ``out_frame`` begin a new frame or record. The first frame byte or record after the reset
-is taken in the first slot in which it is offered.
+The core reset clears the FIFO, the frame and record counters and the boundary registers, so ``out_valid`` is low
+while it is asserted. The register file starts the core reset only at a ``clk_core`` edge at which ``clk_half``
+rises, so the asynchronous clear of the boundary registers follows a launch edge, and the outputs change only in
+the period that the host captures at the next rising edge of ``out_clk``. The path from that edge through the clear
+pins to the pads must end within the 9.39 ns left by the output delay. A frame or record in progress when the reset
+is asserted stops short, and the host sees the next ``out_frame`` begin a new frame or record. The first frame byte
+or record after the reset is taken in the first slot in which it is offered.
