@@ -211,5 +211,6 @@ inputs of release 2.0's group A, as before. The same target on the tree of ab6ac
    ``make signoff`` time                   6,824 s                     13,086 s
    ======================================  ==========================  ==========================
 
-Not run on revision 2.1: a release run, a record of the layout, ``make views``, the kit's extra DRC rules and
-the stricter antenna deck.
+``make views`` on run 44's build, at a3de43a, ended with exit 0 in 86 s and wrote every view (GDS, LEF, DEF,
+netlist, slow and fast SPEF and Liberty, the three modes' constraints, scan chains and spares). Not run on
+revision 2.1: a release run, a record of the layout, the kit's extra DRC rules and the stricter antenna deck.
