@@ -387,13 +387,17 @@ module som_tb;
   endtask
 
   task automatic load_coefficients(int scale);
+    for (int b = 0; b < BINS; b++)
+      model.coef[b] = coefficient_word(b, scale);
+    write_model_coefficients();
+  endtask
+
+  // every branch's word of the model, low word before high word
+  task automatic write_model_coefficients();
     logic [31:0] words[$];
-    logic [63:0] word;
     for (int b = 0; b < BINS; b++) begin
-      word = coefficient_word(b, scale);
-      model.coef[b] = word;
-      words.push_back(word[31:0]);
-      words.push_back(word[63:32]);
+      words.push_back(model.coef[b][31:0]);
+      words.push_back(model.coef[b][63:32]);
     end
     u_spi.write_words(REG_COEF, words);
   endtask
@@ -947,25 +951,12 @@ module som_tb;
       fail($sformatf("out_irq fell at edge %0d after a clear carried out at edge %0d", irq_fall, clear_edge));
   endtask
 
-  // the last nibble is sampled half a core cycle after the edge four before the header
+  // a STATUS clear carried out at the edge of a frame header
   task automatic clear_with_header(longint header_edge);
-    real lead_ns;
-    longint lead;
-    longint clear_edge;
-    lead_ns = u_spi.write_lead_ns();
-    lead = longint'($ceil(lead_ns / period_ns)) + 1;
-    @(negedge clk_core);
-    if (cycle > header_edge - 4 - lead) begin
-      fail($sformatf("clear for the header at edge %0d started late", header_edge));
+    bit started;
+    write_at_edge(REG_STATUS, 32'h80, header_edge, started);
+    if (!started)
       return;
-    end
-    while (cycle < header_edge - 4 - lead)
-      @(negedge clk_core);
-    #((header_edge - 4 - cycle) * period_ns - lead_ns);
-    write_reg(REG_STATUS, 32'h80);
-    clear_edge = sclk_cycle + 4;
-    if (clear_edge != header_edge)
-      fail($sformatf("clear carried out at edge %0d, aimed at the header at edge %0d", clear_edge, header_edge));
     cycles(2);
     if (irq_rise != header_edge + 1)
       fail($sformatf("out_irq rose at edge %0d with a header and a clear at edge %0d", irq_rise, header_edge));
@@ -1446,16 +1437,18 @@ module som_tb;
   // writes carried out at a chosen core edge
 
   // the last nibble is sampled half a core cycle after the edge four before the one that carries the write out
-  task automatic write_at_edge(logic [15:0] address, logic [31:0] value, longint core_edge);
+  task automatic write_at_edge(logic [15:0] address, logic [31:0] value, longint core_edge, output bit started);
     real lead_ns;
     longint lead;
     lead_ns = u_spi.write_lead_ns();
     lead = longint'($ceil(lead_ns / period_ns)) + 1;
+    started = 1'b0;
     @(negedge clk_core);
     if (cycle > core_edge - 4 - lead) begin
       fail($sformatf("write of register %04h for core edge %0d started late", address, core_edge));
       return;
     end
+    started = 1'b1;
     while (cycle < core_edge - 4 - lead)
       @(negedge clk_core);
     #((core_edge - 4 - cycle) * period_ns - lead_ns);
@@ -1479,7 +1472,6 @@ module som_tb;
 
   task automatic test_detect_turn_on();
     som_stimulus stimulus;
-    logic [31:0] words[$];
     logic [63:0] word;
     int row;
     int item;
@@ -1490,12 +1482,9 @@ module som_tb;
     reset_chip();
     expect_id("at bring-up");
     configure(3, 'h1FF, 16, 0, 0, 1'b0);
-    for (int b = 0; b < BINS; b++) begin
+    for (int b = 0; b < BINS; b++)
       model.coef[b] = 64'd2048;
-      words.push_back(32'd2048);
-      words.push_back(32'd0);
-    end
-    u_spi.write_words(REG_COEF, words);
+    write_model_coefficients();
     set_ctrl(CTRL_COEF_LOADED, 1'b1);
     expect_reg(REG_CTRL, 32'h0000_001F, 32'h8, "CTRL at the restart");
     cycles(RESTART_CYCLES);
@@ -1785,6 +1774,7 @@ module som_tb;
     real error;
     real best_error;
     int after;
+    bit started;
 
     adc_period = u_adc.period_ns;
     rise = u_adc.last_rise;
@@ -1819,8 +1809,8 @@ module som_tb;
       return;
     end
 
-    write_at_edge(REG_CTRL, ctrl | (1 << CTRL_ADC_RESET), set_edge);
-    write_at_edge(REG_CTRL, ctrl, release_edge);
+    write_at_edge(REG_CTRL, ctrl | (1 << CTRL_ADC_RESET), set_edge, started);
+    write_at_edge(REG_CTRL, ctrl, release_edge, started);
     kept.delete();
     while (pair_time.size() == 0 || pair_time[pair_time.size() - 1] < best_write - 3 * adc_period)
       @(posedge adc_clk);
@@ -1842,7 +1832,6 @@ module som_tb;
   task automatic test_idle_threshold();
     som_stimulus stimulus;
     som_stimulus draw;
-    logic [31:0] words[$];
     logic [63:0] word;
     longint first_cycle;
     realtime first_rise;
@@ -1857,10 +1846,8 @@ module som_tb;
       for (int t = 0; t < 4; t++)
         word[16*t +: 16] = 16'(int'(draw.next() % 8001) - 4000);
       model.coef[b] = word;
-      words.push_back(word[31:0]);
-      words.push_back(word[63:32]);
     end
-    u_spi.write_words(REG_COEF, words);
+    write_model_coefficients();
     set_ctrl(CTRL_COEF_LOADED, 1'b1);
     cycles(RESTART_CYCLES);
 
@@ -1926,6 +1913,7 @@ module som_tb;
     logic clock_after;
     int landed[2][2];
     int polls;
+    bit started;
 
     bring_up(3, 'h1FF, DETECT_OFFSET, 'h100, 'h80, 1'b1, 1'b1);
     allow_truncated = 1'b1;
@@ -1948,7 +1936,8 @@ module som_tb;
       reset_edge = target;
       reset_launched = 1'b0;
       fork
-        write_at_edge(REG_CTRL, bist ? (ctrl | (1 << CTRL_BIST_START)) : (ctrl | (1 << CTRL_CORE_RESET)), target);
+        write_at_edge(REG_CTRL, bist ? (ctrl | (1 << CTRL_BIST_START)) : (ctrl | (1 << CTRL_CORE_RESET)), target,
+                      started);
         begin
           wait (cycle == target - 1);
           @(negedge clk_core);
