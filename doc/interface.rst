@@ -158,10 +158,15 @@ samples that meet a full FIFO are dropped. Samples are discarded while the ADC r
 ``adc_clk`` may stop at any time. After 512 empty slots (8.9 us) the datapath restarts and the capture registers
 are held in reset for nine core cycles. The words of the first two rising edges after that reset ends are
 discarded, and the sample taken at the third rising edge is sample 0 of a new stream. After a shorter stop the
-sample held across it is written at the first rising edge, and the stream goes on without a restart. A clock that
-resumes within about one slot of the 512th may give either outcome, but a pair written before the capture registers
-were reset never enters the new stream. The same holds when ``CTRL.adc_reset`` is released shortly before the 512th
-empty slot.
+sample held across it is written at the first rising edge, and the stream goes on without a restart. Whether a
+stop that ends within two slots of the 512th restarts the datapath is free, and after such a restart sample 0 is
+taken at the sixth to ninth rising edge after the resume. A pair written before the capture registers were reset
+never enters the new stream.
+
+After ``CTRL.adc_reset`` is cleared, sample 0 is taken at one of the first thirteen rising edges of ``adc_clk``
+after the write takes effect, and which one is free. It is the third or fourth unless the release falls within
+six slots of the 512th empty slot, where the idle request resets the capture registers again. The edge counts of
+this section are those of a 50 MHz ``adc_clk``.
 
 Output port
 ===========
@@ -177,7 +182,8 @@ time.
 
 A byte is transferred when ``out_valid`` is high at a rising edge of ``out_clk``. ``out_frame`` is high with the
 first byte of a frame or record, and it is low in every other cycle. ``out_valid`` may be low between the bytes
-of a frame, because spectrum bytes follow the samples. ``out_data`` is undefined while ``out_valid`` is low.
+of a frame, because spectrum bytes follow the samples. ``out_data`` keeps the last byte sent while ``out_valid``
+is low, and a chip or core reset sets it to 0.
 
 Frames
 ------
@@ -239,9 +245,10 @@ Channels are numbered in frequency order, f = c XOR 256 for FFT bin c, so channe
 channel 256 at the band centre. Pixels are joined into one event when they touch in 8-neighbour connectivity
 (left, up-left, up and up-right in the scan). An event that lasts 65,535 rows (0.67 s at 50 MS/s) is closed as a
 record, and the event goes on as a new record that starts in the next row. A record leaves after the sweep
-that follows the first row without a pixel of the event. Records closed by one sweep, with the records of long
-events closed meanwhile, leave in the order of their label table entries, which the labeler section defines,
-and can be compared as a set. Records of different sweeps leave in the order of the sweeps.
+that follows the first row without a pixel of the event. The detections of a spectrum cut by a restart are
+discarded, so an event still open then ends with the last complete row. Records closed by one sweep, with the
+records of long events closed meanwhile, leave in the order of their label table entries, which the labeler
+section defines, and can be compared as a set. Records of different sweeps leave in the order of the sweeps.
 
 Order and flow control
 ----------------------
@@ -336,6 +343,8 @@ Timing
      - 16 ns
    * - target outputs, hold after that edge
      - 0 ns
+   * - ``spi_cs_n`` high between commands
+     - 40 ns at least
    * - ``spi_cs_n`` high after ``rst_n`` rises, before the first command
      - 6 cycles of ``clk_core`` (52 ns) at least
 

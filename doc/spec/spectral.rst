@@ -167,9 +167,10 @@ bin, and the tail of a spectrum cut by the restart is never taken.
 A live spectrum that the restart cuts is completed by the unit itself. From the slot after the restart it
 sends one empty item per slot for the remaining bins: each has ``det_bit`` 0, the bin index in FFT output
 order and ``det_last`` on the last one, and, if the spectrum produces a frame, a data byte of 0x00. Empty
-items change no memory. The labeler therefore always receives whole rows, and the output port whole frames.
-The cut spectrum keeps the row number that it took at its first item, so the first live spectrum after the
-restart is numbered one higher, and ``row`` reads the number of the cut spectrum until then.
+items change no memory. The output port therefore always receives whole frames, and the labeler abandons the
+cut row (see Labeler, Restart). The cut spectrum keeps the row number that it took at its first item, so the
+first live spectrum after the restart is numbered one higher, and ``row`` reads the number of the cut spectrum
+until then.
 
 A core reset clears every register of the unit. A frame or row in progress is abandoned, since the output
 port and the labeler are reset together with it.
