@@ -9,7 +9,7 @@ synth_dir = build/synth
 netlist = $(abspath $(synth_dir)/som_chip.v)
 config = signoff/som_chip.toml
 
-.PHONY: synth floorplan place cts route gds equiv equiv-reference early early-synth ci signoff signoff-inputs views clean check-labeler-wrap check-four-state check-four-state-netlist check-scan check-mbist check-gating check-sram-hold trace-compare clock-insertion power-workloads power-report power-baseline ir-map layout-own-checks
+.PHONY: synth floorplan place cts route gds equiv equiv-reference early early-synth ci signoff signoff-inputs views clean check-labeler-wrap check-four-state check-four-state-netlist check-scan check-mbist check-gating check-sram-hold check-idle-sweep trace-compare clock-insertion power-workloads power-report power-baseline ir-map layout-own-checks
 
 # synthesis
 synth: $(netlist)
@@ -83,6 +83,7 @@ early:
 ci:
 	signoff run $(config) --only lock,design,bench,coverage,mutants
 	$(MAKE) check-labeler-wrap
+	$(MAKE) check-idle-sweep
 	$(MAKE) trace-compare
 	$(MAKE) place layout-check
 	$(MAKE) early equiv
@@ -98,7 +99,7 @@ signoff-inputs: gds
 signoff: signoff-inputs
 	status=0; signoff run $(config) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k layout-own-checks check-scan check-mbist check-gating check-four-state check-four-state-netlist \
-	  check-labeler-wrap check-sram-hold trace-compare equiv-reference || status=1; \
+	  check-labeler-wrap check-sram-hold check-idle-sweep trace-compare equiv-reference || status=1; \
 	exit $$status
 
 # hand-off views
@@ -124,6 +125,11 @@ check-mbist: layout-gds
 
 check-gating: $(netlist)
 	python3 scripts/clock_gate_share.py $(netlist)
+
+# the edge of sample 0 after a clock stop or an ADC reset release near the idle threshold, in three sweeps of the
+# bench's threshold case
+check-idle-sweep:
+	tools/checks/idle_sweep.sh
 
 # every output pin against the revision 2.0 base, in each bench run and the directed cases
 # TRACE_PATCH names a patch that is applied to a copy of the tree first
