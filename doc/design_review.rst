@@ -403,7 +403,8 @@ cases had not worked through, and one false reason among the sign-off configurat
      - medium
      - The idle request holds the capture reset for four more slots and discards every sample popped in them.
      - ``+test=repairs`` (stops and ADC reset requests swept across the 512th empty slot, first valid spectrum
-       checked against the allowed sample streams), which fails on release 2.0's RTL
+       checked against the allowed sample streams), which fails on release 2.0's RTL, and
+       ``make check-idle-sweep`` (the edge that takes sample 0, against the interface's counts)
    * - 38
      - A write of ``CTRL.core_reset`` or a BIST start carried out at a ``clk_core`` edge at which ``clk_half``
        falls clears the output port's boundary registers at that edge, 8.7 ns before the host captures them,

@@ -165,8 +165,8 @@ never enters the new stream.
 
 After ``CTRL.adc_reset`` is cleared, sample 0 is taken at one of the first thirteen rising edges of ``adc_clk``
 after the write takes effect, and which one is free. It is the third or fourth unless the release falls within
-six slots of the 512th empty slot, where the idle request resets the capture registers again. The edge counts of
-this section are those of a 50 MHz ``adc_clk``.
+six slots of the 512th empty slot after the last sample, where the idle request resets the capture registers
+again. The edge counts of this section are those of a 50 MHz ``adc_clk``.
 
 Output port
 ===========

@@ -63,8 +63,8 @@ On the repaired RTL the same run passes: 53 one-pixel records of row 6 (the last
 15 points of the threshold sweep allowed (2 without a restart, 13 restarted from a later pair with no pair
 missing), and all 6 core resets and BIST starts change the port only at rising edges of ``out_clk``. Near the
 threshold the repaired chip takes sample 0 at the 7th or 8th resumed edge, and at the 11th after an ADC reset
-release, because the capture reset now lasts nine cycles. The run accepts any start with no pair missing, as the
-interface allows, so it does not pin which edge gives sample 0 there.
+release, because the capture reset now lasts nine cycles. The run accepts any start with no pair missing, so it
+does not pin which edge gives sample 0 there. ``make check-idle-sweep`` does (next section).
 
 The sign-off allows at most twelve bench runs, and there were eleven, so the three cases share one run. The
 runs now take 84 s in all in the sign-off's simulator, against 40 s that the command advises, which makes the
@@ -78,6 +78,43 @@ The port-trace comparison keeps the release 1.2 function of commit 25f46a2 as it
 
    port trace: test=repairs PASS, differs as changed, 92603 mismatches in 975494 samples, 29 s
    trace: run test=repairs, by pin: out_data 78969, out_frame 4244, out_valid 9390
+
+Sample 0 near the idle threshold
+--------------------------------
+
+The interface left open which rising edge of ``adc_clk`` takes sample 0 after a clock stop or an ADC reset
+release near the 512th empty slot. Three sweeps of the bench's threshold case measured it on the tree
+(``make check-idle-sweep``, commit 16a15cb, 3 runs, PASS). Offsets are those of the first write after the gap,
+in core cycles after the bench's anchor, at which the 512th empty slot spans 1,023 to 1,025. A release of
+``CTRL.adc_reset`` lies 8.2 to 8.9 cycles before its offset in the second sweep, and 9.5 to 9.9 in the third,
+where a rising edge falls in the core cycle after the write.
+
+.. table:: Rising edge after the gap that takes sample 0
+
+   =====================  ===============  ===================  ======================
+   Offset (cycles)        Clock stop       ADC reset release    ADC reset, early edge
+   =====================  ===============  ===================  ======================
+   1,016.25 to 1,022.75   no restart       3                    4
+   1,023.25 to 1,024.75   8                11                   12
+   1,025.25 to 1,026.75   7                10                   11
+   1,027.25 to 1,029.25   6                9                    10
+   1,029.75 to 1,031.75   5 to 4           8                    9
+   1,032.25 to 1,035.75   4 to 3           7 to 6               8 to 7
+   1,036.25 to 1,040.75   (not swept)      6 to 4               6 to 5
+   from 1,041.25          (not swept)      3                    4
+   =====================  ===============  ===================  ======================
+
+A stop restarts the datapath from 1,023.25 on. The capture reset is released about 10 cycles after the idle
+decision, so every resumed edge before it is lost, and sample 0 is the third edge after it. Stops that end
+within two slots of the 512th (1,019 to 1,029) give the 6th to 8th edge. An ADC reset whose first write comes
+too late for the idle decision to see it is reset again, which gives up to the 12th edge. The write pointer's
+synchronizer can see a write one cycle later than the simulation does, so a resume or release one cycle earlier
+can still be caught. That adds at most one edge, and the interface gives the 6th to 9th edge and at most the
+13th. The simulation cannot show that extra edge, and it rests on this reasoning. The edge counts are for a
+50 MHz ``adc_clk``.
+
+``tests/cases/idle_flush_seven_slots.patch`` holds the capture reset for seven slots. With it the stop sweep
+fails the check at six offsets (1,023.25 to 1,025.75), with sample 0 at the 10th and 11th edge.
 
 Layouts
 -------
