@@ -29,12 +29,7 @@ chip_id="32'h534F_4D04"
 changed_runs=" test=repairs "
 start=$(date +%s)
 
-kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-models="$kit/sg13g2_stdcell/verilog/sg13g2_udp.v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v
-  $kit/sg13g2_io/verilog/sg13g2_io.v $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-for size in 512x32 512x64 512x16 256x32 256x64 64x64; do
-  models="$models $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_${size}_c2_bm_bist.v"
-done
+. tools/checks/kit_models.sh
 for file in $models; do
   [ -s "$file" ] || { echo "port trace: FAIL, no model $file"; exit 1; }
 done

@@ -13,12 +13,7 @@ out_dir=$3
 poppy=${POPPY:-poppy}
 mkdir -p "$out_dir"
 
-kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-models="$kit/sg13g2_stdcell/verilog/sg13g2_udp.v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v
-  $kit/sg13g2_io/verilog/sg13g2_io.v $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-for size in 512x32 512x64 512x16 256x32 256x64 64x64; do
-  models="$models $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_${size}_c2_bm_bist.v"
-done
+. tools/checks/kit_models.sh
 
 source_root=$(realpath -m "${SOURCE_ROOT:-.}")
 [ -d "$source_root/tb" ] || { echo "power activity: FAIL, no tb/ in $source_root" >&2; exit 1; }

@@ -70,11 +70,7 @@ chain_options=(--plusargs $work/chains.args)
 python3 scripts/scan_chains.py "$netlist" "${chain_options[@]}" | tee $work/chains.txt
 
 # shift
-models="$kit/sg13g2_stdcell/verilog/sg13g2_udp.v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v
-  $kit/sg13g2_io/verilog/sg13g2_io.v $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-for size in 512x32 512x64 512x16 256x32 256x64 64x64; do
-  models="$models $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_${size}_c2_bm_bist.v"
-done
+. tools/checks/kit_models.sh
 set +e
 timeout 1800 $poppy sim -DFUNCTIONAL --timescale 1ns/1ps -nospecify --threads 1 --build-threads 2 --seed "$seed" \
   --top scan_shift_tb -f $work/chains.args $models "$netlist" tests/scan_shift_tb.sv > $work/run.log 2>&1
