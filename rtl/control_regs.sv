@@ -143,6 +143,7 @@ module control_regs (
   logic        adc_reset_request;
   logic        datapath_active;
   logic        detect_window;
+  logic        detect_window_last;
   logic        memory_test;
 
   // request from the spi domain
@@ -516,13 +517,22 @@ module control_regs (
   // unit clock enables
   assign detect_window = datapath_active && ctrl_detect_en;
 
+  // The labeler's clock runs for one edge after its detection window closes, so that the labeler sees detect_en
+  // fall even when it is idle and its gate would close in the same cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      detect_window_last <= 1'b0;
+    else
+      detect_window_last <= detect_window;
+  end
+
   // the macros take their clock from the unit gates, so every gate opens for the memory test
   assign memory_test = bist_start || bist_busy;
 
   // a pulse keeps its own unit clocked for the edge that clears it, or it would stay high and count again
   assign enable_datapath = datapath_active || memory_test;
   assign enable_channelizer = datapath_active || memory_test || (state == COEF_WAIT);
-  assign enable_labeler = detect_window || memory_test || !labeler_idle || ev_valid || pixel_dropped || dp_restart;
+  assign enable_labeler = detect_window || detect_window_last || memory_test || !labeler_idle || ev_valid || pixel_dropped || dp_restart;
   assign enable_events = detect_window || memory_test || !labeler_idle || ev_valid || record_dropped || rec_valid || queue_level != 9'd0;
   assign enable_output = datapath_active || rec_valid || frame_dropped || !output_idle;
   assign enable_mbist = memory_test || bist_finish;

@@ -193,8 +193,8 @@ module labeler #(
   assign row_take  = det_valid && (row_start || ((receiving || row_resume) && !row_first));
   assign row_end   = row_take && det_last;
 
-  // A labeler stopped since a restart has not seen the first bin of the row in progress. When detection turns on,
-  // it takes that row from the item of that cycle on, with the bins before it clear.
+  // A labeler stopped while idle has not seen the first bin of the row in progress. When detection turns on, it
+  // takes that row from the item of that cycle on, with the bins before it clear.
   assign row_resume = detect_rise && idle && !receiving && !row_first && !restart;
 
   for (genvar h = 0; h < 2; h++) begin : g_half
