@@ -1461,16 +1461,22 @@ module som_tb;
   // detection turned on in mid-row
 
   // Unit gain on the current sample of every branch, so spectrum f holds frame f alone. One spectrum has tones
-  // on a run of consecutive FFT output items, and detection comes on while they are compared.
+  // on a run of consecutive FFT output items, and detection comes on while they are compared. In the first case
+  // detection is off from the bring-up on. In the second it is on at the bring-up and turned off once the
+  // restart's sweep has ended and before the first spectrum, while the labeler is idle.
   localparam int TURN_ON_FRAME = 9;
   localparam int TURN_ON_FIRST = 200;
+  localparam int TURN_OFF_IDLE_FRAME = 8;
+  localparam int TURN_OFF_IDLE_FIRST = 259;
+  localparam int TURN_OFF_IDLE_PAIR = 1100;
   localparam int TURN_ON_ITEMS = 60;
 
   // the write is aimed at this many items into the run, and may land this many items to either side
   localparam int TURN_ON_AIM = 8;
   localparam int TURN_ON_SPREAD = 8;
 
-  task automatic test_detect_turn_on();
+  task automatic test_detect_turn_on(int frame = TURN_ON_FRAME, int first = TURN_ON_FIRST,
+                                     bit off_while_idle = 1'b0);
     som_stimulus stimulus;
     logic [63:0] word;
     int row;
@@ -1481,31 +1487,37 @@ module som_tb;
 
     reset_chip();
     expect_id("at bring-up");
-    configure(3, 'h1FF, 16, 0, 0, 1'b0);
+    configure(3, 'h1FF, 16, 0, 0, off_while_idle);
     for (int b = 0; b < BINS; b++)
       model.coef[b] = 64'd2048;
     write_model_coefficients();
     set_ctrl(CTRL_COEF_LOADED, 1'b1);
-    expect_reg(REG_CTRL, 32'h0000_001F, 32'h8, "CTRL at the restart");
+    expect_reg(REG_CTRL, 32'h0000_001F, off_while_idle ? 32'hC : 32'h8, "CTRL at the restart");
     cycles(RESTART_CYCLES);
 
     stimulus = quiet_stimulus(32'h5EED_0018);
     stimulus.loud_frames = 0;
     stimulus.noise_amplitude = 3;
-    for (int m = TURN_ON_FIRST; m < TURN_ON_FIRST + TURN_ON_ITEMS; m++)
-      stimulus.add_tone(bitrev9(m), 30, TURN_ON_FRAME, TURN_ON_FRAME, 1, 1, (m * 37) & 511);
+    for (int m = first; m < first + TURN_ON_ITEMS; m++)
+      stimulus.add_tone(bitrev9(m), 30, frame, frame, 1, 1, (m * 37) & 511);
 
     // the records of the lit row are judged below, since the exact item of the switch is not known
-    row = TURN_ON_FRAME - 3;
-    model.schedule_detect(TURN_ON_FRAME, 1'b1, TURN_ON_FIRST + TURN_ON_AIM);
+    row = frame - 3;
+    if (off_while_idle)
+      model.schedule_detect(TURN_OFF_IDLE_PAIR / BINS, 1'b0, TURN_OFF_IDLE_PAIR % BINS);
+    model.schedule_detect(frame, 1'b1, first + TURN_ON_AIM);
     scoreboard.ignore_first_row = row;
     scoreboard.ignore_last_row = row;
     captured.delete();
     capturing = 1'b1;
     begin_segment(stimulus);
-    u_adc.start(stop_point(TURN_ON_FRAME + 4));
+    u_adc.start(stop_point(frame + 4));
+    if (off_while_idle) begin
+      ctrl[CTRL_DETECT_EN] = 1'b0;
+      write_after(TURN_OFF_IDLE_PAIR, 0, REG_CTRL, ctrl);
+    end
     ctrl[CTRL_DETECT_EN] = 1'b1;
-    write_after((TURN_ON_FRAME + 1) * BINS + TURN_ON_FIRST + TURN_ON_AIM - 1 - TIMING_LEAD, 0, REG_CTRL, ctrl);
+    write_after((frame + 1) * BINS + first + TURN_ON_AIM - 1 - TIMING_LEAD, 0, REG_CTRL, ctrl);
     wait (!u_adc.running);
 
     // the model lights exactly the tones, so noise cannot account for a record
@@ -1515,7 +1527,7 @@ module som_tb;
         word = model.records[r].word(0);
         item = bitrev9(word[31:23] ^ 256);
         if (word[63:48] == word[47:32] && word[31:23] == word[22:14] && word[13:0] == 1
-            && item >= TURN_ON_FIRST + TURN_ON_AIM && item < TURN_ON_FIRST + TURN_ON_ITEMS)
+            && item >= first + TURN_ON_AIM && item < first + TURN_ON_ITEMS)
           model_count++;
         else
           fail($sformatf("model record %016h in the lit row is not a lit single pixel", word));
@@ -1536,7 +1548,7 @@ module som_tb;
         fail($sformatf("record %016h in row %0d is not a one-pixel event of that row", word, row));
         continue;
       end
-      if (item < TURN_ON_FIRST || item >= TURN_ON_FIRST + TURN_ON_ITEMS) begin
+      if (item < first || item >= first + TURN_ON_ITEMS) begin
         fail($sformatf("record %016h in row %0d is at item %0d, outside the lit items", word, row, item));
         continue;
       end
@@ -1544,12 +1556,12 @@ module som_tb;
         fail($sformatf("item %0d of row %0d recorded twice", item, row));
       seen[item] = 1'b1;
     end
-    first_item = TURN_ON_FIRST + TURN_ON_ITEMS;
-    while (first_item > TURN_ON_FIRST && seen.exists(first_item - 1))
+    first_item = first + TURN_ON_ITEMS;
+    while (first_item > first && seen.exists(first_item - 1))
       first_item--;
     $display("row %0d: %0d one-pixel records, the last %0d of lit items %0d to %0d detected", row, seen.num(),
-             TURN_ON_FIRST + TURN_ON_ITEMS - first_item, TURN_ON_FIRST, TURN_ON_FIRST + TURN_ON_ITEMS - 1);
-    if (seen.num() != TURN_ON_FIRST + TURN_ON_ITEMS - first_item)
+             first + TURN_ON_ITEMS - first_item, first, first + TURN_ON_ITEMS - 1);
+    if (seen.num() != first + TURN_ON_ITEMS - first_item)
       fail($sformatf("the lit items detected in row %0d are not those compared after one switch", row));
     if (seen.num() < TURN_ON_ITEMS - TURN_ON_AIM - TURN_ON_SPREAD || seen.num() > TURN_ON_ITEMS)
       fail($sformatf("%0d records of row %0d with detection turned on in it, expected %0d to %0d", seen.num(), row,
@@ -2031,10 +2043,12 @@ module som_tb;
       "table_full": test_table_full();
       "cases": test_cases();
       "detect_turn_on": test_detect_turn_on();
+      "detect_turn_off_idle": test_detect_turn_on(TURN_OFF_IDLE_FRAME, TURN_OFF_IDLE_FIRST, 1'b1);
       "idle_threshold": test_idle_threshold();
       "output_reset_edge": test_output_reset_edge();
       "repairs": begin
         test_detect_turn_on();
+        test_detect_turn_on(TURN_OFF_IDLE_FRAME, TURN_OFF_IDLE_FIRST, 1'b1);
         test_idle_threshold();
         test_output_reset_edge();
       end
