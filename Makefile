@@ -9,7 +9,7 @@ synth_dir = build/synth
 netlist = $(abspath $(synth_dir)/som_chip.v)
 config = signoff/som_chip.toml
 
-.PHONY: synth floorplan place cts route gds equiv equiv-reference early early-synth ci signoff signoff-inputs views clean check-labeler-wrap check-four-state check-four-state-netlist check-scan check-mbist check-gating check-sram-hold check-idle-sweep trace-compare clock-insertion power-workloads power-report power-baseline ir-map layout-own-checks
+.PHONY: synth floorplan place cts route gds equiv equiv-reference early early-synth ci signoff signoff-inputs views clean check-labeler-wrap check-four-state check-four-state-netlist check-scan check-mbist check-gating check-sram-hold check-idle-sweep check-clear-path trace-compare clock-insertion power-workloads power-report power-baseline ir-map layout-own-checks
 
 # synthesis
 synth: $(netlist)
@@ -98,8 +98,9 @@ signoff-inputs: gds
 
 signoff: signoff-inputs
 	status=0; signoff run $(config) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k layout-own-checks check-scan check-mbist check-gating check-four-state check-four-state-netlist \
-	  check-labeler-wrap check-sram-hold check-idle-sweep trace-compare equiv-reference || status=1; \
+	$(MAKE) -k layout-own-checks check-clear-path check-scan check-mbist check-gating check-four-state \
+	  check-four-state-netlist check-labeler-wrap check-sram-hold check-idle-sweep trace-compare equiv-reference \
+	  || status=1; \
 	exit $$status
 
 # hand-off views
@@ -115,6 +116,16 @@ check-four-state:
 
 check-four-state-netlist: $(netlist)
 	$(FOUR_STATE) --netlist $(netlist)
+
+# the core reset's clear of the output port at both corners, each with its own extraction and in its own session
+check-clear-path: $(VIEWS)/som_chip_slow.spef $(VIEWS)/som_chip_fast.spef
+	mkdir -p $(check_dir)
+	status=0; for corner in slow fast; do \
+	  CLEAR_CORNER=$$corner LAYOUT_DEF=$(CHECK_DEF) LAYOUT_SPEF=$(VIEWS)/som_chip_$$corner.spef \
+	    $(OPENROAD) -threads 4 -exit -no_init scripts/clear_path.tcl > $(check_dir)/clear_path_$$corner.log 2>&1 \
+	    || status=1; \
+	  grep '^clear path' $(check_dir)/clear_path_$$corner.log || status=1; \
+	done; exit $$status
 
 check-scan: layout-gds
 	$(SCAN_SHIFT) --def $(FLOW_RESULTS)/6_final.def

@@ -48,6 +48,20 @@ set_output_delay -clock clk_spi -min 0.0 [get_ports spi_io*]
 set_output_delay -clock clk_out -max 8.0 [get_ports {out_data* out_valid out_frame}]
 set_output_delay -clock clk_out -min 0.0 [get_ports {out_data* out_valid out_frame}]
 
+# A core reset starts only at a rising edge of clk_half, because a CTRL write that would set it in the other phase
+# sets it one cycle later. Its clear of the boundary registers therefore leaves the port's launch edge and must
+# reach the pads by the next rising edge of out_clk, two core periods on, while the host holds the byte taken at the
+# launch edge. The bench checks at each core reset and memory test start that the port changes only at rising edges
+# of out_clk. Of the other launches through the core reset, the synchronizer's last stage is cleared only with it
+# and the memory test's busy flag rises only after it, so neither changes the port. The path runs through clear
+# pins, so only a timer with preset and clear arcs turned on sees it. The pair names the reset's pin rather than the
+# CTRL register, whose instance the scan swap replaces.
+set_multicycle_path -setup -start 2 -from [get_clocks clk_core] \
+  -through [get_pins u_core.u_core_reset_sync.u_test_bypass.u_cell/X] -to [get_ports {out_data* out_valid out_frame}]
+# hold against that launch edge itself
+set_multicycle_path -hold -start 1 -from [get_clocks clk_core] \
+  -through [get_pins u_core.u_core_reset_sync.u_test_bypass.u_cell/X] -to [get_ports {out_data* out_valid out_frame}]
+
 # clk_adc and clk_core
 # The Gray pointers of the sample FIFO, the words they guard and the ADC reset request cross here. Each path is held
 # to one core period, so that the pointer bits arrive within one sampling edge of each other, and is left out of
