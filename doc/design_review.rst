@@ -385,16 +385,18 @@ cases had not worked through, and one false reason among the sign-off configurat
      - Fix or reason for none
      - Covered by
    * - 36
-     - With detection off since a restart the labeler is idle and its unit gate closed, so it misses the bin 0
-       that starts each row and ``receiving`` stays low. When ``CTRL.detect_en`` rises in mid-row, every item of
-       that row is ignored up to the next bin 0, and about 52 lit bins of the case in the testbench leave no
-       record.
+     - With detection off the idle labeler's unit gate is closed, so it misses the bin 0 that starts each row
+       and ``receiving`` stays low. When ``CTRL.detect_en`` rises in mid-row, every item of that row is ignored
+       up to the next bin 0, and about 52 lit bins of each case in the testbench leave no record. When
+       detection is turned off while the labeler is idle, the gate closes in the same cycle, before the labeler
+       has seen ``detect_en`` fall.
      - high
      - When the labeler sees ``detect_en`` rise while idle and not receiving, it clears the row half being
-       filled and receives the row in progress from that item on. The gate enable is unchanged, so the labeler
-       stays stopped in the spectrum-only workload.
-     - ``+test=repairs`` (detection turned on in mid-row after a restart with detection off), which fails on
-       release 2.0's RTL
+       filled and receives the row in progress from that item on. Its gate stays open for one cycle after the
+       detection window closes, so it sees ``detect_en`` fall. The labeler stays stopped in the spectrum-only
+       workload.
+     - ``+test=repairs`` (detection turned on in mid-row after a restart with detection off, and after a
+       turn-off while the labeler is idle), which fails on release 2.0's RTL
    * - 37
      - The idle request is decided from ``fifo_empty``, which sees the write pointer two cycles late. A clock
        that resumes within about one slot of the 512th empty slot writes the held pair just before the capture
@@ -414,7 +416,8 @@ cases had not worked through, and one false reason among the sign-off configurat
      - A write in a phase-1 cycle that sets the core reset sets it one cycle later, so every core reset starts
        at a rising edge of ``clk_half``.
      - ``+test=repairs`` (core resets and BIST starts written at both phases, outputs watched at every
-       ``clk_core`` edge), which fails on release 2.0's RTL
+       ``clk_core`` edge), which fails on release 2.0's RTL, and ``make check-clear-path`` (the clear's path to
+       the pads at both corners, with the constraints' multicycle pair)
    * - 39
      - The crossing waiver of the chip reset and ``cs_seen_high`` into the SPI domain said that both are released
        only while ``spi_sclk`` is stopped. The chip reset is released at any time, also during a transfer.

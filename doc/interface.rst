@@ -466,7 +466,8 @@ cycle for cycle, and differ from revision 2.1 only in ``ID`` and in the three ca
    * - Case
      - Releases 1.2 and 2.0
      - Revision 2.1
-   * - ``CTRL.detect_en`` set in mid-row while detection has been off since a restart and the labeler is idle
+   * - ``CTRL.detect_en`` set in mid-row while detection has been off and the labeler idle since before the
+       row's first bin
      - The row in progress is ignored up to the next bin 0.
      - Every bin compared after the switch is a pixel of that row.
    * - ``adc_clk`` resumes, or ``CTRL.adc_reset`` is released, within about one slot of the 512th empty slot

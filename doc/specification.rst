@@ -1325,7 +1325,7 @@ this table, and the sign-off judges the value that the testbench reads, as the V
      - all layers
    * - 2.1
      - 0x534F4D04
-     - repair of 2.0: the labeler takes the row in progress when detection turns on after a stop, the idle
+     - repair of 2.0: the labeler takes the row in progress when detection turns on while it is idle, the idle
        request discards pairs written before the capture reset, the core reset starts at a rising edge of
        ``clk_half``, and the new ``ID``
      - all layers

@@ -287,14 +287,15 @@ The labeler takes ``det_bit`` as it comes. While ``detect_en`` is low the detect
 clear, and their sweeps close every open event with its true end row within two rows. ``idle`` is high when no
 entry is valid, no row waits or is scanned, no sweep or restart row is pending, no record waits to leave and
 the row being received has no set bit. ``som_core`` may stop the labeler's clock while ``idle`` is high and
-``detect_en`` is low. A stopped labeler misses only clear pixels, and its previous-row memory then holds no
-label.
+``detect_en`` is low, but only from the second cycle after ``detect_en`` falls, so the labeler sees that fall.
+A change of ``detect_en`` while the datapath is stopped is seen at the restart that follows, before any bin is
+compared. A stopped labeler misses only clear pixels, and its previous-row memory then holds no label.
 
-A stopped labeler may have missed the bin 0 that starts the row in progress, in particular after a restart with
-detection off. When the labeler sees ``detect_en`` rise while ``idle`` is high and no row is being received, it
-clears the row half being filled and receives the row in progress from the item of that cycle on, as if it
-had taken its earlier bins, which are clear. Every bin compared after the switch is therefore a pixel of that
-row.
+A stopped labeler may have missed the bin 0 that starts the row in progress, after a restart with detection off
+or after detection was turned off while it was idle. When the labeler sees ``detect_en`` rise while ``idle`` is
+high and no row is being received, it clears the row half being filled and receives the row in progress from the
+item of that cycle on, as if it had taken its earlier bins, which are clear. Every bin compared after the switch
+is therefore a pixel of that row.
 
 The first row that the scan takes in or after the cycle in which the labeler sees ``detect_en`` rise treats
 its previous row as empty, so no event joins across the time without detection.

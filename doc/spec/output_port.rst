@@ -129,6 +129,8 @@ The core reset clears the FIFO, the frame and record counters and the boundary r
 while it is asserted. The register file starts the core reset only at a ``clk_core`` edge at which ``clk_half``
 rises, so the asynchronous clear of the boundary registers follows a launch edge, and the outputs change only in
 the period that the host captures at the next rising edge of ``out_clk``. The path from that edge through the clear
-pins to the pads must end within the 9.39 ns left by the output delay. A frame or record in progress when the reset
-is asserted stops short, and the host sees the next ``out_frame`` begin a new frame or record. The first frame byte
-or record after the reset is taken in the first slot in which it is offered.
+pins to the pads must end within the 9.39 ns left by the output delay. The functional constraints give it these
+two core periods for setup and the launch edge for hold, and a timer sees it only with preset and clear arcs
+turned on. A frame or record in progress when the reset is asserted stops short, and the host sees the next
+``out_frame`` begin a new frame or record. The first frame byte or record after the reset is taken in the first
+slot in which it is offered.
