@@ -160,11 +160,11 @@ module som_tb;
   always @(posedge clk_core)
     cycle <= cycle + 1;
 
-  // the repairs run holds three cases of its own one after the other
+  // the repairs run holds four cases of its own one after the other
   initial begin
     #1;
     if (test == "repairs")
-      #(5_000_000.0);
+      #(6_000_000.0);
     else
       #(3_000_000.0);
     $display("BENCH FAIL watchdog: test %s still running at %0t", test, $time);
@@ -1485,7 +1485,12 @@ module som_tb;
     int model_count;
     bit seen[int];
 
+    // in the repairs run the chip reset follows another case, so the model starts again from row 0 with it
     reset_chip();
+    model.core_reset();
+    model.records.delete();
+    model.frames.delete();
+    scoreboard.received.delete();
     expect_id("at bring-up");
     configure(3, 'h1FF, 16, 0, 0, off_while_idle);
     for (int b = 0; b < BINS; b++)
