@@ -2,7 +2,7 @@ import re
 import sys
 from pathlib import Path
 
-from reference_points import repairs
+from reference_points import repaired_gates, repairs
 
 # usage: reference_cut.py GOLDEN.v CANDIDATE.v CUT_GOLDEN.v CUT_CANDIDATE.v LIST
 # Registers pair one to one only where both netlists hold them under the same name and clock gate. The cut takes
@@ -10,7 +10,8 @@ from reference_points import repairs
 # only the candidate has, together with those gates, and every register whose function a repair changes. It feeds
 # each cut register's output from a top input that both netlists share. The rest is then compared with those
 # outputs free. A cut only widens what the proof allows, so a point that passes with the cut also passes without
-# it, and the data of a cut register is not compared at all.
+# it, and the data of a cut register is not compared at all. The enable of a gate that a repair changes is fed from
+# a shared top input in both netlists in the same way.
 
 instance = re.compile(r"^  (sg13g2_\w+) (\\\S+|\w+)\s+\($")
 pin = re.compile(r"^\s+\.(\w+)\((.*)\),?$")
@@ -78,6 +79,20 @@ def cut(lines, registers, gates, names, drop_gates, design):
     return kept
 
 
+def free_enables(lines, gates, names, design):
+    for name in names:
+        if name not in gates:
+            sys.exit(f"reference_cut: {design} has no clock gate {name}")
+        start, end = gates[name][:2]
+        enable = [index for index in range(start + 1, end) if pin.match(lines[index]).group(1) == "GATE"]
+        if len(enable) != 1:
+            sys.exit(f"reference_cut: {design} {name} has {len(enable)} GATE pins")
+        line = lines[enable[0]]
+        comma = "," if line.rstrip().endswith(",") else ""
+        lines[enable[0]] = f"    .GATE(\\cut.{name}.GATE ){comma}\n"
+    return lines
+
+
 def add_inputs(lines, ports):
     header_end = next(i for i, line in enumerate(lines) if line.rstrip().endswith(");"))
     lines[header_end] = lines[header_end].rstrip()[:-2] + "".join(f",\n    {port}" for port in ports) + ");\n"
@@ -104,9 +119,12 @@ def main():
     candidate_cut = sorted(candidate_only | set(below) | repaired)
     golden_cut = sorted(golden_only | (set(below) & set(golden_registers)) | repaired)
 
+    golden = free_enables(golden, golden_gates, repaired_gates, "golden")
+    candidate = free_enables(candidate, candidate_gates, repaired_gates, "candidate")
     golden = cut(golden, golden_registers, golden_gates, golden_cut, [], "golden")
     candidate = cut(candidate, candidate_registers, candidate_gates, candidate_cut, new_gates, "candidate")
-    ports = sorted({f"\\cut.{name} " for name in golden_cut + candidate_cut})
+    enables = [f"{name}.GATE" for name in repaired_gates]
+    ports = sorted({f"\\cut.{name} " for name in golden_cut + candidate_cut + enables})
     golden_out.write_text("".join(add_inputs(golden, ports)))
     candidate_out.write_text("".join(add_inputs(candidate, ports)))
 
@@ -115,8 +133,11 @@ def main():
             side = "both" if name in golden_registers and name in candidate_registers else (
                 "golden" if name in golden_registers else "candidate")
             listing.write(f"{name}\t{side}\t{below.get(name, '-')}\n")
+        for name in enables:
+            listing.write(f"{name}\tboth\t-\n")
     print(f"reference_cut: {len(new_gates)} clock gates of the candidate alone, {len(candidate_cut)} candidate and "
-          f"{len(golden_cut)} golden registers cut, {len(repaired)} of them changed by a repair")
+          f"{len(golden_cut)} golden registers cut, {len(repaired)} of them changed by a repair, "
+          f"{len(enables)} gate enables fed from a shared input")
 
 
 main()
