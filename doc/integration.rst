@@ -211,8 +211,8 @@ from the flip-flops of one functional clock to those of another. The head of eac
 the falling edge of the cycle in which it is applied, so a chain shifts through in one cycle fewer than it has
 flip-flops. No chain inverts.
 
-In the layout of this design, that of revision 2.1, chains 0 to 3 hold 1,469 flip-flops and shift through in
-1,468 cycles, and chains 4 to 7 hold 1,468 and shift through in 1,467, 11,748 in all, with 11 lock-up latches
+In the layout of this design, that of revision 2.1, chains 0 to 4 hold 1,469 flip-flops and shift through in
+1,468 cycles, and chains 5 to 7 hold 1,468 and shift through in 1,467, 11,749 in all, with 11 lock-up latches
 (one in each of chains 0 to 6 and four in chain 7).
 
 The scan chain file handed over with the views gives the length and shift cycles of each chain. The chains of
@@ -535,7 +535,7 @@ Open items
      - Limit
      - Note
    * - spectrum-only standard-cell power
-     - 91.7% of full load on the tree's layout (run 44), 91.8% on release 2.0 (run 37), 91.0% on release 1.2
+     - 92.0% of full load on the tree's layout (run 47), 91.8% on release 2.0 (run 37), 91.0% on release 1.2
        (run 25)
      - 70% of full load
      - design review, case 20

@@ -814,7 +814,7 @@ the last column gives their number.
      - 1
 
 ``make check-gating`` runs the project's gating script on the synthesized netlist. It counts the gates of each
-module as below and, on the synthesis of this RTL, finds 11,523 of the 11,748 flip-flops behind a gate (98.08%).
+module as below and, on the synthesis of this RTL, finds 11,523 of the 11,749 flip-flops behind a gate (98.08%).
 The unit gates stand in ``som_core`` and are counted one to a line. The flip-flops of the modules without a gate
 (the BIST controller, the ADC capture, the synchronizers and those of ``som_core``) count in the total alone.
 
@@ -854,13 +854,13 @@ The unit gates stand in ``som_core`` and are counted one to a line. The flip-flo
      - 242
    * - ``u_core.u_regs``
      - 12
-     - 263
+     - 264
    * - ``u_core.u_spi``
      - 1
      - 137
    * - ``u_core``, all modules
      - 360
-     - 11,748
+     - 11,749
 
 Floorplan
 =========
@@ -1231,8 +1231,8 @@ The self-checking testbench has at most twelve runs, 40 s of simulation in all. 
 The throughput run prints ``FIGURE spectrum_cycles N``, the core cycles from one spectrum start to the next,
 which must be at most 1,024.
 
-The run ``+test=repairs`` drives the three cases of the interface description's Earlier releases, each from a
-chip reset of its own.
+The run ``+test=repairs`` drives the three cases of the interface description's Earlier releases, the first in
+two forms, each from a chip reset of its own.
 
 .. list-table::
    :header-rows: 1
@@ -1243,7 +1243,8 @@ chip reset of its own.
    * - detection turned on in mid-row
      - with detection off since the restart, 60 lit FFT items in the seventh row and ``CTRL.detect_en`` set
        while the first of them is compared, 44 to 60 one-pixel records of that row leave, they are the tail of
-       the lit items, and ``PIXEL_DROPS`` stays 0
+       the lit items, and ``PIXEL_DROPS`` stays 0, and the same with detection on at the restart, turned off at
+       pair 1,100 while the labeler is idle, and 60 lit items in the sixth row
    * - ADC clock stops and ADC reset requests at the threshold
      - for nine stops whose first resumed write is swept across the 512th empty slot in half-cycle steps,
        and for six ADC reset requests released in the same band, the first valid spectrum after each equals
@@ -1288,6 +1289,16 @@ SRAM output hold
 through random reads, writes, BIST accesses, reset spells and clock stops. It fails if an output leaves the data
 of the last read before the next read. The channelizer's history and coefficient memories are not in this check,
 and the port-trace comparison runs them on the same models.
+
+Core reset at the port
+----------------------
+
+``make check-clear-path`` times the core reset's clear of the port's boundary registers on the final layout,
+with preset and clear arcs turned on, from ``CTRL.core_reset`` through the core reset's output to each of the ten
+port pins. It runs the slow corner with the maximum and the fast corner with the minimum extraction of the
+hand-off views, each in a session of its own, and fails on a missing pin, on negative setup or hold slack, or
+when the worst reports pair other edges than the functional constraints' multicycle pair gives (17.39 ns for
+setup, 0 for hold).
 
 Revisions
 =========

@@ -5,6 +5,9 @@ Revision 2.1 repairs three faults of the release 2.0 RTL that break rules of the
 waiver whose reason was false. All of it went into one new layout on all layers. Run 40 was the first layout of
 the repaired RTL, run 41 the same with a routed ECO for one macro output net, run 42 a clean ``make signoff``
 that failed the antenna check on one ADC pad net, run 43 the layout with that net mended, and run 44 the clean
+``make signoff`` of the revision. The labeler's repair then proved to cover only part of its cause, and the core
+reset's clear of the port was timed by no check, so both went into one more layout: run 45 laid out the mended
+tree, run 46, a ``make signoff`` of it, was stopped when its bench failed in CI, and run 47 is the
 ``make signoff`` of the revision. No limit was changed.
 
 The three faults
@@ -251,3 +254,185 @@ inputs of release 2.0's group A, as before. The same target on the tree of ab6ac
 ``make views`` on run 44's build, at a3de43a, ended with exit 0 in 86 s and wrote every view (GDS, LEF, DEF,
 netlist, slow and fast SPEF and Liberty, the three modes' constraints, scan chains and spares). Not run on
 revision 2.1: a release run, a record of the layout, the kit's extra DRC rules and the stricter antenna deck.
+
+Detection turned off while idle
+-------------------------------
+
+The repair of commit 32f6650 let the labeler take the row in progress when it sees ``detect_en`` rise while
+idle. ``detect_seen``, which gives that rise, is loaded on the labeler's gated clock. When ``CTRL.detect_en`` was
+cleared while the labeler was idle, ``detect_window`` fell in the same cycle and ``enable_labeler`` with it, so the
+clock stopped before ``detect_seen`` had taken the 0. At the next turn-on ``detect_rise`` never rose,
+``row_resume`` did not fire, and the row in progress was lost up to its next bin 0, with ``detect_mask`` not set
+either. The repair had worked only where the labeler was stopped since a restart, whose own clock edge lets
+``detect_seen`` follow ``detect_en``. ``control_regs`` now keeps the labeler's clock for one edge after
+``detect_window`` falls (``detect_window_last``, commit 059e545). A rise of ``detect_en`` opens the gate itself
+while the datapath runs, and a change while the datapath is stopped is seen at the restart's edge, before any bin
+is compared.
+
+``+test=repairs`` runs the turn-on case a second time with detection on at the bring-up and turned off at pair
+1,100, after the restart's sweep and before the first spectrum, with tones on output items 259 to 318 of
+spectrum 8 (row 5) and detection turned on while they are compared (bd17ff3, a1ca429). In the simulator with the
+kit's models:
+
+.. code-block:: text
+
+   RTL of a05957a (revision 2.1 before the mend), +test=repairs:
+     row 5: 0 one-pixel records, the last 0 of lit items 259 to 318 detected
+     FAIL 0 records of row 5 with detection turned on in it, expected 44 to 60
+     summary repairs: 33 frames and 797 records seen, ... 1 failures, 546680 cycles
+   RTL of 059e545 and later:
+     row 6: 53 one-pixel records, the last 53 of lit items 200 to 259 detected
+     row 5: 53 one-pixel records, the last 53 of lit items 259 to 318 detected
+     summary repairs: 33 frames and 850 records seen, ... 0 failures, 546680 cycles
+   RTL of release 2.0 (29374a7): 13 failures, the 12 before and the new case's 0 records of row 5
+
+The first commit of the case, bd17ff3, passed alone (``+test=detect_turn_off_idle``) but failed inside
+``+test=repairs`` in CI, because the chip reset between the two turn-on cases starts the chip's rows from 0
+while the model went on counting (``MISMATCH frame kind 1 row 7 received, kind 1 row 17 expected``). a1ca429
+starts the model again with the chip reset, and raises the run's watchdog from 5 to 6 ms for its 4.75 ms.
+
+``tests/cases/detect_turn_on_during_stop.patch`` adds a case to a copy of the bench in which ``adc_clk`` stops in
+the lit row for about 1.8 us and detection comes on during the stop. Run by hand, it fails on a05957a (0 records
+of row 5) and passes on the mended RTL (52 one-pixel records of row 5). It is not among the bench's runs. A
+turn-off after an idle restart leaves the labeler in the state of the bench's case, after the bring-up's restart,
+and was not run.
+
+Core reset's clear in the constraints
+-------------------------------------
+
+Since revision 2.1 every core reset starts at a rising edge of ``clk_half``, so its clear of the boundary
+registers is an output path that leaves the port's launch edge. ``constraints/func.sdc`` now holds it as a
+multicycle pair from ``clk_core`` through the core reset's output ``u_core.u_core_reset_sync.u_test_bypass``
+to the port pins, setup at the next rising edge of ``out_clk`` two core periods on and hold at the launch edge,
+with its reason (af1161b). The first form named the clock pin of ``CTRL.core_reset``'s register, and the router
+dropped it at the floorplan (``STA-3294 ... pin u_core.u_regs.ctrl_core_reset$_DFF_PN0_/CLK is gone``), because
+the scan swap replaces that instance. Of the other launches through the reset pin, the synchronizer's last stage
+is cleared only with it and the memory test's busy flag rises only after it, so neither changes the port.
+
+``make check-clear-path`` (``scripts/clear_path.tcl``) times the path from ``CTRL.core_reset`` with preset and
+clear arcs turned on, at the slow and the fast corner in sessions of their own, each with its own corner's
+extraction (the hand-off views' SPEF), at all ten port pins, and holds the worst setup and hold reports to the
+pair's edges. It is among ``make signoff``'s own checks.
+
+.. table:: Clear of the boundary registers by a core reset, ``make check-clear-path``
+
+   ======================  ===============  ===============  ======================
+   Layout                  Setup, slow      Hold, fast       Worst pins
+   ======================  ===============  ===============  ======================
+   run 44 (a3de43a)        +1.933 ns        +1.112 ns        out_data[0], out_frame
+   run 45 (af1161b)        +2.378 ns        +1.225 ns        out_data[4], out_data[0]
+   ======================  ===============  ===============  ======================
+
+The setup report pairs the launch at 8.695 ns with the capture at 26.085 ns (17.390 ns apart) and the hold report
+both at 0. With ``tests/cases/clear_path_without_multicycle.patch`` applied to a copy of 5d3aa1b, run 45's layout
+fails at the slow corner: worst setup -6.317 ns at ``out_data[4]``, edges 8.695 ns apart, 11 misses. Run 41's
+hand measurement read +2.12 ns with the sign-off's own parasitics; the check reads the views' maximum-RC
+extraction, which gave +1.933 ns on run 44's layout.
+
+The sign-off command's timer leaves preset and clear arcs out, so its exceptions check finds no path for the
+pair. On run 44's layout, with the pair in its first form appended to the constraints,
+``--only exceptions,sdc,constrained`` gave:
+
+.. code-block:: text
+
+   FAIL  exceptions   2 of 3 items passed, 209 s
+           fail paths: 2 of 18 exceptions match no path in any mode: set_multicycle_path at
+             constraints/func.sdc:89, set_multicycle_path at constraints/func.sdc:90
+   PASS  constrained  26 of 26 items passed, 209 s
+   PASS  sdc          31 of 31 items passed, 209 s
+
+The item ``som_chip:exceptions:paths`` stands in ``signoff/pending`` with a reason that starts with 'tool:', and
+``make check-clear-path`` stands in for it.
+
+Layout, run 45
+--------------
+
+Run 45 was ``make gds`` in the working build at af1161b, with the RTL mend and the constraints' pair, laid out from
+synthesis on all layers. ``--only slack,electrical,antenna`` passed 63 of 63, 28 of 28 and 1 of 1 items, with
+setup +0.819 ns and hold +0.085 ns, and ``make check-clear-path`` passed at both corners (+2.378 ns setup, +1.225 ns
+hold). Its final DEF has sha256 28794574...9aa8069b67, and so has that of runs 46 and 47, which rebuilt it from
+fresh clones. ``doc/layout.png`` and ``doc/spare_cells.png`` are taken from it.
+
+Sign-off, runs 46 and 47
+------------------------
+
+Run 46, ``make signoff`` on a fresh clone of af1161b, was stopped during its activity files, because CI on
+5d3aa1b had failed ``+test=repairs`` (the model's rows after the second chip reset, mended in a1ca429). A second CI
+run, on a1ca429, then failed the early sign-off run's exceptions item, since ordinary pending rows do not count
+there. b286c56 adds the early row, and CI on it passed (exit 0 in 839 s).
+
+Run 47 was ``make signoff SIGNOFF_FLAGS="--record -j 4"`` on a fresh clone of a1ca429 with an empty build folder
+and home, from 01:10:00 to 03:23:34 (make exit 2 after 8,014 s). The two CI runs shared the machine at nice 10
+for about 14 minutes each in its first 45 minutes.
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed, 148 s
+   PASS  bench        17 of 17 items passed, 1906 s
+   PASS  slack        63 of 63 items passed, 2925 s
+   OPEN  exceptions   2 of 3 items passed, 3241 s
+           fail paths: 2 of 18 exceptions match no path in any mode: set_multicycle_path at
+             constraints/func.sdc:59, set_multicycle_path at constraints/func.sdc:62 [open: tool: ...]
+   PASS  gatesim      24 of 24 items passed, 3707 s
+   PASS  mutants      2 of 2 items passed, 4075 s
+   PASS  faults       15 of 15 items passed, 620 s
+   SIGNOFF OPEN som_chip (not signed off): 28 passed; open: exceptions; not applicable: lock, frozen, rebuilt,
+     levels, record
+
+Every own check passed but the spectrum-only power and the reference equivalence:
+
+.. code-block:: text
+
+   power: FAIL spectrum_only takes 92.0% of the busy-band power, limit 70%
+   clear path: worst max slack 2.378 ns at out_data[4]   (slow)
+   clear path: worst min slack 1.225 ns at out_data[0]   (fast)
+   scan shift: PASS, 8 chains
+   port trace: PASS, 12 runs equal to the reference at every pin and clk_core edge and 1 runs of the changed
+     cases differing from it (62 s)
+   reference equivalence: NOT RUN: pairs: 3802 points differ and 0 are open, but the report names 208 and 0
+
+The reference equivalence failed as NOT RUN because the labeler gate's enable, which the mend changes, is in
+both netlists, so every register below it differed under the pairs, more than the report names. d42fba5 feeds
+that enable from one input shared by both netlists and names it in a group M4 with ``detect_window_last``.
+``make equiv-reference`` again on run 47's build, with d42fba5's scripts:
+
+.. code-block:: text
+
+   reference equivalence: UNPROVED: 38211 compare points, 26450 proved, 11761 unproved (64 differ and 0 open
+     under the pairs, 11697 on 3900 cut registers)
+     full: INCONCLUSIVE (exit 2), 592 s;  base: EQUIVALENT (exit 0), 24 s;  pairs: NOT-EQUIVALENT (exit 1), 23 s
+     M1 (the labeler's resumed row): 1062 unproved, cut
+     M2 (the capture flush of the idle request): 38 unproved, cut, 3 not compared, tree alone
+     M3 (the core reset at a rising edge of clk_half): 1 not compared, tree alone, 1 unproved, cut
+     M4 (the labeler's clock for one edge after detection stops): 1 unproved, cut, 1 not compared, tree alone
+
+The counts equal run 44's, since the freed enable is no compare point; the "3900 cut registers" count the
+enable with the registers. The 64 points that differ under the pairs are the delay-line inputs of group A, as
+before.
+
+.. table:: Revision 2.1, run 47 against run 44
+
+   ======================================  ==========================  ==========================
+   Figure                                  Run 47 (a1ca429)            Run 44 (a3de43a)
+   ======================================  ==========================  ==========================
+   setup slack, slow corner                +0.819 ns (FFT stage 7)     +0.579 ns (labeler)
+   ADC port setup slack                    +0.871 ns                   +0.887 ns
+   hold slack, fast corner                 +0.085 ns                   +0.090 ns
+   clear path, setup slow and hold fast    +2.378 ns, +1.225 ns        +1.933 ns, +1.112 ns
+   clock insertion, skew                   2.867 ns, 0.284 ns          2.971 ns, 0.373 ns
+   standard cells (sign-off synthesis)     62,584                      62,479
+   standard-cell area                      1.459 mm2                   1.460 mm2
+   flip-flops, gated                       11,749, 98.08%              11,748, 98.08%
+   busy-band standard-cell power           35.14 mW                    35.23 mW
+   same, sign-off window                   35.794 mW                   35.920 mW
+   idle, spectrum-only                     5.0%, 92.0%                 4.9%, 91.7%
+   IR drop at 1.25 x, VDD and VSS          0.48%, 0.25%                0.49%, 0.27%
+   scan chains                             5 x 1,469 and 3 x 1,468     4 x 1,469 and 4 x 1,468
+   coverage, lines and branches            99.6%, 99.1%                99.6%, 99.1%
+   mutants                                 30 of 30, 20 of 20          30 of 30, 20 of 20
+   ``make signoff`` time                   8,014 s                     6,824 s
+   ======================================  ==========================  ==========================
+
+The clear path figures of run 44 come from ``make check-clear-path`` run on its build afterwards. Not run on
+this layout: ``make views`` as a whole (the check's SPEF views were written), a release run, a record of the
+layout, the kit's extra DRC rules and the stricter antenna deck.

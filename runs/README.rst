@@ -417,6 +417,33 @@ each run that decided something follows the table.
      - 5 edges
      - 0, LVS 30 of 30
      - 1.460 mm2
+   * - 45
+     - labeler sees detection turned off while idle, the core reset's clear in the constraints
+     - filled GDS; sign-off slack, electrical and antenna passed, clear path passed
+     - +0.819
+     - 0
+     - +0.085
+     - 2 edges
+     - 0 (router)
+     - n/a
+   * - 46
+     - make signoff, fresh clone of af1161b
+     - stopped during the activity files after CI failed the bench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 47
+     - make signoff, fresh clone of a1ca429, revision 2.1
+     - SIGNOFF OPEN, 28 checks passed, exceptions open (tool); faults 15 of 15; make exit 2
+     - +0.819
+     - 0
+     - +0.085
+     - 2 edges
+     - 0, LVS 30 of 30
+     - 1.459 mm2
 
 Records
 -------
@@ -438,5 +465,6 @@ Records
 - ``13_release_2_0.rst``: runs 30 to 39, the judge of bit-exactness, the candidates of release 2.0 measured
   on layouts, the ADC capture branches, the wider clock leaves, the clean sign-off of the 2.0 tree, its
   release run, record, views and decks
-- ``14_revision_2_1.rst``: runs 40 to 44, the three repairs of revision 2.1 and their tests, the macro output
-  ECO, the antenna repair of an ADC pad net and the clean sign-off of the revision
+- ``14_revision_2_1.rst``: runs 40 to 47, the three repairs of revision 2.1 and their tests, the macro output
+  ECO, the antenna repair of an ADC pad net, the labeler's second mend, the core reset's clear in the constraints
+  and the sign-off of the revision
