@@ -389,6 +389,8 @@ Every own check passed but the spectrum-only power and the reference equivalence
    scan shift: PASS, 8 chains
    port trace: PASS, 12 runs equal to the reference at every pin and clk_core edge and 1 runs of the changed
      cases differing from it (62 s)
+   port trace: test=repairs PASS, differs as changed, 102217 mismatches in 1093360 samples, 38 s
+   trace: run test=repairs, by pin: out_data 86463, out_frame 4456, out_valid 11298
    reference equivalence: NOT RUN: pairs: 3802 points differ and 0 are open, but the report names 208 and 0
 
 The reference equivalence failed as NOT RUN because the labeler gate's enable, which the mend changes, is in
