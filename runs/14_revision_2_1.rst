@@ -410,7 +410,9 @@ that enable from one input shared by both netlists and names it in a group M4 wi
 
 The counts equal run 44's, since the freed enable is no compare point; the "3900 cut registers" count the
 enable with the registers. The 64 points that differ under the pairs are the delay-line inputs of group A, as
-before.
+before. The same target with ``EQUIV_PATCH=tests/cases/equiv_reference_out_valid.patch`` on run 47's build and
+d42fba5's scripts ended NOT EQUIVALENT at ``u_pad_out_valid.c2p`` (frame 12) in 197 s, so the freed enable hides
+no difference at the pins.
 
 .. table:: Revision 2.1, run 47 against run 44
 
