@@ -437,6 +437,8 @@ no difference at the pins.
    ``make signoff`` time                   8,014 s                     6,824 s
    ======================================  ==========================  ==========================
 
-The clear path figures of run 44 come from ``make check-clear-path`` run on its build afterwards. Not run on
-this layout: ``make views`` as a whole (the check's SPEF views were written), a release run, a record of the
-layout, the kit's extra DRC rules and the stricter antenna deck.
+The clear path figures of run 44 come from ``make check-clear-path`` run on its build afterwards. ``make views``
+on run 45's build, whose final DEF is run 47's, at f38f086, ended with exit 0 in 40 s (the SPEF views were already
+written by the check) and wrote every view; the functional constraints among them carry the multicycle pair. Not
+run on this layout: a release run, a record of the layout, the kit's extra DRC rules and the stricter antenna
+deck.
