@@ -29,8 +29,13 @@ if {[llength $launch_clock] != 1 || [llength $reset_pin] != 1} {
 
 # every port pin of the boundary registers, at setup and hold
 set failures 0
+set ports [get_ports {out_data* out_valid out_frame}]
+if {[llength $ports] != 10} {
+  puts "clear path: FAIL, [llength $ports] port pins, expected 10"
+  incr failures
+}
 set worst {}
-foreach port [get_ports {out_data* out_valid out_frame}] {
+foreach port $ports {
   foreach delay {max min} {
     set paths [find_timing_paths -path_delay $delay -from $launch_clock -through $reset_pin -to $port]
     if {[llength $paths] == 0} {
@@ -52,10 +57,6 @@ foreach port [get_ports {out_data* out_valid out_frame}] {
       dict set worst $delay [list $slack $port]
     }
   }
-}
-if {[llength [get_ports {out_data* out_valid out_frame}]] != 10} {
-  puts "clear path: FAIL, [llength [get_ports {out_data* out_valid out_frame}]] port pins, expected 10"
-  incr failures
 }
 
 # worst paths in full
