@@ -39,6 +39,7 @@ module control_regs (
   input  logic             pixel_dropped,
   input  logic             ev_valid,
   input  logic             labeler_idle,
+  input  logic             labeler_work,
   input  logic             rec_valid,
   input  logic [8:0]       queue_level,
   input  logic [7:0]       labels_used,
@@ -143,7 +144,7 @@ module control_regs (
   logic        adc_reset_request;
   logic        datapath_active;
   logic        detect_window;
-  logic        detect_window_last;
+  logic        detect_en_last;
   logic        memory_test;
 
   // request from the spi domain
@@ -517,13 +518,13 @@ module control_regs (
   // unit clock enables
   assign detect_window = datapath_active && ctrl_detect_en;
 
-  // The labeler's clock runs for one edge after its detection window closes, so that the labeler sees detect_en
-  // fall even when it is idle and its gate would close in the same cycle.
+  // The labeler sees detect_en only on its own clock, so its clock runs for the edge after every change of
+  // detect_en, whatever the state of the datapath and of the labeler.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
-      detect_window_last <= 1'b0;
+      detect_en_last <= 1'b1;
     else
-      detect_window_last <= detect_window;
+      detect_en_last <= ctrl_detect_en;
   end
 
   // the macros take their clock from the unit gates, so every gate opens for the memory test
@@ -532,7 +533,8 @@ module control_regs (
   // a pulse keeps its own unit clocked for the edge that clears it, or it would stay high and count again
   assign enable_datapath = datapath_active || memory_test;
   assign enable_channelizer = datapath_active || memory_test || (state == COEF_WAIT);
-  assign enable_labeler = detect_window || detect_window_last || memory_test || !labeler_idle || ev_valid || pixel_dropped || dp_restart;
+  assign enable_labeler = detect_window || (ctrl_detect_en != detect_en_last) || memory_test || !labeler_idle
+                        || labeler_work || ev_valid || pixel_dropped || dp_restart;
   assign enable_events = detect_window || memory_test || !labeler_idle || ev_valid || record_dropped || rec_valid || queue_level != 9'd0;
   assign enable_output = datapath_active || rec_valid || frame_dropped || !output_idle;
   assign enable_mbist = memory_test || bist_finish;

@@ -20,6 +20,7 @@ module labeler #(
   output logic        pixel_dropped,
   output logic [7:0]  labels_used,
   output logic        idle,
+  output logic        work_waiting,
 
   input  logic        bist_en,
   input  logic [0:0]  bist_men,
@@ -179,6 +180,8 @@ module labeler #(
   logic                  sweep_go;
   logic                  sweep_close;
   logic                  sweep_begin;
+
+  logic                  idle_now;
 
   logic                  record_load;
   logic                  record_clk;
@@ -701,24 +704,30 @@ module labeler #(
     end
   end
 
-  // clock stop allowed
+  // Clock stop allowed. idle is the state before the last edge, so the clock runs for one edge after the work
+  // ends. work_waiting keeps it running where that edge left work (a restart's empty row, a row that ended, a
+  // pixel taken) and while a detected pixel waits at the input.
+  assign idle_now = (labels_used == 8'd0)
+                 && (row_pending == 2'b00)
+                 && !(receiving && row_marked[fill_half])
+                 && !reader_active
+                 && !s1_valid
+                 && !s2_valid
+                 && !dec_valid
+                 && !f_valid
+                 && !r_valid
+                 && !sweep_active
+                 && !flush_pending
+                 && !ev_pending
+                 && !ev_valid;
+
+  assign work_waiting = !idle_now || (det_valid && det_bit);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       idle <= 1'b1;
     else
-      idle <= (labels_used == 8'd0)
-           && (row_pending == 2'b00)
-           && !(receiving && row_marked[fill_half])
-           && !reader_active
-           && !s1_valid
-           && !s2_valid
-           && !dec_valid
-           && !f_valid
-           && !r_valid
-           && !sweep_active
-           && !flush_pending
-           && !ev_pending
-           && !ev_valid;
+      idle <= idle_now;
   end
 
 endmodule

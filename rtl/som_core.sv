@@ -123,6 +123,7 @@ module som_core #(
   logic        pixel_dropped;
   logic [7:0]  labels_used;
   logic        labeler_idle;
+  logic        labeler_work;
   logic        rec_valid;
   logic [63:0] rec_data;
   logic        rec_pop;
@@ -413,6 +414,7 @@ module som_core #(
     .pixel_dropped      (pixel_dropped),
     .ev_valid           (ev_valid),
     .labeler_idle       (labeler_idle),
+    .labeler_work       (labeler_work),
     .rec_valid          (rec_valid),
     .queue_level        (queue_level),
     .labels_used        (labels_used),
@@ -605,6 +607,7 @@ module som_core #(
     .pixel_dropped (pixel_dropped),
     .labels_used   (labels_used),
     .idle          (labeler_idle),
+    .work_waiting  (labeler_work),
     .bist_en       (bist_en),
     .bist_men      (bist_men[10]),
     .bist_wen      (bist_wen),
