@@ -160,11 +160,11 @@ module som_tb;
   always @(posedge clk_core)
     cycle <= cycle + 1;
 
-  // the repairs run holds four cases of its own one after the other
+  // the repairs run holds six cases of its own one after the other
   initial begin
     #1;
     if (test == "repairs")
-      #(6_000_000.0);
+      #(9_000_000.0);
     else
       #(3_000_000.0);
     $display("BENCH FAIL watchdog: test %s still running at %0t", test, $time);
@@ -1475,16 +1475,8 @@ module som_tb;
   localparam int TURN_ON_AIM = 8;
   localparam int TURN_ON_SPREAD = 8;
 
-  task automatic test_detect_turn_on(int frame = TURN_ON_FRAME, int first = TURN_ON_FIRST,
-                                     bit off_while_idle = 1'b0);
-    som_stimulus stimulus;
-    logic [63:0] word;
-    int row;
-    int item;
-    int first_item;
-    int model_count;
-    bit seen[int];
-
+  // chip reset and bring-up of the turn-on cases, with detection on or off at the restart
+  task automatic turn_on_bring_up(bit detect);
     // in the repairs run the chip reset follows another case, so the model starts again from row 0 with it
     reset_chip();
     model.core_reset();
@@ -1492,40 +1484,33 @@ module som_tb;
     model.frames.delete();
     scoreboard.received.delete();
     expect_id("at bring-up");
-    configure(3, 'h1FF, 16, 0, 0, off_while_idle);
+    configure(3, 'h1FF, 16, 0, 0, detect);
     for (int b = 0; b < BINS; b++)
       model.coef[b] = 64'd2048;
     write_model_coefficients();
     set_ctrl(CTRL_COEF_LOADED, 1'b1);
-    expect_reg(REG_CTRL, 32'h0000_001F, off_while_idle ? 32'hC : 32'h8, "CTRL at the restart");
+    expect_reg(REG_CTRL, 32'h0000_001F, detect ? 32'hC : 32'h8, "CTRL at the restart");
     cycles(RESTART_CYCLES);
+  endtask
 
-    stimulus = quiet_stimulus(32'h5EED_0018);
+  function automatic som_stimulus turn_on_stimulus(int unsigned seed);
+    som_stimulus stimulus;
+    stimulus = quiet_stimulus(seed);
     stimulus.loud_frames = 0;
     stimulus.noise_amplitude = 3;
+    return stimulus;
+  endfunction
+
+  function automatic void add_lit_items(som_stimulus stimulus, int first, int first_frame, int last_frame);
     for (int m = first; m < first + TURN_ON_ITEMS; m++)
-      stimulus.add_tone(bitrev9(m), 30, frame, frame, 1, 1, (m * 37) & 511);
+      stimulus.add_tone(bitrev9(m), 30, first_frame, last_frame, 1, 1, (m * 37) & 511);
+  endfunction
 
-    // the records of the lit row are judged below, since the exact item of the switch is not known
-    row = frame - 3;
-    if (off_while_idle)
-      model.schedule_detect(TURN_OFF_IDLE_PAIR / BINS, 1'b0, TURN_OFF_IDLE_PAIR % BINS);
-    model.schedule_detect(frame, 1'b1, first + TURN_ON_AIM);
-    scoreboard.ignore_first_row = row;
-    scoreboard.ignore_last_row = row;
-    captured.delete();
-    capturing = 1'b1;
-    begin_segment(stimulus);
-    u_adc.start(stop_point(frame + 4));
-    if (off_while_idle) begin
-      ctrl[CTRL_DETECT_EN] = 1'b0;
-      write_after(TURN_OFF_IDLE_PAIR, 0, REG_CTRL, ctrl);
-    end
-    ctrl[CTRL_DETECT_EN] = 1'b1;
-    write_after((frame + 1) * BINS + first + TURN_ON_AIM - 1 - TIMING_LEAD, 0, REG_CTRL, ctrl);
-    wait (!u_adc.running);
-
-    // the model lights exactly the tones, so noise cannot account for a record
+  // the model lights exactly the tones, so noise cannot account for a record
+  function automatic void check_model_row(int row, int first);
+    logic [63:0] word;
+    int item;
+    int model_count;
     model_count = 0;
     foreach (model.records[r])
       if (model.records[r].start_row == row || model.records[r].end_row == row) begin
@@ -1540,10 +1525,14 @@ module som_tb;
     if (model_count != TURN_ON_ITEMS - TURN_ON_AIM)
       fail($sformatf("the model gives %0d pixels in the lit row, expected %0d", model_count,
                      TURN_ON_ITEMS - TURN_ON_AIM));
-    end_segment();
-    capturing = 1'b0;
+  endfunction
 
-    // every lit item compared after the switch is a one-pixel event of the lit row
+  // every lit item compared after the switch is a one-pixel event of the lit row
+  task automatic judge_lit_row(int row, int first);
+    logic [63:0] word;
+    int item;
+    int first_item;
+    bit seen[int];
     foreach (captured[r]) begin
       word = captured[r];
       if (word[63:48] != row && word[47:32] != row)
@@ -1571,6 +1560,238 @@ module som_tb;
     if (seen.num() < TURN_ON_ITEMS - TURN_ON_AIM - TURN_ON_SPREAD || seen.num() > TURN_ON_ITEMS)
       fail($sformatf("%0d records of row %0d with detection turned on in it, expected %0d to %0d", seen.num(), row,
                      TURN_ON_ITEMS - TURN_ON_AIM - TURN_ON_SPREAD, TURN_ON_ITEMS));
+    expect_counters(0, 0, 0);
+  endtask
+
+  task automatic test_detect_turn_on(int frame = TURN_ON_FRAME, int first = TURN_ON_FIRST,
+                                     bit off_while_idle = 1'b0);
+    som_stimulus stimulus;
+    int row;
+
+    turn_on_bring_up(off_while_idle);
+    stimulus = turn_on_stimulus(32'h5EED_0018);
+    add_lit_items(stimulus, first, frame, frame);
+
+    // the records of the lit row are judged below, since the exact item of the switch is not known
+    row = frame - 3;
+    if (off_while_idle)
+      model.schedule_detect(TURN_OFF_IDLE_PAIR / BINS, 1'b0, TURN_OFF_IDLE_PAIR % BINS);
+    model.schedule_detect(frame, 1'b1, first + TURN_ON_AIM);
+    scoreboard.ignore_first_row = row;
+    scoreboard.ignore_last_row = row;
+    captured.delete();
+    capturing = 1'b1;
+    begin_segment(stimulus);
+    u_adc.start(stop_point(frame + 4));
+    if (off_while_idle) begin
+      ctrl[CTRL_DETECT_EN] = 1'b0;
+      write_after(TURN_OFF_IDLE_PAIR, 0, REG_CTRL, ctrl);
+    end
+    ctrl[CTRL_DETECT_EN] = 1'b1;
+    write_after((frame + 1) * BINS + first + TURN_ON_AIM - 1 - TIMING_LEAD, 0, REG_CTRL, ctrl);
+    wait (!u_adc.running);
+    check_model_row(row, first);
+    end_segment();
+    capturing = 1'b0;
+    judge_lit_row(row, first);
+  endtask
+
+  // detection turned off while the datapath is stopped
+
+  // Detection is on at the bring-up. A first stream of low noise, which gives neither a frame nor a record, stops
+  // for 4,000 core cycles (2,000 slots). The idle restart is made at 512 empty slots and the datapath's active
+  // window ends 1,056 slots after the last sample; detection is turned off at about 1,700 slots into the stop.
+  // The stream after the stop makes no restart of its own. One of its spectra has tones on a run of items, and
+  // detection comes on while they are compared.
+  localparam int STOP_OFF_FRAMES = 5;
+  localparam int STOP_OFF_FRAME = 4;
+  localparam int STOP_OFF_FIRST = 252;
+  localparam int STOP_OFF_WRITE = 3400;
+  localparam int STOP_OFF_LENGTH = 4000;
+  localparam int STOP_OFF_WINDOW = 2 * 1056;
+
+  task automatic test_detect_off_in_stop();
+    som_stimulus stimulus;
+    longint stop_cycle;
+    longint carried;
+    logic [63:0] word;
+    int row;
+    int item;
+
+    turn_on_bring_up(1'b1);
+    begin_segment(turn_on_stimulus(32'h5EED_0019));
+    u_adc.run(stop_point(STOP_OFF_FRAMES));
+    stop_cycle = cycle;
+    cycles(STOP_OFF_WRITE);
+    ctrl[CTRL_DETECT_EN] = 1'b0;
+    write_reg(REG_CTRL, ctrl);
+    carried = sclk_cycle + 4 - stop_cycle;
+    if (carried <= STOP_OFF_WINDOW || carried >= STOP_OFF_LENGTH)
+      fail($sformatf("detection turned off %0d core cycles into the stop, expected %0d to %0d", carried,
+                     STOP_OFF_WINDOW, STOP_OFF_LENGTH));
+    cycles(int'(STOP_OFF_LENGTH - (cycle - stop_cycle)));
+
+    // the chip has made its idle restart during the stop, and the model makes it here
+    model.restart();
+    model.records.delete();
+    model.frames.delete();
+    model.detect_en = 1'b0;
+    scoreboard.received.delete();
+
+    stimulus = turn_on_stimulus(32'h5EED_001A);
+    add_lit_items(stimulus, STOP_OFF_FIRST, STOP_OFF_FRAME, STOP_OFF_FRAME);
+    model.schedule_detect(STOP_OFF_FRAME, 1'b1, STOP_OFF_FIRST + TURN_ON_AIM);
+    captured.delete();
+    capturing = 1'b1;
+    begin_segment(stimulus);
+    u_adc.start(stop_point(STOP_OFF_FRAME + 4));
+    ctrl[CTRL_DETECT_EN] = 1'b1;
+    write_after((STOP_OFF_FRAME + 1) * BINS + STOP_OFF_FIRST + TURN_ON_AIM - 1 - TIMING_LEAD, 0, REG_CTRL, ctrl);
+    wait (!u_adc.running);
+
+    // the lit row is the row of the model's records, since the rows go on counting through the restart
+    row = -1;
+    foreach (model.records[r]) begin
+      word = model.records[r].word(0);
+      item = bitrev9(word[31:23] ^ 256);
+      if (item >= STOP_OFF_FIRST && item < STOP_OFF_FIRST + TURN_ON_ITEMS)
+        row = model.records[r].start_row;
+    end
+    if (row < 0) begin
+      fail("the model gives no record of the lit items");
+      row = 0;
+    end
+    scoreboard.ignore_first_row = row;
+    scoreboard.ignore_last_row = row;
+    check_model_row(row, STOP_OFF_FIRST);
+    end_segment();
+    capturing = 1'b0;
+    judge_lit_row(row, STOP_OFF_FIRST);
+  endtask
+
+  // detection turned on in the first of several lit rows
+
+  // Detection is off at the bring-up, so that its restart is made with detection off. Spectra 5 to 9 have tones
+  // on the same run of items, and detection comes on while those of spectrum 5 are compared. Each lit item is
+  // one event of its bin down to the last lit row, with a pixel in every row from its first: the row of the switch
+  // if the item was compared after the switch, the row after it if not. Records of other bins in those rows are
+  // compared with the model's.
+  localparam int ROWS_FRAME = 5;
+  localparam int ROWS_LAST_FRAME = 9;
+  localparam int ROWS_FIRST = 267;
+
+  // item of a record that is one event of one lit bin from row first_row or the row after it down to last_row
+  // with a pixel in each row, or -1
+  function automatic int lit_column(logic [63:0] word, int first_row, int last_row, int first);
+    int item;
+    item = bitrev9(word[31:23] ^ 256);
+    if (word[31:23] != word[22:14] || word[47:32] != last_row
+        || (word[63:48] != first_row && word[63:48] != first_row + 1)
+        || word[13:0] != last_row - word[63:48] + 1 || item < first || item >= first + TURN_ON_ITEMS)
+      return -1;
+    return item;
+  endfunction
+
+  function automatic bit lit_bin(logic [8:0] field, int first);
+    int item;
+    item = bitrev9(field ^ 256);
+    return item >= first && item < first + TURN_ON_ITEMS;
+  endfunction
+
+  task automatic test_detect_turn_on_rows();
+    som_stimulus stimulus;
+    logic [63:0] word;
+    int first_row;
+    int last_row;
+    int item;
+    int model_lit;
+    int model_after;
+    int after;
+    int start_of[int];
+    int others[logic [63:0]];
+
+    turn_on_bring_up(1'b0);
+    stimulus = turn_on_stimulus(32'h5EED_001B);
+    add_lit_items(stimulus, ROWS_FIRST, ROWS_FRAME, ROWS_LAST_FRAME);
+    first_row = ROWS_FRAME - 3;
+    last_row = ROWS_LAST_FRAME - 3;
+    model.schedule_detect(ROWS_FRAME, 1'b1, ROWS_FIRST + TURN_ON_AIM);
+    scoreboard.ignore_first_row = first_row;
+    scoreboard.ignore_last_row = last_row;
+    captured.delete();
+    capturing = 1'b1;
+    begin_segment(stimulus);
+    u_adc.start(stop_point(ROWS_LAST_FRAME + 4));
+    ctrl[CTRL_DETECT_EN] = 1'b1;
+    write_after((ROWS_FRAME + 1) * BINS + ROWS_FIRST + TURN_ON_AIM - 1 - TIMING_LEAD, 0, REG_CTRL, ctrl);
+    wait (!u_adc.running);
+
+    // the model switches at a known item; its records of other bins in the lit rows are compared as they are
+    model_lit = 0;
+    model_after = 0;
+    foreach (model.records[r])
+      if (model.records[r].end_row >= first_row && model.records[r].start_row <= last_row) begin
+        word = model.records[r].word(0);
+        if (!lit_bin(word[31:23], ROWS_FIRST) && !lit_bin(word[22:14], ROWS_FIRST)) begin
+          others[word] = others.exists(word) ? others[word] + 1 : 1;
+          continue;
+        end
+        item = lit_column(word, first_row, last_row, ROWS_FIRST);
+        if (item < 0 || (item >= ROWS_FIRST + TURN_ON_AIM) != (word[63:48] == first_row))
+          fail($sformatf("model record %016h in the lit rows is not the event of a lit bin from its first row",
+                         word));
+        model_lit++;
+        if (word[63:48] == first_row)
+          model_after++;
+      end
+    if (model_lit != TURN_ON_ITEMS || model_after != TURN_ON_ITEMS - TURN_ON_AIM)
+      fail($sformatf("the model gives %0d events of lit bins, %0d of them from row %0d, expected %0d and %0d",
+                     model_lit, model_after, first_row, TURN_ON_ITEMS, TURN_ON_ITEMS - TURN_ON_AIM));
+    end_segment();
+    capturing = 1'b0;
+
+    foreach (captured[r]) begin
+      word = captured[r];
+      if (word[47:32] < first_row || word[63:48] > last_row)
+        continue;
+      if (!lit_bin(word[31:23], ROWS_FIRST) && !lit_bin(word[22:14], ROWS_FIRST)) begin
+        if (others.exists(word) && others[word] > 0)
+          others[word]--;
+        else
+          fail($sformatf("record %016h in rows %0d to %0d is of no lit bin and not among the model's", word,
+                         first_row, last_row));
+        continue;
+      end
+      item = lit_column(word, first_row, last_row, ROWS_FIRST);
+      if (item < 0) begin
+        fail($sformatf({"record %016h in rows %0d to %0d is not the event of a lit bin with a pixel in each row ",
+                        "from row %0d or %0d to row %0d"}, word, first_row, last_row, first_row, first_row + 1,
+                       last_row));
+        continue;
+      end
+      if (start_of.exists(item))
+        fail($sformatf("item %0d of rows %0d to %0d recorded twice", item, first_row, last_row));
+      start_of[item] = word[63:48];
+    end
+    foreach (others[w])
+      if (others[w] > 0)
+        fail($sformatf("model record %016h in rows %0d to %0d of no lit bin not received", w, first_row, last_row));
+    after = 0;
+    foreach (start_of[m])
+      if (start_of[m] == first_row)
+        after++;
+    $display("rows %0d to %0d: %0d events of lit items %0d to %0d, %0d of them from row %0d", first_row, last_row,
+             start_of.num(), ROWS_FIRST, ROWS_FIRST + TURN_ON_ITEMS - 1, after, first_row);
+    if (start_of.num() != TURN_ON_ITEMS)
+      fail($sformatf("%0d events of the %0d lit items in rows %0d to %0d", start_of.num(), TURN_ON_ITEMS, first_row,
+                     last_row));
+    for (int m = ROWS_FIRST; m < ROWS_FIRST + TURN_ON_ITEMS; m++)
+      if (start_of.exists(m) && (start_of[m] == first_row) != (m >= ROWS_FIRST + TURN_ON_ITEMS - after))
+        fail($sformatf("the lit items whose events start in row %0d are not those compared after one switch",
+                       first_row));
+    if (after < TURN_ON_ITEMS - TURN_ON_AIM - TURN_ON_SPREAD || after > TURN_ON_ITEMS)
+      fail($sformatf("%0d events start in row %0d with detection turned on in it, expected %0d to %0d", after,
+                     first_row, TURN_ON_ITEMS - TURN_ON_AIM - TURN_ON_SPREAD, TURN_ON_ITEMS));
     expect_counters(0, 0, 0);
   endtask
 
@@ -2049,11 +2270,15 @@ module som_tb;
       "cases": test_cases();
       "detect_turn_on": test_detect_turn_on();
       "detect_turn_off_idle": test_detect_turn_on(TURN_OFF_IDLE_FRAME, TURN_OFF_IDLE_FIRST, 1'b1);
+      "detect_off_in_stop": test_detect_off_in_stop();
+      "detect_turn_on_rows": test_detect_turn_on_rows();
       "idle_threshold": test_idle_threshold();
       "output_reset_edge": test_output_reset_edge();
       "repairs": begin
         test_detect_turn_on();
         test_detect_turn_on(TURN_OFF_IDLE_FRAME, TURN_OFF_IDLE_FIRST, 1'b1);
+        test_detect_off_in_stop();
+        test_detect_turn_on_rows();
         test_idle_threshold();
         test_output_reset_edge();
       end
