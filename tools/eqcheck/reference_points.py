@@ -17,8 +17,8 @@ repairs = [
      r"^u_core\.u_regs\.(adc_reset_request|u_restart\.(smp_valid|restart_pending|flush_slots\[\d\]|quiet_slots\[\d+\]"
      r"|smp_i\[\d+\]|smp_q\[\d+\]))$"),
     ("M3", "the core reset at a rising edge of clk_half", r"^u_core\.u_regs\.(ctrl_core_reset|core_reset_due)$"),
-    ("M4", "the labeler's clock for one edge after detection stops",
-     r"^u_core\.(u_regs\.detect_window_last|u_gate_labeler\.u_cell\.GATE)$"),
+    ("M4", "the labeler's clock after a change of detect_en and while work waits",
+     r"^u_core\.(u_regs\.detect_en_last|u_gate_labeler\.u_cell\.GATE)$"),
 ]
 
 # A repair that changes a clock gate's enable would make every register below it differ. reference_cut.py feeds
