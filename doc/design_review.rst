@@ -388,15 +388,20 @@ cases had not worked through, and one false reason among the sign-off configurat
      - With detection off the idle labeler's unit gate is closed, so it misses the bin 0 that starts each row
        and ``receiving`` stays low. When ``CTRL.detect_en`` rises in mid-row, every item of that row is ignored
        up to the next bin 0, and about 52 lit bins of each case in the testbench leave no record. When
-       detection is turned off while the labeler is idle, the gate closes in the same cycle, before the labeler
-       has seen ``detect_en`` fall.
+       detection is turned off while the labeler is idle, or while the datapath is stopped, the gate is closed
+       before the labeler has seen ``detect_en`` fall. ``idle`` is a register, so the gate also closes with the
+       work that the last edge left waiting, such as the empty row of a restart made with detection off; the
+       next turn-on scans that row first, 512 slots too late for the rows after it.
      - high
      - When the labeler sees ``detect_en`` rise while idle and not receiving, it clears the row half being
-       filled and receives the row in progress from that item on. Its gate stays open for one cycle after the
-       detection window closes, so it sees ``detect_en`` fall. The labeler stays stopped in the spectrum-only
-       workload.
-     - ``+test=repairs`` (detection turned on in mid-row after a restart with detection off, and after a
-       turn-off while the labeler is idle), which fails on release 2.0's RTL
+       filled and receives the row in progress from that item on. Its gate opens for the edge after every
+       change of ``detect_en``, whatever the state of the datapath, and stays open while ``work_waiting`` shows
+       work left by the last edge or a detected pixel at the input. The labeler stays stopped in the
+       spectrum-only workload.
+     - ``+test=repairs`` (detection turned on in mid-row after a restart with detection off, after a turn-off
+       while the labeler is idle, after a turn-off while the datapath is stopped, and in the first of five lit
+       rows), which fails on release 2.0's RTL; by hand, the turn-off swept across the end of a stream's first
+       row (``tests/cases/detect_off_first_row_sweep.patch``)
    * - 37
      - The idle request is decided from ``fifo_empty``, which sees the write pointer two cycles late. A clock
        that resumes within about one slot of the 512th empty slot writes the held pair just before the capture

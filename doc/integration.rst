@@ -277,9 +277,9 @@ in the three cases that the interface description lists under Earlier releases.
        bits keep their values through a core reset and a BIST start, so the interrupt set up before a BIST run
        is still in place after it.
    * - 2.1
-     - As 1.2. A host that turns detection on, whether it started with detection off or turned it off, gets the
-       detections of the row in which the switch lands, and the output port keeps its timing when a core reset
-       or a BIST start is written.
+     - As 1.2. A host that turns detection on, whether it started with detection off or turned it off, also
+       while ``adc_clk`` was stopped, gets the detections of the row in which the switch lands and of every row
+       after it, and the output port keeps its timing when a core reset or a BIST start is written.
 
 Host software that sets bit 7 of ``IRQ_MASK`` also runs on releases 1.0 and 1.1, where it gets no frame
 interrupt, so it reads ``ID`` before it relies on one. The spectrum frame and the max-hold frame of a Welch

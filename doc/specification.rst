@@ -1232,7 +1232,7 @@ The throughput run prints ``FIGURE spectrum_cycles N``, the core cycles from one
 which must be at most 1,024.
 
 The run ``+test=repairs`` drives the three cases of the interface description's Earlier releases, the first in
-two forms, each from a chip reset of its own.
+four forms, each from a chip reset of its own.
 
 .. list-table::
    :header-rows: 1
@@ -1243,8 +1243,14 @@ two forms, each from a chip reset of its own.
    * - detection turned on in mid-row
      - with detection off since the restart, 60 lit FFT items in the seventh row and ``CTRL.detect_en`` set
        while the first of them is compared, 44 to 60 one-pixel records of that row leave, they are the tail of
-       the lit items, and ``PIXEL_DROPS`` stays 0, and the same with detection on at the restart, turned off at
-       pair 1,100 while the labeler is idle, and 60 lit items in the sixth row
+       the lit items, and ``PIXEL_DROPS`` stays 0; the same with detection on at the restart, turned off at
+       pair 1,100 while the labeler is idle, and 60 lit items in the sixth row; the same with detection on at
+       the restart, a stop of 2,000 slots after about five spectra in which detection is turned off once the
+       active window has ended, and 60 lit items in the fifth spectrum after the stop; and, with detection off
+       since the restart, the same 60 items lit in five rows and ``CTRL.detect_en`` set while those of the first
+       are compared, each lit item is one event of its bin down to the fifth row with a pixel in every row from
+       the first (if compared after the switch) or the second, 44 to 60 of them from the first, and the records
+       of other bins in those rows equal the model's
    * - ADC clock stops and ADC reset requests at the threshold
      - for nine stops whose first resumed write is swept across the 512th empty slot in half-cycle steps,
        and for six ADC reset requests released in the same band, the first valid spectrum after each equals
@@ -1336,9 +1342,10 @@ this table, and the sign-off judges the value that the testbench reads, as the V
      - all layers
    * - 2.1
      - 0x534F4D04
-     - repair of 2.0: the labeler takes the row in progress when detection turns on while it is idle, the idle
-       request discards pairs written before the capture reset, the core reset starts at a rising edge of
-       ``clk_half``, and the new ``ID``
+     - repair of 2.0: the labeler takes the row in progress when detection turns on while it is idle, sees
+       every change of ``detect_en`` and keeps its clock while work waits, the idle request discards pairs
+       written before the capture reset, the core reset starts at a rising edge of ``clk_half``, and the new
+       ``ID``
      - all layers
 
 Releases 1.0 and 1.1 read the same value, because release 1.1 changed the floorplan but no function, so a host

@@ -442,3 +442,93 @@ on run 45's build, whose final DEF is run 47's, at f38f086, ended with exit 0 in
 written by the check) and wrote every view; the functional constraints among them carry the multicycle pair. Not
 run on this layout: a release run, a record of the layout, the kit's extra DRC rules and the stricter antenna
 deck.
+
+Two more losses after a turn-on
+-------------------------------
+
+The mend of commit 059e545 still lost detections in two cases around a turn-on of detection.
+
+Detection turned off while the datapath was stopped, after its active window had ended, was not seen.
+``detect_window`` is ``datapath_active && ctrl_detect_en`` and was already low 1,056 slots into the stop, so the
+turn-off changed neither it nor ``detect_window_last``, the labeler's gate stayed closed and ``detect_seen``
+stayed 1. The stream that resumed made no restart, because the idle restart had been made at 512 empty slots,
+so nothing clocked the labeler before the next turn-on, and ``row_resume`` did not fire. The sentence of the
+labeler section that a change while the datapath is stopped is seen at the restart that follows was false
+there: no restart follows.
+
+After a restart made with detection off, a turn-on in mid-row lost the second row after the switch. The
+restart's edge sets ``flush_pending``, but ``idle`` is a register and still read 1 in the next cycle, so with
+detection off ``enable_labeler`` fell with the restart's empty row waiting. At the turn-on the reader took that
+row first, for 512 slots, the row of the switch was scanned 512 slots late, and the bin-0 item of the second row
+after it found its half still being scanned, so that row was ignored whole. Before revision 2.1 the row of the
+switch was ignored anyway, so the late empty row cost nothing.
+
+Commit 38653cb mends both causes wherever they occur. The register file keeps ``detect_en_last`` and opens the
+labeler's gate for the edge after every change of ``CTRL.detect_en``, whatever the state of the datapath, in
+place of ``detect_window_last``. The labeler gives ``work_waiting``, high while the expression of ``idle``, taken
+on the state after the last edge, is low or while a detected pixel waits at its input, and ``enable_labeler``
+includes it, so the clock does not stop with any work that the last edge left: the restart's empty row, a row
+that ended, or a marked row in progress. ``idle`` itself, ``row_resume`` and the event queue's gate are
+unchanged, so the labeler's registers keep their function and the equivalence groups change only in M4, which
+now names ``detect_en_last``.
+
+``+test=repairs`` gains two cases (c1a8ab0), each also a run of its own: ``+test=detect_off_in_stop`` (detection
+on at the bring-up, a first stream of low noise, a stop of 4,000 core cycles with the turn-off carried out after
+2,112 and before 4,000 of them, then items 252 to 311 of spectrum 4 of the next stream lit and detection turned
+on while they are compared), and ``+test=detect_turn_on_rows`` (detection off at the bring-up, items 267 to 326
+lit in spectra 5 to 9, rows 2 to 6, and detection turned on while those of spectrum 5 are compared; each lit item
+must be one event of its bin down to row 6 with a pixel in every row from its first, and the records of other
+bins in those rows must equal the model's). In the simulator with the kit's models:
+
+.. code-block:: text
+
+   RTL of fe1d62b (revision 2.1 before this mend), +test=repairs:
+     row 3: 0 one-pixel records, the last 0 of lit items 252 to 311 detected
+     FAIL 0 records of row 3 with detection turned on in it, expected 44 to 60
+     FAIL record 0002000602814004 in rows 2 to 6 is not the event of a lit bin with a pixel in each row
+       from row 2 or 3 to row 6                                     (60 such records, count 4: row 4 lost)
+     summary repairs: 35 frames and 912 records seen, ... 66 failures, 669135 cycles
+   RTL of 38653cb:
+     row 6: 53 one-pixel records, the last 53 of lit items 200 to 259 detected
+     row 5: 53 one-pixel records, the last 53 of lit items 259 to 318 detected
+     row 3: 53 one-pixel records, the last 53 of lit items 252 to 311 detected
+     rows 2 to 6: 60 events of lit items 267 to 326, 53 of them from row 2
+     summary repairs: 35 frames and 966 records seen, ... 0 failures, 669135 cycles
+   RTL of release 2.0 (29374a7): 15 failures, the 13 before, 0 records of row 3 in the first new case, and in
+     the second 60 events of which none from row 2 (the row of the switch ignored)
+
+The eleven other bench runs pass on 38653cb's RTL. The repairs run's watchdog is now 9 ms for its 5.8 ms.
+
+By hand, ``tests/cases/detect_off_first_row_sweep.patch`` (1b5a7b8) adds ``+test=detect_off_first_row`` to a copy
+of the bench. It reads signals inside the RTL and does not run on netlists. In ten streams it turns detection off
+in the first row, which the idle labeler receives, at core edges from four before to four after the edge that
+takes the row's last item, and counts the cycles in which the labeler's gate is closed while work waits. On
+fe1d62b's RTL all ten fail: the switch at the edge that takes the last item left that row waiting for the scan
+for 1,561 cycles, and every stream left the empty row of the stop's idle restart, made with detection off, waiting
+for about 1,980 cycles. On 38653cb's RTL none does (145,314 cycles). A detected pixel that waits at the labeler's
+input while its gate would close needs a turn-off within a slot of the first pixel of a row that the idle labeler
+receives with detection on, that is, a row in which detection was just turned on and no pixel came before; no
+run reaches it, and that term of ``work_waiting`` rests on reasoning.
+
+Layout and sign-off, runs 48 and 49
+-----------------------------------
+
+Run 48 was ``make gds`` in the working build with 38653cb's RTL, from synthesis on all layers (62,544 standard
+cells in the synthesis report). ``signoff run --only slack,electrical,antenna,exceptions`` gave 63 of 63, 28 of
+28 and 1 of 1 items, setup +0.644 ns (FFT stage 7 output to its twiddle product; ADC port +0.644 ns, ``adc_data[5]``
+to the scan data pin of ``fall_data[9]``), hold +0.087 ns (FFT stage 1 to its delay line macro), and the
+exceptions item ``paths`` failed as before, since the command's timer still leaves preset and clear arcs out:
+
+.. code-block:: text
+
+   OPEN  exceptions   2 of 3 items passed, 512 s
+           fail paths: 2 of 18 exceptions match no path in any mode: set_multicycle_path at
+             constraints/func.sdc:59, set_multicycle_path at constraints/func.sdc:62 [open: tool: ...]
+
+``make check-clear-path`` on run 48's layout passed at both corners: setup +0.805 ns at ``out_valid`` (slow,
+launch 8.695 ns, capture 26.085 ns) and hold +1.635 ns at ``out_data[3]`` (fast, both edges at 0). ``make views``
+ended with exit 0 in 27 s and wrote every view, and ``make layout-image`` wrote ``doc/layout.png`` and
+``doc/spare_cells.png``. Global routing left 7 tracks of overflow on 7 gcell edges, with no edge short of tracks,
+and detailed routing no violation. The final DEF has sha256 7e0d8fd0...2a723c3d0. ``make equiv-reference`` on
+its netlist with 02740e2's scripts: UNPROVED, 38,211 points, 26,450 proved, 11,761 unproved, the same counts as
+run 47, with M4 (``detect_en_last`` and the gate's enable) 1 unproved, cut, and 1 not compared.

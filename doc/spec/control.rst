@@ -173,8 +173,8 @@ on ``fb_valid`` into the next cycle and stop the frame halfway.
    * - ``u_gate_channelizer``
      - as above, or a coefficient access waits for ``coef_ack``
    * - ``u_gate_labeler``
-     - the datapath is active with ``detect_en`` set or was so in the cycle before, a BIST run, the labeler is
-       not idle, or ``ev_valid``, ``pixel_dropped`` or ``dp_restart`` is high
+     - the datapath is active with ``detect_en`` set, ``detect_en`` changed in the cycle before, a BIST run, the
+       labeler is not idle or has work waiting, or ``ev_valid``, ``pixel_dropped`` or ``dp_restart`` is high
    * - ``u_gate_events``
      - the datapath is active with ``detect_en`` set, a BIST run, the labeler is not idle, the queue holds a
        record, or ``ev_valid`` or ``record_dropped`` is high

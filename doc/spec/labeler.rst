@@ -284,12 +284,16 @@ Detection off and on
 --------------------
 
 The labeler takes ``det_bit`` as it comes. While ``detect_en`` is low the detector sends rows with every bit
-clear, and their sweeps close every open event with its true end row within two rows. ``idle`` is high when no
-entry is valid, no row waits or is scanned, no sweep or restart row is pending, no record waits to leave and
-the row being received has no set bit. ``som_core`` may stop the labeler's clock while ``idle`` is high and
-``detect_en`` is low, but only from the second cycle after ``detect_en`` falls, so the labeler sees that fall.
-A change of ``detect_en`` while the datapath is stopped is seen at the restart that follows, before any bin is
-compared. A stopped labeler misses only clear pixels, and its previous-row memory then holds no label.
+clear, and their sweeps close every open event with its true end row within two rows. The labeler's state is
+idle when no entry is valid, no row waits or is scanned, no sweep or restart row is pending, no record waits to
+leave and the row being received has no set bit. ``idle`` is that state before the last edge, a register.
+``work_waiting`` is high while the state after the last edge is not idle, or while a detected pixel waits at
+the input. ``som_core`` runs the labeler's clock while the datapath is active with ``detect_en`` high, for the
+edge after every change of ``detect_en``, and while ``idle`` is low or ``work_waiting`` is high (Clock gating
+in the control section gives every term). The labeler therefore sees every change of ``detect_en``, whatever
+the state of the datapath, and its clock does not stop while work that its last edge left waits, such as the
+restart's empty row, a row that ended or a pixel taken. A stopped labeler misses only clear pixels, and its
+previous-row memory then holds no label.
 
 A stopped labeler may have missed the bin 0 that starts the row in progress, after a restart with detection off
 or after detection was turned off while it was idle. When the labeler sees ``detect_en`` rise while ``idle`` is
