@@ -532,3 +532,73 @@ ended with exit 0 in 27 s and wrote every view, and ``make layout-image`` wrote 
 and detailed routing no violation. The final DEF has sha256 7e0d8fd0...2a723c3d0. ``make equiv-reference`` on
 its netlist with 02740e2's scripts: UNPROVED, 38,211 points, 26,450 proved, 11,761 unproved, the same counts as
 run 47, with M4 (``detect_en_last`` and the gate's enable) 1 unproved, cut, and 1 not compared.
+
+Run 49 was ``make signoff SIGNOFF_FLAGS="--record -j 4"`` on a fresh clone of 02740e2 with an empty build folder
+and home, from 05:55:17 to 08:23:20 (make exit 2 after 8,883 s). Its final DEF is run 48's. In its first 35
+minutes the machine also ran the checks of run 48 and a CI run at nice 10 (1,123 s).
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  bench        17 of 17 items passed, 3313 s
+           note: the runs took 115 s in all; over 40 s makes gatesim and mutants slow
+   PASS  slack        63 of 63 items passed, 1734 s
+   OPEN  exceptions   2 of 3 items passed, 2424 s
+           fail paths: 2 of 18 exceptions match no path in any mode: set_multicycle_path at
+             constraints/func.sdc:59, set_multicycle_path at constraints/func.sdc:62 [open: tool: ...]
+   PASS  drc          3 of 3 items passed, 3938 s
+   PASS  lvs          30 of 30 items passed, 4016 s
+   PASS  gatesim      24 of 24 items passed, 4324 s
+   PASS  mutants      2 of 2 items passed, 4726 s      (30 of 30 and 20 of 20; own bench alone 96.7% and 95.0%)
+   PASS  faults       15 of 15 items passed, 629 s
+   SIGNOFF OPEN som_chip (not signed off): 29 passed; open: exceptions; not applicable: frozen, rebuilt, levels,
+     record
+
+Every own check passed but the spectrum-only power, the open item of ``signoff/pending``:
+
+.. code-block:: text
+
+   power: FAIL spectrum_only takes 90.7% of the busy-band power, limit 70%
+   clock insertion: insertion delay 2.932 ns, limit 3.50 ns;  skew 0.299 ns, limit 0.60 ns
+   clock gating: 11523 of 11749 flops gated, 98.08% (target 92%)
+   ir map: VDD 5.94 mV (0.50%), VSS 3.21 mV (0.27%) at 1.25 times full load, limit 2.0%
+   clear path: worst max slack 0.805 ns at out_valid   (slow)
+   clear path: worst min slack 1.635 ns at out_data[3]  (fast)
+   scan shift: PASS, 8 chains;  mbist: PASS;  sram-hold: PASS;  idle sweep: PASS, 3 runs
+   four-state: PASS, 117012 samples over 58506 cycles, no unknown control output
+   labeler-wrap: PASS, 22 records
+   port trace: PASS, 12 runs equal to the reference at every pin and clk_core edge and 1 runs of the changed
+     cases differing from it (57 s)
+   reference equivalence: UNPROVED: 38211 compare points, 26450 proved, 11761 unproved (64 differ and 0 open
+     under the pairs, 11697 on 3900 cut registers)
+
+.. table:: Revision 2.1, run 49 against run 47
+
+   ======================================  ==========================  ==========================
+   Figure                                  Run 49 (02740e2)            Run 47 (a1ca429)
+   ======================================  ==========================  ==========================
+   setup slack, slow corner                +0.644 ns (FFT stage 7)     +0.819 ns (FFT stage 7)
+   ADC port setup slack                    +0.644 ns                   +0.871 ns
+   hold slack, fast corner                 +0.087 ns                   +0.085 ns
+   clear path, setup slow and hold fast    +0.805 ns, +1.635 ns        +2.378 ns, +1.225 ns
+   clock insertion, skew                   2.932 ns, 0.299 ns          2.867 ns, 0.284 ns
+   standard cells (sign-off synthesis)     62,580                      62,584
+   standard-cell area                      1.462 mm2                   1.459 mm2
+   wire length                             4.41 m                      4.36 m
+   flip-flops, gated                       11,749, 98.08%              11,749, 98.08%
+   busy-band standard-cell power           36.27 mW                    35.14 mW
+   same, sign-off window                   36.965 mW                   35.794 mW
+   idle, spectrum-only                     5.4%, 90.7%                 5.0%, 92.0%
+   IR drop at 1.25 x, VDD and VSS          0.50%, 0.27%                0.48%, 0.25%
+   coverage, lines and branches            99.6%, 99.1%                99.6%, 99.1%
+   mutants                                 30 of 30, 20 of 20          30 of 30, 20 of 20
+   ``make signoff`` time                   8,883 s                     8,014 s
+   ======================================  ==========================  ==========================
+
+The busy-band power rose by 1.1 mW with the new layout, 0.96 mW of it in the clock network (8.48 to 9.44 mW,
+``runs/power``), and the wire length by 1.1%. Counted by unit, the labeler and the event queue with their clock
+leaves take 3.235 mW more in the busy-band than in the spectrum-only workload, against 2.677 mW in run 47. The
+cause of either rise was not looked for: the clock tree was not compared with run 47's, and no run separated the
+layout's share from that of the RTL change. Every power limit but the spectrum-only one, which stays open, keeps
+its margin. Not run on this layout: a release run, a record of the layout, the kit's
+extra DRC rules and the stricter antenna deck.

@@ -444,6 +444,24 @@ each run that decided something follows the table.
      - 2 edges
      - 0, LVS 30 of 30
      - 1.459 mm2
+   * - 48
+     - labeler clocked after every change of detect_en and while work waits
+     - filled GDS; sign-off slack, electrical and antenna passed, exceptions open (tool), clear path passed
+     - +0.644
+     - 0
+     - +0.087
+     - 7 edges
+     - 0 (router)
+     - n/a
+   * - 49
+     - make signoff, fresh clone of 02740e2, revision 2.1
+     - SIGNOFF OPEN, 29 checks passed, exceptions open (tool); faults 15 of 15; make exit 2
+     - +0.644
+     - 0
+     - +0.087
+     - 7 edges
+     - 0, LVS 30 of 30
+     - 1.462 mm2
 
 Records
 -------
@@ -465,6 +483,6 @@ Records
 - ``13_release_2_0.rst``: runs 30 to 39, the judge of bit-exactness, the candidates of release 2.0 measured
   on layouts, the ADC capture branches, the wider clock leaves, the clean sign-off of the 2.0 tree, its
   release run, record, views and decks
-- ``14_revision_2_1.rst``: runs 40 to 47, the three repairs of revision 2.1 and their tests, the macro output
-  ECO, the antenna repair of an ADC pad net, the labeler's second mend, the core reset's clear in the constraints
-  and the sign-off of the revision
+- ``14_revision_2_1.rst``: runs 40 to 49, the three repairs of revision 2.1 and their tests, the macro output
+  ECO, the antenna repair of an ADC pad net, the labeler's second and third mends, the core reset's clear in the
+  constraints and the sign-off of the revision
