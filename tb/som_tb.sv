@@ -924,6 +924,11 @@ module som_tb;
     write_reg(address, value);
   endtask
 
+  // the FFT output item of a record's channel field (channels count in frequency order, bin c XOR 256)
+  function automatic int channel_item(logic [8:0] channel);
+    return bitrev9(channel ^ 256);
+  endfunction
+
   function automatic bit timing_lit(int item);
     return (item >= TIMING_ITEM - TIMING_LIT && item < TIMING_ITEM + TIMING_LIT)
         || (item >= TIMING_ITEM + TIMING_SPAN - TIMING_LIT && item < TIMING_ITEM + TIMING_SPAN + TIMING_LIT);
@@ -1032,7 +1037,7 @@ module som_tb;
       end
       if (!seen.exists(word[63:48]))
         rows.push_back(word[63:48]);
-      seen[word[63:48]][bitrev9(word[31:23] ^ 256)] = 1'b1;
+      seen[word[63:48]][channel_item(word[31:23])] = 1'b1;
     end
     if (rows.size() != 2 || rows[1] - rows[0] != TIMING_REPEAT) begin
       fail($sformatf("pixels in %0d rows around the timed writes, expected two rows %0d apart", rows.size(),
@@ -1506,6 +1511,22 @@ module som_tb;
       stimulus.add_tone(bitrev9(m), 30, first_frame, last_frame, 1, 1, (m * 37) & 511);
   endfunction
 
+  // The stream of a turn-on case, with its records captured, ending four spectra after last_frame. The model
+  // turns detection on at item first + TURN_ON_AIM of spectrum frame, which turn_on_in_stream aims the write at.
+  task automatic start_turn_on_stream(som_stimulus stimulus, int frame, int first, int last_frame);
+    model.schedule_detect(frame, 1'b1, first + TURN_ON_AIM);
+    captured.delete();
+    capturing = 1'b1;
+    begin_segment(stimulus);
+    u_adc.start(stop_point(last_frame + 4));
+  endtask
+
+  task automatic turn_on_in_stream(int frame, int first);
+    ctrl[CTRL_DETECT_EN] = 1'b1;
+    write_after((frame + 1) * BINS + first + TURN_ON_AIM - 1 - TIMING_LEAD, 0, REG_CTRL, ctrl);
+    wait (!u_adc.running);
+  endtask
+
   // the model lights exactly the tones, so noise cannot account for a record
   function automatic void check_model_row(int row, int first);
     logic [63:0] word;
@@ -1515,7 +1536,7 @@ module som_tb;
     foreach (model.records[r])
       if (model.records[r].start_row == row || model.records[r].end_row == row) begin
         word = model.records[r].word(0);
-        item = bitrev9(word[31:23] ^ 256);
+        item = channel_item(word[31:23]);
         if (word[63:48] == word[47:32] && word[31:23] == word[22:14] && word[13:0] == 1
             && item >= first + TURN_ON_AIM && item < first + TURN_ON_ITEMS)
           model_count++;
@@ -1537,7 +1558,7 @@ module som_tb;
       word = captured[r];
       if (word[63:48] != row && word[47:32] != row)
         continue;
-      item = bitrev9(word[31:23] ^ 256);
+      item = channel_item(word[31:23]);
       if (word[63:48] != word[47:32] || word[31:23] != word[22:14] || word[13:0] != 1) begin
         fail($sformatf("record %016h in row %0d is not a one-pixel event of that row", word, row));
         continue;
@@ -1576,20 +1597,14 @@ module som_tb;
     row = frame - 3;
     if (off_while_idle)
       model.schedule_detect(TURN_OFF_IDLE_PAIR / BINS, 1'b0, TURN_OFF_IDLE_PAIR % BINS);
-    model.schedule_detect(frame, 1'b1, first + TURN_ON_AIM);
     scoreboard.ignore_first_row = row;
     scoreboard.ignore_last_row = row;
-    captured.delete();
-    capturing = 1'b1;
-    begin_segment(stimulus);
-    u_adc.start(stop_point(frame + 4));
+    start_turn_on_stream(stimulus, frame, first, frame);
     if (off_while_idle) begin
       ctrl[CTRL_DETECT_EN] = 1'b0;
       write_after(TURN_OFF_IDLE_PAIR, 0, REG_CTRL, ctrl);
     end
-    ctrl[CTRL_DETECT_EN] = 1'b1;
-    write_after((frame + 1) * BINS + first + TURN_ON_AIM - 1 - TIMING_LEAD, 0, REG_CTRL, ctrl);
-    wait (!u_adc.running);
+    turn_on_in_stream(frame, first);
     check_model_row(row, first);
     end_segment();
     capturing = 1'b0;
@@ -1640,20 +1655,14 @@ module som_tb;
 
     stimulus = turn_on_stimulus(32'h5EED_001A);
     add_lit_items(stimulus, STOP_OFF_FIRST, STOP_OFF_FRAME, STOP_OFF_FRAME);
-    model.schedule_detect(STOP_OFF_FRAME, 1'b1, STOP_OFF_FIRST + TURN_ON_AIM);
-    captured.delete();
-    capturing = 1'b1;
-    begin_segment(stimulus);
-    u_adc.start(stop_point(STOP_OFF_FRAME + 4));
-    ctrl[CTRL_DETECT_EN] = 1'b1;
-    write_after((STOP_OFF_FRAME + 1) * BINS + STOP_OFF_FIRST + TURN_ON_AIM - 1 - TIMING_LEAD, 0, REG_CTRL, ctrl);
-    wait (!u_adc.running);
+    start_turn_on_stream(stimulus, STOP_OFF_FRAME, STOP_OFF_FIRST, STOP_OFF_FRAME);
+    turn_on_in_stream(STOP_OFF_FRAME, STOP_OFF_FIRST);
 
     // the lit row is the row of the model's records, since the rows go on counting through the restart
     row = -1;
     foreach (model.records[r]) begin
       word = model.records[r].word(0);
-      item = bitrev9(word[31:23] ^ 256);
+      item = channel_item(word[31:23]);
       if (item >= STOP_OFF_FIRST && item < STOP_OFF_FIRST + TURN_ON_ITEMS)
         row = model.records[r].start_row;
     end
@@ -1684,7 +1693,7 @@ module som_tb;
   // with a pixel in each row, or -1
   function automatic int lit_column(logic [63:0] word, int first_row, int last_row, int first);
     int item;
-    item = bitrev9(word[31:23] ^ 256);
+    item = channel_item(word[31:23]);
     if (word[31:23] != word[22:14] || word[47:32] != last_row
         || (word[63:48] != first_row && word[63:48] != first_row + 1)
         || word[13:0] != last_row - word[63:48] + 1 || item < first || item >= first + TURN_ON_ITEMS)
@@ -1694,7 +1703,7 @@ module som_tb;
 
   function automatic bit lit_bin(logic [8:0] field, int first);
     int item;
-    item = bitrev9(field ^ 256);
+    item = channel_item(field);
     return item >= first && item < first + TURN_ON_ITEMS;
   endfunction
 
@@ -1715,16 +1724,10 @@ module som_tb;
     add_lit_items(stimulus, ROWS_FIRST, ROWS_FRAME, ROWS_LAST_FRAME);
     first_row = ROWS_FRAME - 3;
     last_row = ROWS_LAST_FRAME - 3;
-    model.schedule_detect(ROWS_FRAME, 1'b1, ROWS_FIRST + TURN_ON_AIM);
     scoreboard.ignore_first_row = first_row;
     scoreboard.ignore_last_row = last_row;
-    captured.delete();
-    capturing = 1'b1;
-    begin_segment(stimulus);
-    u_adc.start(stop_point(ROWS_LAST_FRAME + 4));
-    ctrl[CTRL_DETECT_EN] = 1'b1;
-    write_after((ROWS_FRAME + 1) * BINS + ROWS_FIRST + TURN_ON_AIM - 1 - TIMING_LEAD, 0, REG_CTRL, ctrl);
-    wait (!u_adc.running);
+    start_turn_on_stream(stimulus, ROWS_FRAME, ROWS_FIRST, ROWS_LAST_FRAME);
+    turn_on_in_stream(ROWS_FRAME, ROWS_FIRST);
 
     // the model switches at a known item; its records of other bins in the lit rows are compared as they are
     model_lit = 0;
