@@ -9,7 +9,7 @@ synth_dir = build/synth
 netlist = $(abspath $(synth_dir)/som_chip.v)
 config = signoff/som_chip.toml
 
-.PHONY: synth floorplan place cts route gds equiv equiv-reference early early-synth ci signoff signoff-inputs views clean check-labeler-wrap check-four-state check-four-state-netlist check-scan check-mbist check-gating check-sram-hold check-idle-sweep check-clear-path trace-compare clock-insertion power-workloads power-report power-baseline ir-map layout-own-checks
+.PHONY: synth floorplan place cts route gds equiv equiv-reference early early-synth ci signoff signoff-inputs views clean check-labeler-wrap check-four-state check-four-state-netlist check-scan check-mbist check-gating check-sram-hold check-idle-sweep check-clear-path check-topmetal2 check-topmetal2-cases trace-compare clock-insertion power-workloads power-report power-baseline ir-map layout-own-checks
 
 # synthesis
 synth: $(netlist)
@@ -84,6 +84,7 @@ ci:
 	signoff run $(config) --only lock,design,bench,coverage,mutants
 	$(MAKE) check-labeler-wrap
 	$(MAKE) check-idle-sweep
+	$(MAKE) check-topmetal2-cases
 	$(MAKE) trace-compare
 	$(MAKE) place layout-check
 	$(MAKE) early equiv
@@ -98,7 +99,7 @@ signoff-inputs: gds
 
 signoff: signoff-inputs
 	status=0; signoff run $(config) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k layout-own-checks check-clear-path check-scan check-mbist check-gating check-four-state \
+	$(MAKE) -k layout-own-checks check-clear-path check-topmetal2 check-scan check-mbist check-gating check-four-state \
 	  check-four-state-netlist check-labeler-wrap check-sram-hold check-idle-sweep trace-compare equiv-reference \
 	  || status=1; \
 	exit $$status
@@ -126,6 +127,25 @@ check-clear-path: $(VIEWS)/som_chip_slow.spef $(VIEWS)/som_chip_fast.spef
 	    || status=1; \
 	  grep '^clear path' $(check_dir)/clear_path_$$corner.log || status=1; \
 	done; exit $$status
+
+# rule TM2.bR of the kit (TopMetal2 beside lines wider than 5 um over runs of more than 50 um) on the filled layout,
+# which the kit's deck does not find between two wide lines
+check-topmetal2: layout-gds
+	mkdir -p $(check_dir)
+	klayout -b -r scripts/topmetal2_wide_space.py -rd gds=$(FLOW_RESULTS)/6_filled.gds 2>&1 \
+	  | tee $(check_dir)/topmetal2_wide_space.log
+
+# the same check on seven drawn cases, of which it must report cases 1, 5 and 7 and fail
+topmetal2_cases = build/ownchecks/topmetal2
+check-topmetal2-cases:
+	mkdir -p $(topmetal2_cases)
+	klayout -b -r tests/cases/topmetal2_wide_space.py -rd out=$(topmetal2_cases)/cases.gds
+	status=0; klayout -b -r scripts/topmetal2_wide_space.py -rd gds=$(topmetal2_cases)/cases.gds \
+	  > $(topmetal2_cases)/check.log 2>&1 || status=$$?; cat $(topmetal2_cases)/check.log; \
+	test $$status -eq 1 && grep -qx 'topmetal2 wide space: FAIL 3 of TM2.bR .*' $(topmetal2_cases)/check.log \
+	  && test "$$(grep -o 'at ([0-9., ]*)' $(topmetal2_cases)/check.log | tr '\n' ' ')" \
+	    = 'at (52.00, 98.50) at (930.00, 111.00) at (1311.50, 150.00) ' \
+	  && echo 'topmetal2 cases: PASS, cases 1, 5 and 7 reported and no other'
 
 check-scan: layout-gds
 	$(SCAN_SHIFT) --def $(FLOW_RESULTS)/6_final.def

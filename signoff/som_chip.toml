@@ -277,6 +277,14 @@ command = "mkdir -p build/faults_fill && PDK=ihp-sg13g2 KLAYOUT_PATH=$PDK_ROOT/i
 says = "no Metal1 fill placed"
 needs = ["build/flow/results/ihp-sg13g2/som_chip/base/6_final.gds"]
 
+# a 2 um TopMetal2 line 2 um inside the core ring's inner south line over 100 um, which rule TM2.bR forbids
+[[fault]]
+name = "topmetal2_line_beside_ring"
+build = "TMPDIR=$(mktemp -d) klayout -zz -r tests/faults/add_box.py -rd gds=build/flow/results/ihp-sg13g2/som_chip/base/6_filled.gds -rd layer=134/0 -rd box='600 352.32 700 354.32'"
+command = "klayout -b -r scripts/topmetal2_wide_space.py -rd gds=build/flow/results/ihp-sg13g2/som_chip/base/6_filled.gds"
+says = "topmetal2 wide space: FAIL 1 of TM2.bR"
+needs = ["build/flow/results/ihp-sg13g2/som_chip/base/6_filled.gds"]
+
 # the seal ring step with KLayout pointed above the kit's setup
 [[fault]]
 patch = "tests/faults/seal_ring_without_kit.patch"
