@@ -372,8 +372,8 @@ Revision 2.1
 ============
 
 Revision 2.1 repairs three faults of the release 2.0 RTL, each a case of the interface rules that the earlier
-cases had not worked through, and one false reason among the sign-off configuration's crossing waivers. Cases
-36 to 39 give them with their fixes.
+cases had not worked through, one false reason among the sign-off configuration's crossing waivers and one
+breach of the kit's layout rules that every layout had carried. Cases 36 to 40 give them with their fixes.
 
 .. list-table::
    :header-rows: 1
@@ -430,3 +430,14 @@ cases had not worked through, and one false reason among the sign-off configurat
      - The chip reset has an entry of its own, whose reason is that the SPI reset keeps ``u_held_gate`` closed
        and that ``u_ack_sync`` is released with its input at its reset value. ``cs_seen_high`` keeps its reason.
      - the sign-off's crossing check, with both entries in ``signoff/som_chip.toml``
+   * - 40
+     - The core ring's two 10 um lines were 2.0 um apart. On the north and south sides they are TopMetal2 and
+       run in parallel over 2,060 um, where rule TM2.bR of the SG13G2 Layout Rules (section 5.25) asks 5.0 um
+       beside a line wider than 5.0 um over a run of more than 50 um. The kit's KLayout deck, which the sign-off
+       runs, reports no marker between two wide lines, so no sign-off run showed it.
+     - medium
+     - The ring's lines are 5.0 um apart on both layers. The ring takes 30 of the 35 um between the core and the
+       pads, and its outer lines keep 5.2 um from the pad cells.
+     - ``make check-topmetal2`` (the rule on the filled layout, in ``make signoff``), which fails on the layout
+       of commit 7ad70df with both sides' markers; ``make check-topmetal2-cases`` (seven drawn cases, in CI)
+       and the sign-off fault ``topmetal2_line_beside_ring``

@@ -1148,7 +1148,9 @@ Power grid
 
 Signals route on Metal1 to Metal5. The grid has a core ring on TopMetal1 and TopMetal2 fed by the six core pad
 pairs, TopMetal1 and TopMetal2 straps across the core, Metal5 straps that also cross the Metal4 supply pins of
-each SRAM, and Metal1 rails. The static drop limit is 2% per rail at 1.25 times full-load power. The level is
+each SRAM, and Metal1 rails. The ring's VDD and VSS lines are 10 um wide, 5 um from the core and 5 um apart, the
+space that rule TM2.bR of the SG13G2 Layout Rules asks beside TopMetal2 lines wider than 5 um over runs of more
+than 50 um, so the ring takes 30 of the 35 um between the core and the pads. The static drop limit is 2% per rail at 1.25 times full-load power. The level is
 flat, so it takes the whole limit, which is stated as 1.6% at the full-load workload.
 
 Budgets
@@ -1306,6 +1308,18 @@ hand-off views, each in a session of its own, and fails on a missing pin, on neg
 when the worst reports pair other edges than the functional constraints' multicycle pair gives (17.39 ns for
 setup, 0 for hold).
 
+TopMetal2 beside wide lines
+---------------------------
+
+``make check-topmetal2`` holds the filled layout to rule TM2.bR of the SG13G2 Layout Rules (section 5.25): where
+at least one of two TopMetal2 lines is wider than 5.0 um and their parallel run is more than 50.0 um, they keep
+5.0 um apart. The kit's KLayout deck, which the sign-off's DRC runs, takes the rule as the separation of all
+TopMetal2 from its parts wider than 5.0 um, and finds no marker between two wide lines. The check takes every
+space under 5.0 um with a parallel run of more than 50.0 um and fails on each that borders a part wider than
+5.0 um, outside inductor regions. ``make check-topmetal2-cases`` draws seven cases and requires the check to
+report the narrow line beside a wide one, two wide lines 2 um apart over 60 um and a notch between two wide arms,
+and no other.
+
 Revisions
 =========
 
@@ -1344,8 +1358,8 @@ this table, and the sign-off judges the value that the testbench reads, as the V
      - 0x534F4D04
      - repair of 2.0: the labeler takes the row in progress when detection turns on while it is idle, sees
        every change of ``detect_en`` and keeps its clock while work waits, the idle request discards pairs
-       written before the capture reset, the core reset starts at a rising edge of ``clk_half``, and the new
-       ``ID``
+       written before the capture reset, the core reset starts at a rising edge of ``clk_half``, the core
+       ring's lines 5 um apart (rule TM2.bR), and the new ``ID``
      - all layers
 
 Releases 1.0 and 1.1 read the same value, because release 1.1 changed the floorplan but no function, so a host
@@ -1373,8 +1387,9 @@ This design
 The design in this tree is revision 2.1. Its RTL carries the release 1.2 function but in the three cases of
 the interface description's Earlier releases. ``frame_started`` and ``irq_mask_frame`` are ordinary flip-flops
 of the register file, as the control section gives, and ``ID`` reads 0x534F4D04. Its layout is drawn afresh on
-all layers from the RTL, on the floorplan, pad ring, power grid and clock plan of release 1.1, with all 100
-spare clusters unused and eight balanced scan chains. Neither release 2.0, whose release commit and layout
+all layers from the RTL, on the floorplan, pad ring, power grid and clock plan of release 1.1, but for the core
+ring's lines, which are 5 um apart where the earlier releases have 2 um, with all 100 spare clusters unused and
+eight balanced scan chains. Neither release 2.0, whose release commit and layout
 record the README gives, nor revision 2.1 has been made as silicon. Their cells, wiring and chains differ from
 those of release 1.2 silicon, so their views serve no fix of that silicon. A revision released from this
 design adds its row to the table above with a new ``ID``.
