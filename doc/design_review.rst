@@ -437,7 +437,7 @@ breach of the kit's layout rules that every layout had carried. Cases 36 to 40 g
        runs, reports no marker between two wide lines, so no sign-off run showed it.
      - medium
      - The ring's lines are 5.0 um apart on both layers. The ring takes 30 of the 35 um between the core and the
-       pads, and its outer lines keep 5.2 um from the pad cells.
+       pads, and its outer lines keep 5.2 um or more from the pad cells.
      - ``make check-topmetal2`` (the rule on the filled layout, in ``make signoff``), which fails on the layout
        of commit 7ad70df with both sides' markers; ``make check-topmetal2-cases`` (seven drawn cases, in CI)
        and the sign-off fault ``topmetal2_line_beside_ring``

@@ -15,7 +15,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # core grid
 # The ring's lines are 10 um wide and run the length of each side, so their space is the kit's 5.0 um for TopMetal2
 # lines wider than 5.0 um over runs of more than 50 um (rule TM2.bR), on both layers. The ring then takes 30 um of
-# the 35 um between the core and the pads, and its outer lines keep 5.2 um from the pad cells.
+# the 35 um between the core and the pads, and its outer lines keep 5.2 um or more from the pad cells.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0 -core_offsets 5.0 \
   -connect_to_pads
