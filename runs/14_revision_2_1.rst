@@ -8,7 +8,9 @@ that failed the antenna check on one ADC pad net, run 43 the layout with that ne
 ``make signoff`` of the revision. The labeler's repair then proved to cover only part of its cause, and the core
 reset's clear of the port was timed by no check, so both went into one more layout: run 45 laid out the mended
 tree, run 46, a ``make signoff`` of it, was stopped when its bench failed in CI, and run 47 is the
-``make signoff`` of the revision. No limit was changed.
+``make signoff`` of the revision. Two more losses of the labeler went into runs 48 and 49. The core ring, whose
+lines broke the kit's rule TM2.bR in every layout, went into one more layout: run 50 laid it out and run 51 is
+the ``make signoff`` of the revision. No limit was changed.
 
 The three faults
 ----------------
@@ -602,3 +604,112 @@ cause of either rise was not looked for: the clock tree was not compared with ru
 layout's share from that of the RTL change. Every power limit but the spectrum-only one, which stays open, keeps
 its margin. Not run on this layout: a release run, a record of the layout, the kit's
 extra DRC rules and the stricter antenna deck.
+
+Core ring space, runs 50 and 51
+-------------------------------
+
+The core ring's 10 um VDD and VSS lines were 2.0 um apart, in every layout since release 1.0 (``flow/pdn.tcl``,
+``-spacings 2.0``). On the north and south sides they are TopMetal2 and run side by side over 2,060 um, and rule
+TM2.bR of the SG13G2 Layout Rules (section 5.25) asks 5.0 um beside a line wider than 5.0 um over a run of more
+than 50 um. The sign-off's DRC passed it in every run. Its item ``rule/TM2.bR`` comes from the kit's KLayout deck,
+which takes the rule as the separation of all TopMetal2 from its parts wider than 5.0 um
+(``topmetal2_drw.sep(wide, ...)``). Run flat with the kit's own runner (``run_drc.py --table=topmetal2
+--run_mode=flat``) on the filled GDS of commit 7ad70df's layout, remade in the working build at the start of this
+round (the same final DEF as runs 48 and 49, sha256 7e0d8fd0...2a723c3d0), that deck ran TM2.a, TM2.b and TM2.bR
+and reported no marker, in 1,433 s. On seven drawn cases (``tests/cases/topmetal2_wide_space.py``) the same
+runner reported only the narrow line beside a wide one, and none of the cases in which both lines are wide.
+
+``scripts/topmetal2_wide_space.py`` takes every TopMetal2 space under 5.0 um with a parallel run of more than
+50.0 um and keeps those that border a part wider than 5.0 um, outside inductor regions. On the GDS of 7ad70df's
+layout it fails in 9 s:
+
+.. code-block:: text
+
+   topmetal2 wide space: TM2.bR space 2.000 um over a run of 2059.92 um at (1370.16, 339.32)
+   topmetal2 wide space: TM2.bR space 2.000 um over a run of 2059.92 um at (1370.16, 2401.18)
+   topmetal2 wide space: FAIL 2 of TM2.bR (min. 5.0 um beside a line wider than 5.0 um over a run of more than 50.0 um)
+
+On the drawn cases it reports cases 1, 5 and 7 and no other, which ``make check-topmetal2-cases`` requires in CI.
+Commit 01a5cb3 sets the ring's space to 5.0 um on both layers, so the ring takes 30 of the 35 um between the core
+and the pads and its outer lines keep 5.20 um (west), 5.32 um (south), 5.82 um (north) and 5.88 um (east) from the
+pad cells;
+the die, the core and the straps stay where they were. ``make check-topmetal2`` runs the check among ``make
+signoff``'s own checks, and the sign-off fault ``topmetal2_line_beside_ring`` adds a 2 um line 2 um inside the
+inner south line over 100 um, which it must report.
+
+Run 50 was ``make gds`` in the working build with the new ring (the flow of 01a5cb3), from the floorplan on; the
+placement, tree and wiring all changed with it. Global routing left 8 tracks of overflow on 7 gcell edges, with
+no edge short of tracks, and detailed routing no violation. ``signoff run --only slack,electrical,antenna`` gave
+63 of 63, 28 of 28 and 1 of 1 items: setup +0.697 ns (FFT stage 7 output to its twiddle product; ADC port
++0.789 ns, ``adc_data[6]`` to the data pin of ``fall_data[6]``), hold +0.089 ns (the channelizer's ``valid3`` to
+its first history macro). ``make check-topmetal2``: PASS, no marker. Final DEF sha256 342cf8dd...0ca48581.
+``make layout-image`` wrote ``doc/layout.png`` and ``doc/spare_cells.png``. The placed setup slack of the CI flow
+on cf4939a is +0.94 ns. After run 51 only a comment of ``flow/pdn.tcl`` changed (the pad clearance); ``make gds``
+with it in the working build, from the floorplan on, gave the same final DEF, and ``make check-topmetal2`` passed.
+
+Run 51 was ``make signoff SIGNOFF_FLAGS="--record -j 4"`` on a fresh clone of cf4939a with an empty build folder
+and home, from 00:16:19 to 03:15:40 (make exit 2 after 10,761 s). Its final DEF is run 50's. In its first 18
+minutes the machine also ran a CI run at nice 10 (exit 0 in 1,257 s), and for about 110 minutes a one-core KLayout
+probe at nice 5 of the kit's metal rules M1.e, M1.f and Mn.e, Mn.f, which have the same form as TM2.bR; it was
+stopped before it reported anything, so those rules were not checked beyond the sign-off's deck.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  bench        17 of 17 items passed, 1924 s
+           note: the runs took 111 s in all; over 40 s makes gatesim and mutants slow
+   PASS  slack        63 of 63 items passed, 2165 s
+   OPEN  exceptions   2 of 3 items passed, 3751 s
+   PASS  drc          3 of 3 items passed, 4113 s
+   PASS  gatesim      24 of 24 items passed, 4871 s
+   PASS  mutants      2 of 2 items passed, 5451 s      (30 of 30 and 20 of 20; own bench alone 96.7% and 95.0%)
+   PASS  lvs          30 of 30 items passed, 5550 s
+   PASS  faults       16 of 16 items passed, 856 s
+   SIGNOFF OPEN som_chip (not signed off): 29 passed; open: exceptions; not applicable: frozen, rebuilt, levels,
+     record
+
+Every own check passed but the spectrum-only power, the open item of ``signoff/pending``:
+
+.. code-block:: text
+
+   power: FAIL spectrum_only takes 91.9% of the busy-band power, limit 70%
+   clock insertion: insertion delay 2.953 ns, limit 3.50 ns;  skew 0.324 ns, limit 0.60 ns
+   clock gating: 11523 of 11749 flops gated, 98.08% (target 92%)
+   ir map: VDD 5.96 mV (0.50%), VSS 3.17 mV (0.26%) at 1.25 times full load, limit 2.0%
+   clear path: worst max slack 0.559 ns at out_valid   (slow)
+   clear path: worst min slack 1.617 ns at out_data[3]  (fast)
+   topmetal2 wide space: PASS, no marker
+   scan shift: PASS, 8 chains;  mbist: PASS;  sram-hold: PASS;  idle sweep: PASS, 3 runs
+   four-state: PASS, 117012 samples over 58506 cycles, no unknown control output
+   labeler-wrap: PASS, 22 records
+   port trace: PASS, 12 runs equal to the reference at every pin and clk_core edge and 1 runs of the changed
+     cases differing from it (92 s)
+   reference equivalence: UNPROVED: 38211 compare points, 26450 proved, 11761 unproved (64 differ and 0 open
+     under the pairs, 11697 on 3900 cut registers)
+
+.. table:: Revision 2.1, run 51 against run 49
+
+   ======================================  ==========================  ==========================
+   Figure                                  Run 51 (cf4939a)            Run 49 (02740e2)
+   ======================================  ==========================  ==========================
+   core ring space                         5.0 um                      2.0 um
+   TM2.bR markers (own check)              0                           2
+   setup slack, slow corner                +0.697 ns (FFT stage 7)     +0.644 ns (FFT stage 7)
+   ADC port setup slack                    +0.789 ns                   +0.644 ns
+   hold slack, fast corner                 +0.089 ns                   +0.087 ns
+   clear path, setup slow and hold fast    +0.559 ns, +1.617 ns        +0.805 ns, +1.635 ns
+   clock insertion, skew                   2.953 ns, 0.324 ns          2.932 ns, 0.299 ns
+   standard cells (sign-off synthesis)     62,580                      62,580
+   standard-cell area                      1.465 mm2                   1.462 mm2
+   wire length                             4.41 m                      4.41 m
+   busy-band standard-cell power           35.91 mW                    36.27 mW
+   same, sign-off window                   36.615 mW                   36.965 mW
+   idle, spectrum-only                     5.9%, 91.9%                 5.4%, 90.7%
+   IR drop at 1.25 x, VDD and VSS          0.50%, 0.26%                0.50%, 0.27%
+   ``make signoff`` time                   10,761 s                    8,883 s
+   ======================================  ==========================  ==========================
+
+The synthesis is the same as run 49's (62,580 cells); the changes of timing and power are those of a new
+placement, tree and wiring, and were not traced further. Not run on this layout: a release run, a record of the
+layout, the kit's extra DRC rules and the stricter antenna deck. The released layouts 1.0 to 2.0 were drawn by
+the same grid script with the 2.0 um ring; their GDS files were not checked again.

@@ -462,6 +462,24 @@ each run that decided something follows the table.
      - 7 edges
      - 0, LVS 30 of 30
      - 1.462 mm2
+   * - 50
+     - core ring lines 5 um apart (rule TM2.bR)
+     - filled GDS; sign-off slack, electrical and antenna passed; TM2.bR check passed
+     - +0.697
+     - 0
+     - +0.089
+     - 7 edges
+     - 0 (router)
+     - n/a
+   * - 51
+     - make signoff, fresh clone of cf4939a, revision 2.1
+     - SIGNOFF OPEN, 29 checks passed, exceptions open (tool); faults 16 of 16; make exit 2
+     - +0.697
+     - 0
+     - +0.089
+     - 7 edges
+     - 0, LVS 30 of 30
+     - 1.465 mm2
 
 Records
 -------
@@ -483,6 +501,6 @@ Records
 - ``13_release_2_0.rst``: runs 30 to 39, the judge of bit-exactness, the candidates of release 2.0 measured
   on layouts, the ADC capture branches, the wider clock leaves, the clean sign-off of the 2.0 tree, its
   release run, record, views and decks
-- ``14_revision_2_1.rst``: runs 40 to 49, the three repairs of revision 2.1 and their tests, the macro output
+- ``14_revision_2_1.rst``: runs 40 to 51, the three repairs of revision 2.1 and their tests, the macro output
   ECO, the antenna repair of an ADC pad net, the labeler's second and third mends, the core reset's clear in the
-  constraints and the sign-off of the revision
+  constraints, the core ring's space and the sign-off of the revision
